@@ -430,7 +430,9 @@ indices cross N, or which splits at L(r) (6.5), takes one more cycle, and
 ``llr_in_tready`` is low for that cycle. ``llr_out`` back-pressure stops the
 input before any beat is lost. The latency from a beat taken at ``llr_in``
 to its first output beat at ``llr_out`` is at most 8 core cycles without
-back-pressure.
+back-pressure. The first beat of a stream that owns its slot may wait up
+to two more cycles while its first soft-buffer words are read, with
+``llr_in_tready`` low.
 
 7. Report packets
 =================
@@ -512,17 +514,50 @@ Rows are returned for ages age to age + count - 1, stopping before age
 The register file is in the core domain. Addresses not listed read as 0
 and ignore writes. Fields marked fe are copied to the fe domain (section 11).
 
-======= =========== ====== ======================================================= ==============
-Address Name        Access Fields                                                  Reset
-======= =========== ====== ======================================================= ==============
-0x00    VERSION     RO     [31:0] 0x5053_0100                                      0x5053_0100
-0x01    SUBCH       RW fe  [3:0] subchannels (1 to 8), [9:4] size in PRBs (4 to 50), [16:10] first PRB (0 to 49)  0x0000_00A5
-0x02    MEAS_CAL    RW fe  [11:0] S-RSSI offset, [27:16] RSRP offset, signed, in 1/16 dB  0x0000_0000
-0x03    CBR_CTRL    RW     [6:0] busy threshold (fe), [8] CBR report enable        0x0000_001E
-0x04    TRACK_CTRL  RW     [3:0] expiry margin in subframes, [8] release events     0x0000_0104
-0x05    STATUS      RO     [7:0] busy slots, [8] history ready, [23:16] dropped rows, [31:24] bad packets  
-0x06    CBR         RO     [9:0] busy, [19:10] sensed, [26:20] CBR code             0
-======= =========== ====== ======================================================= ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 8 52 20
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - VERSION
+     - RO
+     - [31:0] version
+     - 0x5053_0100
+   * - 0x01
+     - SUBCH
+     - RW, fe
+     - [3:0] subchannels (1 to 8), [9:4] size in PRBs (4 to 50), [16:10] first PRB (0 to 49)
+     - 0x0000_00A5
+   * - 0x02
+     - MEAS_CAL
+     - RW, fe
+     - [11:0] S-RSSI offset, [27:16] RSRP offset, signed, in 1/16 dB
+     - 0x0000_0000
+   * - 0x03
+     - CBR_CTRL
+     - RW
+     - [6:0] busy threshold (fe), [8] CBR report enable
+     - 0x0000_001E
+   * - 0x04
+     - TRACK_CTRL
+     - RW
+     - [3:0] expiry margin in subframes, [8] release events
+     - 0x0000_0104
+   * - 0x05
+     - STATUS
+     - RO
+     - [7:0] busy slots, [8] history ready, [23:16] dropped rows, [31:24] bad packets
+     - 0x0000_0000
+   * - 0x06
+     - CBR
+     - RO
+     - [9:0] busy, [19:10] sensed, [26:20] CBR code
+     - 0x0000_0000
 
 A write takes effect before the next packet is handled. A field written
 outside its range is stored as written. A subchannel count of 0 is taken

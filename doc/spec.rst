@@ -1,0 +1,846 @@
+==========================================
+Naseberry-PSSCH block specification
+==========================================
+
+The ``pssch`` block is the sidelink receive back end of the C-V2X modem
+for PC5 mode 4, on one 10 MHz ITS channel with up to 8 subchannels and
+two receive antennas. It measures S-RSSI and PSSCH-RSRP for each
+subchannel, keeps a 1,000-subframe sensing history with a running channel
+busy ratio (CBR), pairs the initial transmission of each transport block
+with its blind retransmission, and combines the soft bits of the two
+transmissions ahead of the turbo decoder. It is hardened flat on ASAP7
+with two asynchronous clocks, eight SRAM macros and about 50,000 placed
+cells.
+
+What is seen at the ports and registers is specified in the
+*Naseberry-PSSCH interface specification*, and is not repeated here. This
+document gives the design behind it and derives its sizes and budgets.
+Figures marked (est.) are estimates. Figures that need a run which has
+not been made are marked pending.
+
+
+1. Design
+=========
+
+1.1 Data flow
+-------------
+
+Samples and channel estimates arrive on ``fe_clk`` at the west edge. The
+measurement unit reduces each subframe to one 128-bit row, which crosses
+to ``core_clk`` with its subframe number and is filed in the history. The
+control processor sends SCI, configuration, request and tick packets on
+the north edge. For each transport block that has a retransmission, the
+SCI tracker assigns a soft-buffer slot and reports an event, which the
+control processor passes to the demapper. The demapper streams the LLRs
+of each code block on the west edge, tagged from that event. The combiner
+stores the initial transmission, adds the retransmission to the stored
+copy and streams the result to the turbo decoder on the east edge. CRC
+results return on the east edge and release slots. Events, register data,
+history rows and CBR reports leave on the north edge.
+
+1.2 Hierarchy
+-------------
+
+The block is one flat sign-off level, ``pssch`` (top module ``pssch``).
+No partition is hardened below it. At about 50,000 cells and eight macros
+a flat run fits the build machine, and a hierarchy would add abstract
+views, flat timing and a split of the IR-drop limit without shortening
+the run. The kit update is taken as an engineering change on the
+signed-off database, with a second sign-off level, ``pssch_eco`` (section
+13).
+
+
+2. Units
+========
+
+The block contains the units below. Cell counts are estimates for the
+placed design with scan, and are replaced by the counts of the first
+synthesis (pending).
+
+=========== ============================== ========= ======================================================= ========================= =============
+Unit        Module                         Clock     Function                                                Macros                    Cells (est.)
+=========== ============================== ========= ======================================================= ========================= =============
+Measurement ``meas``                       fe_clk    Per-RE power, per-subchannel sums, dB codes, row        none                      12,000
+History     ``hist``                       core_clk  1,000-row history, running CBR, row requests            4 x fakeram_256x128       4,000
+SCI tracker ``sci_track``                  core_clk  Pairing, slot table, expiry and release                 none                      5,000
+Combiner    ``comb``                       core_clk  Soft-buffer write, repetition wrap, combining, output   4 x fakeram7_256x256      20,000
+Control     ``ctrl``                       core_clk  Packet parser, register file, report arbiter            none                      6,000
+Crossings   ``row_cdc``, ``cfg_cdc``,      both      Row and configuration transfer, crossing reset          none                      1,000
+            ``cdc_reset``
+Wrappers    ``sbuf_ram``, ``hist_ram``,    both      Macros, ICG cells, synchronizers                        as above                  in the above
+            ``clock_gate``, ``sync_2ff``,
+            ``reset_sync``
+=========== ============================== ========= ======================================================= ========================= =============
+
+The combiner is the hardest unit and is written first, after the model
+of its write pipeline (section 12.2). The SCI tracker is the only unit
+that is mainly control.
+
+2.1 Sizing parameter
+--------------------
+
+The block has one sizing parameter, ``LANES``, the number of combiner
+lanes.
+
+=========== ======== ========== ============================================
+Parameter   Planned  Accepted   Status
+=========== ======== ========== ============================================
+``LANES``   16       8 or 16    Pending, confirmed at the first synthesis
+=========== ======== ========== ============================================
+
+The ports stay 16 LLRs wide at either value. A beat of 16 LLRs takes
+16/``LANES`` cycles in the combiner, and ``LANES`` must divide 16. With 8
+lanes the combiner accepts a beat every second cycle, the latency rises
+from 7 to 8 cycles, and a 21,600-LLR retransmission takes about 2,700
+cycles in place of 1,350. Note that the locked throughput goal of 1,400
+cycles is stated for 16 lanes, so 8 lanes would leave that goal open. The
+value is kept at 16 unless the combiner misses 909 ps at the first
+synthesis.
+
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their targets are listed
+below.
+
+============ ============== ============ =================== ================== ===============
+Clock        Source         Period (ps)  Setup uncert. (ps)  Hold uncert. (ps)  Shift (ns)
+============ ============== ============ =================== ================== ===============
+core_clk     Modem PLL      909          27                  8                  10
+fe_clk       Front-end PLL  2,034        60                  8                  10
+============ ============== ============ =================== ================== ===============
+
+Timing is signed off at SS (0.63 V, 100 C) for setup, and at SS and FF
+for hold, with 5% OCV on cells and nets. The macros have a typical view
+only, and their arcs carry a 10% derate.
+
+3.2 Resets
+----------
+
+Each domain has an active-low reset pin, asserted asynchronously and
+released through a ``reset_sync`` in that domain. ``reset_sync`` is
+the only module with an asynchronous reset, since no ASAP7 scan flop has
+one. All other flip-flops have a synchronous reset or none. Only control
+state is reset (valid bits, state machines, counters and pointers), and
+datapath registers are left without reset.
+
+The two crossings share a crossing reset, made by ``cdc_reset``. Its core
+half is held in reset while the core reset is asserted or the fe reset
+has been seen through a two-stage synchronizer in the core domain, and
+its fe half in the same way the other way round. The synchronizer
+carries assertion as well as release, so the crossing reset never changes
+a register of the other domain inside its setup window. The domain whose
+reset was asserted keeps its request up until the other domain's
+acknowledge has returned through a synchronizer, so a reset pulse of any
+length resets both halves. A reset therefore reaches the other half
+within three cycles of the other domain's clock, and both halves leave reset
+only after both domain resets have been released. The outcome of each
+reset at the ports is given in the interface specification, section
+11.2.
+
+Synchronous resets act only on clock edges. While a domain's clock is
+stopped, its reset takes effect at the first edges after the clock
+starts.
+
+3.3 Modes and scan
+------------------
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` the tester
+drives both clock pins at 100 MHz from one source, and both clocks are
+defined at 10 ns with the same waveform. ``scan_mode`` bypasses the reset
+synchronizers so that the tester controls reset, and ``scan_en`` is the
+test enable of all clock gates.
+
+The design has full scan in 8 chains, whose lengths lie within 5% of each
+other. A chain that passes from one domain to the other has a lockup
+latch at the crossing, and no chain ends on the first stage of a
+synchronizer. The scan ports stand in the RTL with ``scan_out`` tied low,
+and chains are stitched after placement.
+
+Registers that load under an enable (wide data registers, tables and
+accumulators) sit behind a ``clock_gate`` in groups of 8 or more flops.
+Single flags such as ``tvalid`` and ``tready`` are not gated.
+
+
+4. Memories
+===========
+
+The eight macros are listed below with the power that the drop analysis
+assigns to each.
+
+=========================================== ==================== ================ ============ ===========================
+Instances                                   Macro                Size (um)        Power (mW)   Contents
+=========================================== ==================== ================ ============ ===========================
+``u_comb/u_sbuf0`` to ``u_comb/u_sbuf3``    fakeram7_256x256     33.25 x 84.00    3            Soft buffer, two slots each
+``u_hist/u_bank0`` to ``u_hist/u_bank3``    fakeram_256x128      16.72 x 84.00    2            History, 250 rows each
+=========================================== ==================== ================ ============ ===========================
+
+The macros are single-port. Read data appears 218 ps after the clock edge
+of the read and is captured in the next cycle. Address, data and enables
+need 50 ps of setup and of hold. These figures come from the kit's typical
+view, and the figures below that rest on them are estimates. A write
+stores the whole word, with no bit mask.
+
+4.1 Soft buffer
+---------------
+
+Each 256-bit word holds 64 stored values of 4 bits. Slot k uses 128 words
+(8,192 values) of macro k div 2, as given in the interface specification,
+sections 5.1 and 6.3. The macros are used in two pairs, ``u_sbuf0`` with
+``u_sbuf1`` and ``u_sbuf2`` with ``u_sbuf3``. Both macros of a pair take
+one common write-data bus, and each macro has a separate address, enable
+and write enable. The pair's read data is registered next to the macros
+and reduced to one 256-bit bus by a 2:1 select, so at most one word a
+cycle returns from each pair. The combiner needs one read and one write
+at most in any cycle, and the pairing costs no throughput.
+
+4.2 History
+-----------
+
+Row pointer p (0 to 999) is held in bank p mod 4 at address p div 4, and
+each bank uses addresses 0 to 249. Consecutive ticks write to consecutive
+banks. The row that reaches age 103 at a tick lies one bank past the bank
+of the new row, because 1,000 and 100 are multiples of 4. Its read and the
+write of the new row therefore go to different banks.
+
+
+5. Combiner
+===========
+
+5.1 Code blocks and shares
+--------------------------
+
+A transport block has at most 4 code blocks. Release 14 PC5 uses QPSK and
+16QAM only, and at 50 PRBs the largest 16QAM transport block has four
+code blocks. Each code block gets an equal share of the slot in whole
+64-value words (interface specification, section 5.3). The share cap
+takes only 8 values, which the tracker holds in a table in place of a
+divider.
+
+=================== ======== ======== ======== ========
+Slot size S         C = 1    C = 2    C = 3    C = 4
+=================== ======== ======== ======== ========
+8,192 (normal)      8,192    4,096    2,688    2,048
+16,384 (large)      16,384   8,192    5,440    4,096
+=================== ======== ======== ======== ========
+
+Because each share is a whole number of words and starts at a word
+boundary, no word holds values of two code blocks. A word of one code block
+can be written back without reading values that belong to another.
+
+5.2 Pipeline
+------------
+
+The path from ``llr_in`` to ``llr_out`` has 7 register stages at 16
+lanes. Stage 1 captures the beat at the transfer edge, and stage 7 is the
+output register at the east pins. A beat taken at ``llr_in`` on edge T
+leaves on edge T + 7 when ``llr_out_tready`` is high.
+
+====== ===================================================================== ==========================================
+Stage  Work                                                                  Binding delay
+====== ===================================================================== ==========================================
+1      Input register at the west pins                                       Port budget (section 11.1)
+2      Stored index, word address and lane offset, coverage (i < L),         Index counter and compare
+       owner check on a first beat, split at N or L, hazard compare
+3      Macro address, enable and write enable, registered by the macro       50 ps macro setup (55 with derate)
+4      Macro read, pair select, read data registered in the channel          218 ps read (240 with derate)
+5      Window select and forwarding, 64-to-16 lane extract                   64:1 value select
+6      Dequantize, add, saturate to 6 bits, requantize to 4 bits,            6-bit add and saturate
+       16-to-64 lane insert into the window
+7      Output register at the east pins, taking the saturated sums of        Wire to the east edge
+       stage 6
+====== ===================================================================== ==========================================
+
+The output register takes the sums of stage 6 directly, so that
+requantization and the lane insert run beside the output path and add no
+stage. With 8 lanes the second half of a beat leaves one cycle after the
+first, and the latency is 8 cycles.
+
+The stored index is kept as a running counter per stream that wraps at N,
+and no modulo operation is made on the datapath. The distance d of a
+retransmission is computed once by the tracker at pairing.
+
+5.3 Window, write buffer and forwarding
+---------------------------------------
+
+A beat of 16 stored indices that does not start on a multiple of 16 spans
+two adjacent words. The combiner keeps a window of two words, the current
+word and the next, and reads the next word one beat ahead. At 16 lanes a
+word enters the window every four beats, so reads and write-backs take
+about half of the macro port.
+
+Words leave the window through a write buffer of two words. Reads take
+the port ahead of write-backs, and the write buffer drains in free
+cycles. A read of a word that is still in the window or in the write
+buffer is served by forwarding from there, and the macro is not read.
+This is the common case on small transport blocks. The smallest has 132
+stored positions (three words), so repetition wrap returns to a word in
+the write pipeline every eight or nine beats, and a buffer of 32 to 64
+positions lies within one word.
+
+The first beat of a stream has no beat ahead of it, and its lanes can
+span two words of one macro. For each code block of a paired slot the
+tracker therefore keeps the address of the first word that the
+retransmission reaches. On the first beat of a retransmission stream,
+that word is read in stage 2, one cycle ahead of the normal read, with
+the owner check of stage 2 as its enable. The second word then takes the
+normal stage-3 read.
+
+The first lap of an initial transmission writes without reading. It
+fills the values of its last word that the lap does not reach with zero,
+so that no unknown value is stored.
+
+5.4 Splits and output beats
+---------------------------
+
+N is at least 32, so the 16 indices of a beat cross N at most once. A beat
+that crosses N is split into two cycles, and ``llr_in_tready`` is low for
+one cycle on each lap. A beat whose lanes are partly stored (it crosses
+L) leaves as two beats, stored lanes first and the others with the
+uncombined flag (interface specification, section 6.5).
+
+The output tag carries a 16-lane mask in place of a count. A beat that
+splits keeps each LLR in its lane and leaves as two beats with
+complementary masks, so no lane rotator is needed on the output path. The
+only rotators are the 64-to-16 extract of stage 5 and the 16-to-64 insert
+of stage 6, which sit after the macro read and are not on the same path
+as it.
+
+5.5 Tail run
+------------
+
+When a retransmission stream that owns its slot ends short of N, the
+combiner reads the stored indices that it did not reach and sends them as
+a tail run (interface specification, section 6.6). The tail generator
+uses the same read path, window and stage-7 register as a stream, with
+``llr_in_tready`` held low. It reads one word for each four beats, and a
+tail run leaves at one beat a cycle. The release of the slot after the
+retransmission waits for the last tail beat.
+
+5.6 Ownership
+-------------
+
+Stage 2 compares the identifier, slot, combine flag and code block of the
+first beat of each stream with the tracker's slot table. A stream that
+does not own its slot passes uncombined and neither reads nor writes the
+soft buffer. The result holds to the last beat of the stream.
+
+
+6. SCI tracker
+==============
+
+The tracker holds a table of eight slot entries. An entry that leads a
+transport block holds the fields below. The second slot of a large block
+is marked as taken by the first and holds no other fields.
+
+================== ======= ==================================================
+Field              Bits    Use
+================== ======= ==================================================
+State              2       Free, held or paired
+Owner              8       Transmission identifier
+Expiry             14      Subframe at which the slot is released
+Streaming          1       A stream that owns the slot is in flight
+Release pending    1       A CRC pass or expiry met a streaming slot
+Large, second      1 + 3   Two-slot block and its second slot
+Blocks             2       C - 1
+Pairing key        34      n + gap, gap, frequency, mcs and priority
+Per code block     4 x 55  N, d, L (15 bits each), first word (10 bits)
+================== ======= ==================================================
+
+An SCI packet is handled over its 1 + C beats. Each code block beat gives
+min(E, N) and d = (start_rv2 - start_rv0) mod N. After the last beat the
+tracker decides normal or large, looks up the share cap (section 5.1),
+computes L for each code block and allocates the lowest free slots. The
+event is then queued for the report port.
+
+After each tick the tracker scans the eight entries in slot order and
+releases each held or paired slot whose expiry has been reached
+(interface specification, section 5.6). Scanning in slot order gives the
+event order that the interface requires.
+
+Identifiers advance at most once per SCI, and a subframe carries at most
+8 SCIs. An 8-bit identifier therefore repeats after 32 subframes at the
+earliest, which is longer than the longest slot life of 30 subframes (gap
+and margin of 15 each). A stream tagged with a released identifier can
+meet a new owner of the same identifier only when the demapper is more
+than 30 subframes late.
+
+
+7. Measurement chain
+====================
+
+The measurement unit runs on ``fe_clk``. The 2,034 ps period allows a
+12-bit squarer and an adder in one stage. Each beat carries four REs of
+one PRB and adds to one subchannel, and the accumulators need one
+adder per antenna and quantity.
+
+The widths follow from the largest subchannel of 50 PRBs and are listed
+below.
+
+===================== ======== ==================================================
+Quantity              Bits     Bound
+===================== ======== ==================================================
+RE power p            24       p <= 2 x 2,048 squared = 2^23
+Beat sum (4 REs)      26       4 x 2^23
+S-RSSI sum X(s, a)    36       7,200 REs (50 PRBs, 12 symbols) x 2^23 < 2^36
+S-RSSI count M(s)     13       7,200
+RSRP sum Y(s, a)      35       2,400 REs (50 PRBs, 4 symbols) x 2^23 < 2^35
+RSRP count K(s)       12       2,400
+===================== ======== ==================================================
+
+The sums for 8 subchannels and two antennas are held in gated registers
+and cleared at the start of each subframe. After the subframe's last
+beat, one converter computes the 16 codes (S-RSSI and RSRP of 8
+subchannels) in turn. It takes the larger branch, finds the leading one
+and the four bits below it, looks up the 16-entry table, multiplies the
+difference of the two logarithms by 771 with shifts and adds, and clamps
+the result. ``fe_sample_tready`` is low meanwhile, for at most 64 fe
+cycles. The row is then handed to the row crossing with its subframe
+number.
+
+The configuration fields arrive from the core domain through the
+configuration crossing. A subframe is measured only if it started after
+the configuration was received since the last crossing reset
+(interface specification, section 9.4).
+
+
+8. History and CBR
+==================
+
+The history answers by tick age. A tick starts a short fixed sequence:
+
+1. Advance p, record the tick's subframe for the new row, and write the
+   row as not sensed.
+2. Close the row that reaches age 3, and add its busy and sensed counts to
+   the two running sums.
+3. Read the row that reaches age 103, count its busy and sensed flags and
+   subtract them.
+4. Compute the CBR code with a serial divider, and queue a CBR report if
+   enabled.
+
+The busy and sensed counts of the three open rows are kept in registers as
+rows are filed, so step 2 needs no read. The divider produces the 7 bits
+of floor(100 busy / sensed) one bit a cycle, since the quotient is at
+most 100. A tick is handled in about 15 cycles, which is negligible
+against the 1 ms between ticks.
+
+A row from the crossing is filed by its subframe number into the open row
+whose tick had that number, or held in the crossing, or dropped, as the
+interface specification gives in section 10.1. The row is written whole
+into its bank, and a second row for the same open row is dropped. The
+crossing holds a row by not acknowledging it, and the measurement unit
+then discards its next row. Rows may arrive up to two ticks late, and
+the window closes a row three ticks late, so a late row still counts.
+
+Requests read the rows of the given ages, two beats a row, from the bank
+and address of pointer (p - age) mod 1,000. After each core reset the
+history writes all 1,000 rows as not sensed in 250 cycles, the four banks
+in parallel. Sums that subtract those rows then cannot go below zero.
+
+
+9. Crossings
+============
+
+The block has two data crossings and one reset crossing, listed below.
+
+============== ============== ======================== =====================================
+Module         Direction      Payload (bits)           Scheme
+============== ============== ======================== =====================================
+``row_cdc``    fe to core     128 row, 14 subframe     Toggle handshake, data held to ack
+``cfg_cdc``    core to fe     48 configuration         Toggle handshake, data held to ack
+``cdc_reset``  both ways      1 request, 1 ack each    Two-stage synchronizer, four-phase
+============== ============== ======================== =====================================
+
+The configuration payload is the fe fields of ``SUBCH`` (17 bits),
+``MEAS_CAL`` (24 bits) and the busy threshold of ``CBR_CTRL`` (7 bits).
+The core side sends the set after each write to one of those fields and
+whenever the crossing leaves reset. Writes that meet a transfer in flight
+set a pending flag, which starts one more transfer with the latest values
+when the acknowledge returns.
+
+Each toggle and acknowledge passes through a ``sync_2ff`` of the
+receiving domain. The payload is held by the sender from the toggle until
+the acknowledge, so it is stable for at least two cycles of the receiving
+clock before it is sampled. Each crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns) with
+``set_false_path -hold``. The reset pins into ``reset_sync`` are bounded
+in the same way.
+
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline follows from the starting utilization of 52% (cells and
+macros over the core) and a width to height of 1.6:1. The standard-cell
+area is an estimate until the first synthesis. The derivation is given
+below.
+
+================================== ========================= ==============
+Item                               Basis                     Value
+================================== ========================= ==============
+Soft-buffer macros                 4 x 33.25 x 84.00 um      11,172 um2
+History macros                     4 x 16.72 x 84.00 um      5,618 um2
+Standard cells (est.)              About 50,000 cells        6,300 um2
+Core area                          23,090 um2 / 0.52         44,404 um2
+Core width                         sqrt(1.6 x area)          266.5 um
+Core height                        Width / 1.6               166.6 um
+================================== ========================= ==============
+
+The height is 617 rows of 0.27 um. The die adds a margin of 2.16 um on
+each side of the core, which makes it about 270.8 um by 170.9 um, a ratio
+of 1.585. The hold buffers of the macro inputs (section 10.2) and timing
+repair come on top of the cell estimate. Each 10% of added cell area raises the
+utilization by about 1.4 points.
+
+10.2 Macro row and channels
+---------------------------
+
+Two 84 um macros cannot be stacked in 166.6 um with room for logic
+between them, so all eight macros stand in one row along the south edge.
+From west to east, the row holds the two history pairs, a gap for the
+south pins, and the two soft-buffer pairs. The macros of a pair are
+mirrored so that their pin edges (the west edge of the unmirrored macro,
+on M4) face a common channel. The channel holds the pair's read
+registers, the 2:1 read select and the hold buffers of the macro inputs.
+
+The channel widths are set by the vertical tracks that the buses need.
+The vertical layers give 27.8 tracks a micron on M3 (0.036 um pitch),
+20.8 on M5 (0.048 um) and 10.4 on the free M7 tracks (two of three at
+0.064 um), which is 59.0 tracks a micron. At a routable 65% that is 38.4
+nets a micron.
+
+=================== ============================================================= ====== ==========
+Channel             Nets                                                          Nets   Width (um)
+=================== ============================================================= ====== ==========
+Soft-buffer pair    256 write data, 256 read data, 2 x 8 address, 2 enable,       534    14
+                    2 write enable, clock, read select
+History pair        128 write data, 128 read data, 2 x 8 address, 2 enable,       278    8
+                    2 write enable, clock, read select
+=================== ============================================================= ====== ==========
+
+534 nets need 13.9 um and 278 nets need 7.2 um. The row then takes
+133.0 + 66.9 + 2 x 14 + 2 x 8 = 243.9 um of the 266.5 um core width, and
+the remaining 22.6 um is split between the south pin gap and the two ends
+of the row. Each macro input needs about five hold buffers, since the
+macros need 50 ps of hold. That is about 1,400 buffers in a soft-buffer
+channel, 740 in a history channel and 4,200 in all.
+Signals can also leave over the macros on M5 to M7, since the macro
+obstruction covers only M1 to M4. The channel widths are confirmed at
+the first placement and global route (pending).
+
+10.3 Logic band and pin edges
+-----------------------------
+
+The logic band above the macro row is about 80 um tall. The measurement
+unit is placed in the west beside the sample pins and above the history,
+the combiner in the centre over the soft buffer, and the tracker and
+control in the north and east. The macro buses then run north in the
+channels on vertical layers, while the sample bus and the LLR buses run
+east and west on horizontal layers.
+
+The pins are placed on the edges listed below.
+
+====== ================================== ====== ==========================================
+Edge   Ports                              Pins   Layer and placement
+====== ================================== ====== ==========================================
+West   ``fe_sample_*``, ``llr_in_*``      343    M4, in the logic band
+East   ``llr_out_*``, ``crc_*``           160    M4, in the logic band
+North  ``sci_*``, ``report_*``            134    M5
+South  Clocks, resets, scan               22     M5, in the gap of the macro row
+====== ================================== ====== ==========================================
+
+West and east pins stay beside the logic band, because no port buffer can
+be placed beside a macro. The pins of an edge are spread evenly over its
+span, and the 343 west pins take about one M4 track in five. No signal pin is placed on M7. The pin
+order is given in the integration notes.
+
+10.4 M7 reserved tracks
+-----------------------
+
+The top reserves every third M7 track over the whole block for modem
+buses. M7 tracks run north to south at x = 0.016 + 0.064 n um from the
+die origin, and tracks n = 3k (every 0.192 um) are reserved. The block's
+routing and power keep off those tracks, and its abstract leaves them
+open. Between two reserved tracks M7 has room for single 0.032 um wires
+only, because any wider M7 wire needs 0.072 um of spacing. The free M7
+tracks serve signals and the supply pins.
+
+10.5 Power grid and M7 supply pins
+----------------------------------
+
+The grid has M1 and M2 rails along the rows, and M5 and M6 straps (0.12
+um and 0.288 um wide) at a pitch of 5.4 um. M5 straps also run over the
+macros, where they reach the macros' M4
+supply pins. The block's supply pins are single-width M7 wires over the
+full height, VDD on track 48m + 1 and VSS on track 48m + 2, which puts a
+pair every 3.072 um (about 87 pairs) on 6% of the free M7 tracks. They
+join the M6 straps by single V6 cuts, spaced to meet the deck's V6
+spacing. The top feeds them from M8 and M9, and the block uses neither.
+
+10.6 IR-drop budget
+-------------------
+
+The static drop limit is 3% of the supply on each of VDD and VSS, which
+is 21 mV at the typical corner (0.70 V). The power estimate is 15 mW of
+logic (est.) plus 3 mW for each 256x256 macro and 2 mW for each 256x128
+macro, 35 mW in all, or 50 mA a rail. Spread over their areas, that is
+0.78 uA/um2 over the logic, 1.53 uA/um2 over a soft-buffer macro and 2.03
+uA/um2 over a history macro.
+
+The M7 supply pins are fed where the top's M8 straps cross them. The
+block assumes M8 straps of each net at most 30 um apart, and the drop
+analysis feeds the pins at those crossings, not along their whole length.
+The estimate below takes the worst column, over a history macro, with the
+platform's layer and via resistances and one cut at each crossing.
+
+============================================ ==================== ==============
+Level                                        Assumption           Drop (est.)
+============================================ ==================== ==============
+M7 pin between two M8 crossings              30 um, 12.5 ohm/um   8.8 mV
+V6 cut onto the M6 strap                     8.2 ohm              0.3 mV
+M6 strap between M7 pins                     3.07 um              below 0.1 mV
+V5 cut and M5 strap between M6 straps        5.4 um               0.9 mV
+V4 into the macro pins, or stack to M2       11.8 to 46 ohm       0.1 mV
+M1 and M2 rails between M5 straps            5.4 um               below 0.1 mV
+Total                                                             10.2 mV (1.5%)
+============================================ ==================== ==============
+
+The budget holds for up to twice the estimated power. The figure is
+pending until the drop analysis runs on the routed block with the
+workload's activity.
+
+
+11. Budgets
+===========
+
+11.1 Port timing
+----------------
+
+Each port path has a register at the pin and at most one gate. Port
+budgets count from the mean clock arrival at the registers, and the port
+registers must lie within 45 ps of that mean (5% of the core period) at
+SS and at FF. The time left for the port buffer's wire and logic is
+derived from the items below, taken from the SS Liberty (est.).
+
+============================== ============ =====================================
+Item                           Value (ps)   Basis
+============================== ============ =====================================
+Port-register offset           45           Clock check at the port registers
+Scan-flop setup                35           SDFHx1, SS
+Clock to output                90           SDFHx1, SS
+Clock OCV                      15           5% of about 300 ps insertion delay
+Port buffer and pin wire       25           BUFx4 and a short wire
+Data OCV                       5%           Of what remains
+============================== ============ =====================================
+
+The time left for each interface is given below. An input path runs from
+the pin to its port register, and an output path from the port register
+to the pin.
+
+==================== ========== ============ ============ =============
+Interface            Clock      Budget (ps)  Input (ps)   Output (ps)
+==================== ========== ============ ============ =============
+``fe_sample_*``      fe_clk     900          906          854
+``llr_in_*``         core_clk   360          382          330
+``llr_out_*``        core_clk   360          382          330
+``crc_*``            core_clk   360          382          330
+``sci_*``            core_clk   500          249          197
+``report_*``         core_clk   450          296          244
+==================== ========== ============ ============ =============
+
+The north ports are the tightest, because the control processor sits
+farther away. ``sci_tready`` has 197 ps, so it is driven straight from a
+register. Most registers sit behind ICGs, which add 60 to 100 ps at SS,
+while the ``tvalid`` and ``tready`` registers do not. The ungated port
+registers therefore get a matching delay cell on their leaf nets after
+the tree is built, and port skew is checked after clock tree synthesis at
+both corners. The core tree is built by the stock tree builder with the
+clock wire on M5, and the macros' clock pins join the register tree after
+it is built.
+
+11.2 Stage timing
+-----------------
+
+A core stage has 909 ps, less 27 ps of uncertainty, about 90 ps of clock
+to output, 35 ps of setup and 30 ps of clock OCV, and 5% of the rest, or
+about 690 ps of logic and wire. That is 12 to 15 gate levels at SS. Each
+stage has one multiplier or wide adder at most, and wide selects are kept
+shallow. The macro read stage uses 240 ps for the derated read, about 30
+ps for the pair select and 35 ps for setup, which leaves about 500 ps for
+the wire from the macro pins to the channel register.
+
+11.3 Latency and throughput
+---------------------------
+
+The combiner's latency is 7 cycles at 16 lanes (section 5.2), within the
+limit of 8 core cycles from a retransmission LLR in to its combined LLR
+out. At 8 lanes it is 8.
+
+A 21,600-LLR 16QAM retransmission is 1,350 beats of 16 LLRs, and each
+beat that crosses N or splits at L adds one cycle. The workload uses one
+code block of K = 6,144 (N = 18,444) with E = 21,600 and start positions
+378 (RV0) and 9,601 (RV2). The block is large and is stored up to L =
+16,384, and E above N leaves no tail run. The retransmission crosses N
+once and L once, so its last input beat is taken 1,351 cycles after the
+first and its last output beat 7 cycles later, at 1,358 cycles. The
+locked goal is 1,400 cycles. A case with E below N adds a tail run and is
+not a throughput case.
+
+11.4 Cells
+----------
+
+At most 32% of the standard cells are SLVT. The size check allows 1.5
+times the cell count set in the locked limits.
+
+
+12. Verification plan
+=====================
+
+12.1 Reference model
+--------------------
+
+A bit-exact reference model is written from the interface specification
+before the RTL. It covers the combiner's arithmetic, stored indices, split
+and tail-run output, the tracker's events and slots, the measurement
+codes, the history with its filing rules, and the CBR code. It gives the
+expected outputs of each bench run.
+
+12.2 Model checks
+-----------------
+
+Two Murphi models are checked before the RTL that they describe, at the
+smallest size at which requests collide. ``make model`` runs them outside
+CI. The slot ownership model covers SCI, stream, CRC, tick and reset
+messages against the slot table, and treats a message that a state does
+not expect as an error. The write-pipeline model follows the combiner
+cycle by cycle with its window, write buffer, forwarding, first-beat read
+and splits. Both check ownership, data, order and deadlock. What they
+find, what they leave out and the decisions they forced are recorded
+here when they have run (pending), and each counterexample becomes a
+bench case.
+
+12.3 Bench runs
+---------------
+
+The self-checking testbench is written from the interface specification
+by an engineer other than the RTL's author. It has a watchdog, and its
+runs take at most 40 seconds together. The reference model writes each
+run's stimulus and expected outputs to the test cases, and the testbench
+compares every output beat with them. The runs are listed below. None has
+been run yet, and one of the 12 runs that the bench allows is left free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Covers
+     - Status
+   * - ``test=workload``
+     - A 21,600-LLR 16QAM initial transmission and retransmission (section
+       11.3) with no back-pressure. Prints ``FIGURE combine_cycles``
+       (first beat taken at ``llr_in`` to last output beat taken at
+       ``llr_out``) and ``FIGURE combine_latency`` (the largest
+       edge-to-edge latency of a beat). Gives the activity for power.
+     - planned
+   * - ``test=small_block``
+     - The smallest block (N = 132) over several laps from starts off the
+       16-position grid, retransmissions shorter than N, and the cost of
+       split beats.
+     - planned
+   * - ``test=tail_run``
+     - TBS 1,032 in QPSK (N = 3,180, E = 2,160), unreached indices in two
+       ranges, a stream right behind a tail run, and the tail of a
+       truncated block.
+     - planned
+   * - ``test=core_reset_cbr``
+     - Core reset alone with a stream and a subframe under way, then CBR
+       over the next 110 ticks.
+     - planned
+   * - ``test=stale_slot``
+     - A stale retransmission into a reused slot, eight retransmissions
+       that never come, and CRC passes and expiry that meet a streaming
+       slot.
+     - planned
+   * - ``test=large_block``
+     - Fragmented slots then a large block, three code blocks that store
+       more than 16,384 positions, four code blocks, and two initial SCIs
+       for the last free slots.
+     - planned
+   * - ``test=subframe_wrap``
+     - Ticks across subframe 10,239, late, early, duplicate and stray rows,
+       a pair across the wrap, and over 1,000 ticks.
+     - planned
+   * - ``test=fe_reset``
+     - Fe reset alone after odd and even numbers of rows, a reset inside a
+       subframe, a configuration write and a reset together, and a reset
+       with no traffic.
+     - planned
+   * - ``test=core_reset_rows``
+     - Core reset alone after odd and even numbers of rows, inside a
+       subframe, and a row that crosses before the first tick.
+     - planned
+   * - ``test=registers``
+     - The register map, out-of-range fields, bad packets, SCIs without a
+       slot and their uncombined streams with repetition, all report
+       sources under back-pressure, and release events switched off.
+     - planned
+   * - ``test=random_mix``
+     - Random SCIs, streams, CRC results, ticks, rows and requests with
+       random back-pressure on every port.
+     - planned
+   * - LANES = 8 build
+     - The workload and the smallest block at 8 lanes, built outside the
+       bench by the project's simulation script, since the bench does not
+       override parameters.
+     - planned
+   * - Scan and four-state
+     - A shift simulation through all 8 chains of the scan netlist, and a
+       short Icarus simulation in which no control output is unknown
+       after reset.
+     - planned
+
+An access in the first cycle after each reset ends is part of each reset
+run.
+
+12.4 Sign-off
+-------------
+
+Sign-off is the ``signoff`` command with the configurations of ``pssch``
+and ``pssch_eco``, each including its locked limits. CI runs the lock,
+design and bench checks on every landing, with mutants from the first
+landing whose testbench passes and coverage from RTL freeze on, then the
+flow through global placement and the early check of constraints and
+taps. The whole run, from a clean checkout to GDS with the ECO, runs
+outside CI. A short project script holds the placed design to this
+floorplan (utilization, keep-outs, pin sides, macro orientation, chains,
+routing layers and the reserved M7 tracks), and others check the SLVT
+share and chain balance, which the command does not measure. Flat timing
+across a hierarchy does not apply to a flat block. Nothing has been
+signed off yet.
+
+
+13. Kit-update ECO
+==================
+
+The kit update is applied at build time to a copy of the installed ASAP7
+platform in the build folder. It bans AOI333xp33, OAI333xp33, XOR2xp5 and
+XNOR2xp5 in every Vt, and raises the capacitance per unit length of M1 to
+M7 by 10% in the layer RC and in the extraction rules. The ECO script
+works on the frozen routed database. It replaces banned cells, repairs
+timing under the new parasitics and reroutes only the touched nets. At
+most 12% of standard-cell instances may change, and the outline, pins,
+macros and power grid stay as they were. The platform's default don't-use
+list already bars all xp cells, and whether a banned cell occurs in the
+frozen design depends on the project's don't-use list. The audit of
+banned cells runs either way. The ECO level has a sign-off configuration
+of its own with the same limits, and its frozen table holds the outline,
+pins, macros and power grid to the frozen database. A project script
+counts the changed instances.
