@@ -1,0 +1,966 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# generate.py    Bench stimulus and expected outputs from the model
+# ----------------------------------------------------------------------
+
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+
+from model import pssch as m  # noqa: E402
+
+COMMAND = 'python3 tests/cases/generate.py'
+
+# ----------------------------------------------------------------------
+# Bench operations
+# ----------------------------------------------------------------------
+
+OP_END = 0x00
+OP_SCI = 0x01
+OP_LLR = 0x02
+OP_CRC = 0x03
+OP_FE = 0x04
+OP_WAIT_CORE = 0x10
+OP_WAIT_FE = 0x11
+OP_SYNC = 0x12
+OP_DRAIN = 0x13
+OP_WAIT_LLR = 0x14
+OP_CORE_RESET = 0x20
+OP_CORE_RELEASE = 0x21
+OP_FE_RESET = 0x22
+OP_FE_RELEASE = 0x23
+OP_POWER_UP = 0x24
+OP_CONFIG = 0x30
+OP_TIMED = 0x31
+OP_WATCHDOG = 0x32
+
+QUEUE_SCI = 1
+QUEUE_LLR = 2
+QUEUE_CRC = 4
+QUEUE_FE = 8
+QUEUE_ALL = 15
+
+STREAM_LLR = 0x01
+STREAM_REPORT = 0x02
+
+# Settling times. A row is coded within 64 fe cycles of its last beat and
+# then crosses in a few cycles of each clock. A configuration crosses in
+# a few cycles once the write has been handled.
+ROW_FE_WAIT = 72
+ROW_CORE_WAIT = 60
+CONFIG_WAIT = 150
+
+OFFSET_RSSI = -1600
+OFFSET_RSRP = -2080
+CALIBRATION = (OFFSET_RSSI & 0xFFF) | ((OFFSET_RSRP & 0xFFF) << 16)
+
+
+# ----------------------------------------------------------------------
+# Run builder
+# ----------------------------------------------------------------------
+
+class Run:
+    def __init__(self, name, seed, watchdog_us=200):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = m.Model()
+        self.ops = []
+        self.llr_expect = []
+        self.report_expect = []
+        self.report_beats = {1: 0, 3: 0, 4: 0, 5: 0}
+        self.reports_taken = 0
+        self.llr_beats_in = 0
+        self.tail_end = 0
+        self.config_pending = True
+        self.in_stream = False
+        self.during_action = None
+        self.readies = dict(llr_out=100, report=100, llr_in=100, sci=100, crc=100, fe=100)
+        self.op(OP_WATCHDOG, watchdog_us)
+        self.config()
+        self.op(OP_POWER_UP, 16)
+
+    # Operations
+
+    def op(self, code, payload=0):
+        self.ops.append((code << 248) | payload)
+
+    def config(self, **readies):
+        self.readies.update(readies)
+        r = self.readies
+        self.op(OP_CONFIG, r['llr_out'] | (r['report'] << 8) | (r['llr_in'] << 16) | (r['sci'] << 24)
+                | (r['crc'] << 32) | (r['fe'] << 40))
+
+    def wait_core(self, cycles):
+        self.op(OP_WAIT_CORE, cycles)
+
+    def wait_fe(self, cycles):
+        self.op(OP_WAIT_FE, cycles)
+
+    def drain(self, queues):
+        self.op(OP_DRAIN, queues)
+
+    def collect(self):
+        for kind, words in self.model.reports[self.reports_taken:]:
+            for k, word in enumerate(words):
+                last = int(k == len(words) - 1)
+                self.report_expect.append((STREAM_REPORT << 248) | (kind << 72) | (last << 64) | word)
+            self.report_beats[kind] += len(words)
+        self.reports_taken = len(self.model.reports)
+
+    def sync(self, queues=QUEUE_ALL, llr=True, kinds=(1, 3, 4, 5)):
+        self.collect()
+        count = {kind: (self.report_beats[kind] if kind in kinds else 0) for kind in self.report_beats}
+        payload = ((queues << 160) | ((len(self.llr_expect) if llr else 0) << 128) | (count[1] << 96)
+                   | (count[3] << 64) | (count[4] << 32) | count[5])
+        self.op(OP_SYNC, payload)
+
+    # SCI port
+
+    def packet(self, beats):
+        for k, beat in enumerate(beats):
+            self.op(OP_SCI, (int(k == len(beats) - 1) << 64) | beat)
+
+    def sci_packet(self, beats):
+        self.packet(beats)
+        self.model.sci_packet(beats)
+        self.collect()
+
+    def write(self, address, data):
+        self.sci_packet([m.write_packet(address, data)])
+        if address in m.FE_REGISTERS:
+            self.config_pending = True
+
+    def read(self, address):
+        self.sci_packet([m.read_packet(address)])
+
+    def tick(self, subframe):
+        self.sci_packet([m.tick_packet(subframe % m.SUBFRAMES)])
+
+    def history(self, age, count):
+        self.sci_packet([m.history_packet(age, count)])
+
+    def sci(self, subframe, gap, retx, blocks, frequency=3, mcs=12, priority=2, sync=True):
+        header = m.sci_header(subframe % m.SUBFRAMES, gap, retx, frequency, mcs, priority, len(blocks))
+        self.sci_packet([header] + [m.sci_block(*block) for block in blocks])
+        word = self.model.reports[-1][1][0]
+        if sync:
+            self.sync()
+        return dict(event=m.bits(word, 59, 56), ident=m.bits(word, 55, 48), slot=m.bits(word, 47, 45),
+                    second=m.bits(word, 44, 42), large=m.bits(word, 41, 41), combine=m.bits(word, 40, 40),
+                    truncated=m.bits(word, 39, 39))
+
+    def settle_config(self):
+        if self.config_pending:
+            self.sync(QUEUE_SCI, llr=False, kinds=(3, 5))
+            self.wait_core(CONFIG_WAIT)
+            self.model.config_arrive()
+            self.config_pending = False
+
+    # CRC port
+
+    def crc(self, ident, slot, passed=1, ordered=True):
+        # A CRC meets ticks and stream ends in no fixed order, so it waits for them
+        if ordered and not self.in_stream:
+            self.sync()
+        word = m.crc_word(ident, slot, passed)
+        self.op(OP_CRC, word)
+        self.model.crc(word)
+        self.collect()
+
+    # LLR port
+
+    def stream(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False,
+               zero_count=False, during=None, during_beat=None):
+        beats = [llrs[k:k + 16] for k in range(0, len(llrs), 16)]
+        source = self.llr_beats_in
+        outputs, splits, first_tail = self.model.stream(ident, slot, combine, retx, block, beats, source, during)
+
+        if timed:
+            self.drain(QUEUE_LLR)
+            self.wait_core(24)
+            # A stall may show a few cycles before or after its beat is taken
+            most = len(splits)
+            least = sum(1 for k in splits if 1 <= k <= len(beats) - 5)
+            self.op(OP_TIMED, len(beats) | (least << 32) | (most << 48))
+
+        expect_before = len(self.llr_expect)
+        for number, lanes in enumerate(beats):
+            if during is not None and number == during_beat:
+                self.op(OP_WAIT_LLR, expect_before + 2)
+                self.pending_during()
+            count = len(lanes)
+            field = 0 if (count == 16 and zero_count) else count
+            user = m.llr_in_user(ident, slot, combine, retx, block, field)
+            min_out = self.tail_end if number == 0 else 0
+            self.op(OP_LLR, (min_out << 120) | (int(measured) << 117) | (1 << 116 if number == len(beats) - 1 else 0)
+                    | (user << 96) | m.lanes_word(lanes))
+        self.llr_beats_in += len(beats)
+
+        seen = set()
+        for beat in outputs:
+            word = (STREAM_LLR << 248) | (beat['last'] << 139)
+            word |= m.llr_out_user(beat['ident'], beat['block'], beat['offset'], beat['mask'], beat['tail'],
+                                   beat['uncombined']) << 96
+            word |= m.lanes_word([lane if (beat['mask'] >> k) & 1 else None for k, lane in enumerate(beat['lanes'])])
+            source_index = beat['source'] if beat['source'] is not None else 0xFFFFF
+            word |= source_index << 228
+            if beat['source'] is not None and beat['source'] not in seen:
+                seen.add(beat['source'])
+                word |= 1 << 226
+            if measured:
+                word |= 1 << 227
+                # A beat taken right behind a split beat waits for it
+                if beat['source'] is not None and not any(0 < beat['source'] - source - k <= 3 for k in splits):
+                    word |= 1 << 225
+            self.llr_expect.append(word)
+        self.tail_end = len(self.llr_expect) if first_tail < len(outputs) else 0
+        self.collect()
+        return outputs
+
+    def pending_during(self):
+        action = self.during_action
+        self.during_action = None
+        action()
+
+    def stream_with(self, action, ident, slot, combine, retx, block, llrs, at_beat=8):
+        """Stream whose slot sees `action` (a CRC or a tick) while it is streaming."""
+        ops_action = []
+
+        def model_side():
+            saved = self.ops
+            self.ops = ops_action
+            self.in_stream = True
+            action()
+            self.in_stream = False
+            self.ops = saved
+
+        def emit():
+            self.ops.extend(ops_action)
+
+        self.during_action = emit
+        return self.stream(ident, slot, combine, retx, block, llrs, during=model_side, during_beat=at_beat)
+
+    def llrs(self, count):
+        values = []
+        for _ in range(count):
+            roll = self.random.random()
+            if roll < 0.1:
+                values.append(self.random.choice((-32, 31)))
+            else:
+                values.append(self.random.randint(-32, 31))
+        return values
+
+    def transport(self, event, blocks, retx, counts=None, **options):
+        for r, block in enumerate(blocks):
+            count = block[1] if counts is None else counts[r]
+            self.stream(event['ident'], event['slot'], event['combine'], retx, r, self.llrs(count), **options)
+
+    # Measurement
+
+    def samples(self, amplitude):
+        return [[(self.random.randint(-amplitude, amplitude), self.random.randint(-amplitude, amplitude))
+                 for _ in range(2)] for _ in range(4)]
+
+    def subframe_beats(self, number, channels=5, size=10, first=0):
+        beats = []
+        user = m.sample_user(number % m.SUBFRAMES, 0, 0, 0)
+        beats.append((m.sample_data(self.samples(2047)), user))
+        amplitudes = [self.random.choice((0, 3, 40, 300, 2047)) for _ in range(channels)]
+        for s in range(channels):
+            if self.random.random() < 0.25:
+                continue
+            prb = first + s * size + self.random.randrange(size)
+            if prb >= 50:
+                continue
+            re = 12 * prb + 4 * self.random.randrange(3)
+            for _ in range(self.random.randint(1, 2)):
+                symbol = self.random.randint(1, 12)
+                beats.append((m.sample_data(self.samples(amplitudes[s])), m.sample_user(number, symbol, re, 0)))
+            if self.random.random() < 0.8:
+                symbol = self.random.choice(m.DMRS_SYMBOLS)
+                level = self.random.choice((0, 5, 60, 900))
+                beats.append((m.sample_data(self.samples(level)), m.sample_user(number, symbol, re, 1)))
+        # Beats that no sum takes
+        ignored = [(13, 12 * self.random.randrange(50), 0), (3, 12 * self.random.randrange(50), 1),
+                   (0, 4 * self.random.randrange(1, 150), 0), (5, 600 + 4 * self.random.randrange(100), 0)]
+        for symbol, re, estimate in self.random.sample(ignored, 2):
+            beats.append((m.sample_data(self.samples(2047)), m.sample_user(number, symbol, re, estimate)))
+        head, rest = beats[0], beats[1:]
+        self.random.shuffle(rest)
+        return [head] + rest
+
+    def subframe(self, number, beats=None, wait=True, before_config=False, **layout):
+        if self.model.waiting_row is not None:
+            raise ValueError(f'{self.name}: a row is still waiting in the crossing')
+        if not before_config:
+            self.settle_config()
+        self.sync(QUEUE_SCI, llr=False, kinds=(5,))
+        if beats is None:
+            beats = self.subframe_beats(number, **layout)
+        self.fe_beats(beats)
+        row = None if before_config else self.model.measure(beats)
+        if wait:
+            self.row_wait()
+            if row is not None:
+                self.model.row_arrive(number % m.SUBFRAMES, row)
+        return row
+
+    def open_subframe(self, number, **layout):
+        """Sends every beat of a subframe except the last, which is returned."""
+        self.settle_config()
+        self.sync(QUEUE_SCI, llr=False, kinds=(5,))
+        beats = self.subframe_beats(number, **layout)
+        self.fe_beats(beats[:-1], last=False)
+        return beats[-1:]
+
+    def fe_beats(self, beats, last=True):
+        for k, (data, user) in enumerate(beats):
+            flag = int(last and k == len(beats) - 1)
+            self.op(OP_FE, (flag << 221) | (user << 192) | data)
+
+    def row_wait(self):
+        self.drain(QUEUE_FE)
+        self.wait_fe(ROW_FE_WAIT)
+        self.wait_core(ROW_CORE_WAIT)
+
+    def measured_tick(self, number, **layout):
+        self.tick(number)
+        return self.subframe(number, **layout)
+
+    def measure_setup(self, threshold=40):
+        self.write(m.REG_MEAS_CAL, CALIBRATION)
+        self.write(m.REG_CBR_CTRL, threshold | 0x100)
+
+    # Resets
+
+    def core_reset(self, skip_to=None, hold=20, first_access=True):
+        if self.model.waiting_row is not None:
+            raise ValueError(f'{self.name}: core reset with a row waiting')
+        skip_to = len(self.llr_expect) if skip_to is None else skip_to
+        self.op(OP_CORE_RESET, skip_to)
+        self.model.reset_core()
+        self.reports_taken = len(self.model.reports)
+        self.tail_end = 0
+        if first_access:
+            # Offered all through the reset, so taken in the first cycle after it
+            self.stream(3, 0, 1, 0, 0, self.llrs(40))
+            self.crc(3, 0, 1, ordered=False)
+        self.op(OP_CORE_RELEASE, hold)
+        self.config_pending = True
+
+    def fe_reset(self, hold=12, first_access=True):
+        if self.model.waiting_row is not None:
+            raise ValueError(f'{self.name}: fe reset with a row waiting')
+        self.op(OP_FE_RESET)
+        self.model.reset_fe()
+        if first_access:
+            # Taken before the configuration returns, so it makes no row
+            self.fe_beats(self.subframe_beats(0))
+        self.op(OP_FE_RELEASE, hold)
+        self.config_pending = True
+
+    # Output files
+
+    def finish(self):
+        self.sync()
+        self.op(OP_END)
+        folder = os.path.dirname(os.path.abspath(__file__))
+        header = f'// Generated by {COMMAND}; do not edit\n'
+        with open(os.path.join(folder, f'{self.name}.stim.hex'), 'w') as out:
+            out.write(header)
+            for word in self.ops:
+                out.write(f'{word:064x}\n')
+        with open(os.path.join(folder, f'{self.name}.expect.hex'), 'w') as out:
+            out.write(header)
+            for word in self.llr_expect + self.report_expect:
+                out.write(f'{word:064x}\n')
+            out.write(f'{0:064x}\n')
+        print(f'{self.name:16s} {len(self.ops):6d} operations {len(self.llr_expect):6d} llr_out beats '
+              f'{len(self.report_expect):6d} report beats')
+
+
+# ----------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------
+
+def run_workload():
+    run = Run('workload', 1)
+    run.measure_setup()
+    subframe = 96
+    for _ in range(4):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # 16QAM, one code block of K = 6,144, 21,600 LLRs a transmission
+    blocks = [(18444, 21600, 378, 9601)]
+    event = run.sci(100, 5, 0, blocks)
+    run.stream(event['ident'], event['slot'], 1, 0, 0, run.llrs(21600))
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+    run.sync()
+    run.tick(subframe)
+    subframe += 1
+    paired = run.sci(105, 5, 1, blocks)
+    run.stream(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(21600), measured=True, timed=True)
+    for _ in range(4):
+        run.measured_tick(subframe)
+        subframe += 1
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.read(m.REG_CBR)
+    run.history(0, 8)
+    run.finish()
+
+
+def run_small_block():
+    run = Run('small_block', 2)
+    run.config(llr_out=70, report=60, llr_in=80)
+    run.measure_setup()
+    run.tick(40)
+
+    # K = 40, N = 132, several laps from starts off the 16-position grid
+    cases = [
+        [(132, 600, 2, 68)],
+        [(132, 530, 37, 101)],
+        [(132, 300, 131, 65), (135, 420, 7, 70)],
+        [(32, 100, 5, 21)],
+        [(33, 97, 0, 17), (132, 140, 120, 40), (48, 200, 47, 0)],
+    ]
+    subframe = 41
+    for blocks in cases:
+        event = run.sci(subframe, 3, 0, blocks)
+        run.transport(event, blocks, 0, zero_count=True)
+        run.sync()
+        paired = run.sci(subframe + 3, 3, 1, blocks)
+        run.transport(paired, blocks, 1)
+        run.sync()
+        run.tick(subframe)
+        subframe += 1
+
+    # Retransmissions shorter than N on the smallest block
+    blocks = [(132, 132, 10, 76)]
+    event = run.sci(subframe, 2, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(subframe + 2, 2, 1, blocks)
+    run.transport(paired, blocks, 1, counts=[70])
+    run.sync()
+
+    # Without back-pressure, split beats must cost exactly one cycle each
+    run.config(llr_out=100, report=100, llr_in=100)
+    blocks = [(132, 900, 2, 68)]
+    event = run.sci(subframe + 1, 4, 0, blocks)
+    run.stream(event['ident'], event['slot'], 1, 0, 0, run.llrs(900), timed=True)
+    paired = run.sci(subframe + 5, 4, 1, blocks)
+    run.stream(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(900), timed=True)
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_tail_run():
+    run = Run('tail_run', 3)
+    run.config(llr_out=60, report=70, llr_in=90)
+    run.tick(200)
+
+    # TBS 1,032 QPSK: positions 636 to 1,655 only reach the decoder in the tail
+    blocks = [(3180, 2160, 66, 1656)]
+    event = run.sci(200, 4, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(204, 4, 1, blocks)
+    run.transport(paired, blocks, 1)
+    run.sync()
+
+    # Unreached indices in two ranges, and a shorter retransmission
+    blocks = [(3180, 2500, 100, 600)]
+    event = run.sci(210, 2, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(212, 2, 1, blocks)
+    run.transport(paired, blocks, 1, counts=[1000])
+    run.sync()
+
+    # Two code blocks, the second stream offered right behind the first tail
+    blocks = [(700, 500, 13, 363), (760, 600, 29, 409)]
+    event = run.sci(220, 6, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(226, 6, 1, blocks)
+    run.transport(paired, blocks, 1, counts=[333, 257])
+    run.sync()
+
+    # Tail of a truncated block (four code blocks, share 4,096)
+    blocks = [(6000, 5000, 50, 3050), (4000, 2500, 4, 2004), (5000, 1000, 0, 2500), (3000, 2600, 1, 1501)]
+    event = run.sci(230, 3, 0, blocks)
+    assert event['truncated'] == 1
+    run.transport(event, blocks, 0)
+    paired = run.sci(233, 3, 1, blocks)
+    run.transport(paired, blocks, 1, counts=[1500, 900, 400, 1300])
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_core_reset_cbr():
+    run = Run('core_reset_cbr', 4, watchdog_us=400)
+    run.config(llr_out=80, report=70, llr_in=90, fe=90)
+    run.measure_setup(threshold=50)
+    subframe = 4990
+    for _ in range(12):
+        run.measured_tick(subframe)
+        subframe += 1
+    blocks = [(1500, 1500, 20, 770)]
+    event = run.sci(subframe, 5, 0, blocks)
+    run.transport(event, blocks, 0)
+    run.sync()
+
+    # Reset with an LLR stream and a subframe under way
+    run.tick(subframe)
+    run.sync()
+    start = len(run.llr_expect)
+    run.stream(7, 2, 0, 0, 0, run.llrs(3200))
+    rest = run.open_subframe(subframe)
+    run.op(OP_WAIT_LLR, start + 40)
+    run.core_reset(skip_to=len(run.llr_expect))
+    run.read(m.REG_VERSION)
+    run.fe_beats(rest)
+    run.row_wait()
+    run.sync()
+
+    for address in (m.REG_SUBCH, m.REG_MEAS_CAL, m.REG_CBR_CTRL, m.REG_TRACK_CTRL, m.REG_STATUS, m.REG_CBR):
+        run.read(address)
+    run.history(0, 4)
+    run.measure_setup(threshold=50)
+
+    # CBR over the next 110 ticks, every row measured
+    subframe += 1
+    for k in range(110):
+        run.measured_tick(subframe)
+        subframe += 1
+        if k % 25 == 24:
+            run.read(m.REG_CBR)
+    run.history(0, 16)
+    run.history(100, 8)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_stale_slot():
+    run = Run('stale_slot', 5)
+    run.config(llr_out=75, report=50, llr_in=85, crc=60)
+    run.tick(300)
+
+    # Slots 0 to 4 held, X takes slot 5
+    small = [(400, 400, 0, 200)]
+    for k in range(5):
+        run.sci(300 + k, 8, 0, small, frequency=k)
+    x = run.sci(306, 8, 0, small, frequency=9)
+    run.transport(x, small, 0)
+    run.sync()
+    run.crc(x['ident'], x['slot'], 1)
+    run.sync()
+
+    # Z reuses slot 5, then X's retransmission arrives tagged with slot 5
+    z = run.sci(307, 8, 0, small, frequency=10)
+    run.transport(z, small, 0)
+    x_retx = run.sci(314, 8, 1, small, frequency=9)
+    run.stream(x['ident'], x['slot'], 1, 1, 0, run.llrs(400))
+    run.crc(x['ident'], x['slot'], 1)
+    run.crc(z['ident'], z['slot'], 0)
+    run.crc((z['ident'] + 1) % 256, z['slot'], 1)
+    run.sync()
+    run.read(m.REG_STATUS)
+    z_retx = run.sci(315, 8, 1, small, frequency=10)
+    run.transport(z_retx, small, 1)
+    run.sync()
+    run.read(m.REG_STATUS)
+    assert x_retx['event'] == m.EVENT_UNPAIRED and z['slot'] == 5
+
+    # Release the rest, then eight retransmissions that never come
+    for k in range(5):
+        run.crc(k, k, 1)
+    run.sync()
+    run.write(m.REG_TRACK_CTRL, 0x102)
+    for k in range(8):
+        run.sci(320, 6, 0, small, frequency=20 + k)
+    run.sci(320, 6, 0, small, frequency=30)
+    run.read(m.REG_STATUS)
+    for subframe in range(321, 329):
+        run.tick(subframe)
+    run.sync()
+    run.read(m.REG_STATUS)
+    again = run.sci(330, 6, 0, small)
+    assert again['slot'] == 0
+
+    # CRC and expiry that meet a streaming slot wait for the stream's end
+    run.transport(again, small, 0)
+    run.sync()
+    medium = [(2000, 2000, 5, 1005)]
+    y = run.sci(331, 2, 0, medium)
+    run.stream_with(lambda: run.crc(y['ident'], y['slot'], 1), y['ident'], y['slot'], 1, 0, 0, run.llrs(2000))
+    run.sync()
+    w = run.sci(332, 2, 0, medium)
+    run.stream_with(lambda: run.tick(336), w['ident'], w['slot'], 1, 0, 0, run.llrs(2000))
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_large_block():
+    run = Run('large_block', 6, watchdog_us=300)
+    run.config(llr_out=80, report=60, llr_in=90)
+    run.tick(500)
+
+    # Slots 0, 2, 4 and 6 busy
+    small = [(300, 300, 1, 151)]
+    events = [run.sci(500, 10, 0, small, frequency=k) for k in range(8)]
+    for event in events[1::2]:
+        run.crc(event['ident'], event['slot'], 1)
+    run.sync()
+    run.read(m.REG_STATUS)
+
+    # A large block takes slots 1 and 3
+    blocks = [(6000, 6000, 7, 3007), (6200, 5000, 33, 3133)]
+    large = run.sci(501, 4, 0, blocks)
+    assert large['large'] == 1 and (large['slot'], large['second']) == (1, 3)
+    run.transport(large, blocks, 0)
+    paired = run.sci(505, 4, 1, blocks)
+    run.transport(paired, blocks, 1)
+    run.sync()
+    run.read(m.REG_STATUS)
+
+    # Three code blocks storing more than 16,384 positions
+    for event in events[0::2]:
+        run.crc(event['ident'], event['slot'], 1)
+    run.sync()
+    blocks = [(15372, 7200, 300, 7986)] * 3
+    big = run.sci(510, 3, 0, blocks)
+    assert big['truncated'] == 1
+    run.transport(big, blocks, 0)
+    paired = run.sci(513, 3, 1, blocks)
+    run.transport(paired, blocks, 1)
+    run.sync()
+
+    # Four code blocks, share 4,096
+    blocks = [(9000, 3000, 3, 4503), (9000, 2500, 100, 4600), (3000, 4500, 17, 1517), (9000, 2000, 0, 4500)]
+    big = run.sci(520, 2, 0, blocks)
+    run.transport(big, blocks, 0)
+    paired = run.sci(522, 2, 1, blocks)
+    run.transport(paired, blocks, 1)
+    run.sync()
+
+    # Two initials for the last free slots
+    for k in range(7):
+        run.sci(530, 9, 0, small, frequency=40 + k)
+    run.sci(531, 9, 0, blocks[:2])
+    run.sci(531, 9, 0, small, frequency=50)
+    run.sci(531, 9, 0, small, frequency=51)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_subframe_wrap():
+    run = Run('subframe_wrap', 7, watchdog_us=400)
+    run.config(llr_out=80, report=60, sci=90)
+    run.measure_setup(threshold=45)
+    run.history(0, 4)
+
+    # Ticks across 10,239 -> 0 with late, early, duplicate and stray rows
+    run.tick(10230)
+    run.subframe(10230)
+    run.tick(10231)
+    run.tick(10232)
+    run.subframe(10231)
+    run.tick(10233)
+    run.subframe(10231)
+    run.subframe(10233)
+    run.subframe(10233)
+    run.tick(10234)
+    run.subframe(10232)
+    run.subframe(10235)
+    run.tick(10235)
+    run.subframe(10237)
+    run.tick(10236)
+    run.tick(10237)
+    run.subframe(10239)
+    run.tick(10238)
+    run.tick(10239)
+    run.subframe(2)
+    run.tick(0)
+    run.tick(1)
+    run.tick(2)
+    run.subframe(0)
+    run.subframe(10239)
+    run.subframe(1)
+    run.tick(3)
+    run.subframe(3)
+    run.subframe(8)
+    run.tick(4)
+    run.subframe(0)
+    run.read(m.REG_STATUS)
+    run.history(0, 16)
+
+    # A pair whose retransmission and expiry fall after the wrap
+    blocks = [(500, 500, 9, 259)]
+    near = run.sci(10238, 3, 0, blocks)
+    run.transport(near, blocks, 0)
+    stray = run.sci(10239, 3, 0, blocks)
+    paired = run.sci(1, 3, 1, blocks)
+    assert paired['event'] == m.EVENT_PAIRED and stray['event'] == m.EVENT_ASSIGNED
+    run.transport(paired, blocks, 1)
+    run.sync()
+    run.tick(5)
+    run.tick(6)
+    run.sync()
+
+    # Over 1,000 ticks so that the row pointer wraps
+    run.write(m.REG_CBR_CTRL, 45)
+    for subframe in range(7, 1000):
+        run.tick(subframe)
+    run.write(m.REG_CBR_CTRL, 45 | 0x100)
+    for subframe in range(1000, 1012):
+        run.measured_tick(subframe)
+    run.history(0, 16)
+    run.history(995, 7)
+    run.history(998, 5)
+    run.history(999, 0)
+    run.history(1000, 1)
+    run.history(1023, 16)
+    run.read(m.REG_CBR)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_fe_reset():
+    run = Run('fe_reset', 8, watchdog_us=300)
+    run.config(report=70, fe=85)
+    run.measure_setup(threshold=35)
+    subframe = 700
+
+    # Odd number of rows, then a reset inside a subframe
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+    run.tick(subframe)
+    run.open_subframe(subframe)
+    run.wait_fe(3)
+    run.fe_reset()
+    subframe += 1
+    for _ in range(3):
+        run.tick(subframe)
+        subframe += 1
+    run.row_wait()
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+    run.read(m.REG_STATUS)
+
+    # Even number of rows, then a configuration write and a reset at once
+    run.measured_tick(subframe)
+    subframe += 1
+    run.write(m.REG_SUBCH, 8 | (6 << 4) | (2 << 10))
+    run.write(m.REG_CBR_CTRL, 60 | 0x100)
+    run.drain(QUEUE_SCI)
+    run.fe_reset()
+    run.tick(subframe)
+    subframe += 1
+    run.row_wait()
+    for _ in range(6):
+        run.measured_tick(subframe, channels=8, size=6, first=2)
+        subframe += 1
+    run.history(0, 16)
+
+    # Reset with no traffic, then more rows
+    run.fe_reset(first_access=False)
+    for _ in range(5):
+        run.measured_tick(subframe, channels=8, size=6, first=2)
+        subframe += 1
+    run.history(0, 8)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_SUBCH)
+    run.finish()
+
+
+def run_core_reset_rows():
+    run = Run('core_reset_rows', 9, watchdog_us=300)
+    run.config(report=70, llr_out=80)
+    run.measure_setup(threshold=40)
+    subframe = 900
+
+    # Odd number of rows, core reset inside the next subframe
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+    run.tick(subframe)
+    rest = run.open_subframe(subframe)
+    run.wait_fe(2)
+    run.core_reset()
+    run.fe_beats(rest)
+    for address in (m.REG_VERSION, m.REG_SUBCH, m.REG_MEAS_CAL, m.REG_CBR_CTRL, m.REG_TRACK_CTRL,
+                    m.REG_STATUS, m.REG_CBR):
+        run.read(address)
+    subframe += 1
+    for _ in range(5):
+        run.measured_tick(subframe)
+        subframe += 1
+    run.history(0, 8)
+    run.read(m.REG_STATUS)
+
+    # Even number of rows, a row that crosses before the first tick
+    run.measure_setup(threshold=40)
+    run.write(m.REG_SUBCH, 4 | (12 << 4) | (1 << 10))
+    for _ in range(3):
+        run.measured_tick(subframe, channels=4, size=12, first=1)
+        subframe += 1
+    run.tick(subframe)
+    rest = run.open_subframe(subframe, channels=4, size=12, first=1)
+    run.wait_fe(4)
+    run.core_reset(first_access=False)
+    run.fe_beats(rest)
+    run.settle_config()
+    run.subframe(subframe + 1)
+    subframe += 2
+    run.read(m.REG_STATUS)
+    for _ in range(4):
+        run.measured_tick(subframe)
+        subframe += 1
+    run.history(0, 6)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_CBR)
+    run.finish()
+
+
+def run_registers():
+    run = Run('registers', 10)
+    run.config(report=25, llr_out=60)
+
+    # Register map
+    for address in range(0, 9):
+        run.read(address)
+    for address in range(0, 9):
+        run.write(address, 0xFFFFFFFF)
+    for address in range(0, 9):
+        run.read(address)
+    run.write(m.REG_SUBCH, 0)
+    run.read(m.REG_SUBCH)
+    run.write(m.REG_SUBCH, 12 | (7 << 4) | (3 << 10))
+    run.write(m.REG_MEAS_CAL, CALIBRATION)
+    run.write(m.REG_CBR_CTRL, 30 | 0x100)
+    run.write(m.REG_TRACK_CTRL, 0x104)
+    run.read(0xFF)
+    run.write(0x80, 0x1234)
+    run.read(0x80)
+
+    # Out-of-range subchannel counts are taken as 1 and 8
+    run.tick(10)
+    run.subframe(10)
+    run.write(m.REG_SUBCH, 0 | (10 << 4))
+    run.tick(11)
+    run.subframe(11)
+    run.write(m.REG_SUBCH, 0xA5)
+
+    # Bad packets
+    for beats in ([m.put(0, 63, 60) | 5], [m.put(6, 63, 60), 1, 2], [m.put(15, 63, 60)],
+                  [m.write_packet(m.REG_SUBCH, 3)] * 2, [m.tick_packet(12), 0],
+                  [m.sci_header(12, 2, 0, 1, 1, 1, 2), m.sci_block(200, 200, 0, 100)],
+                  [m.sci_header(12, 2, 0, 1, 1, 1, 1)] + [m.sci_block(200, 200, 0, 100)] * 2):
+        run.sci_packet(beats)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_SUBCH)
+
+    # SCIs that get no slot, and their pass-through streams with repetition
+    refused = [(31, 100, 0, 10), (200, 0, 0, 100), (200, 100, 200, 10), (200, 100, 0, 250)]
+    for block in refused:
+        run.sci(20, 4, 0, [block])
+    plain = run.sci(20, 0, 0, [(132, 700, 3, 69)])
+    run.transport(plain, [(132, 700, 3, 69)], 0)
+    lone = run.sci(21, 4, 1, [(132, 300, 3, 69)])
+    run.transport(lone, [(132, 300, 3, 69)], 1)
+
+    # Every report source at once under back-pressure
+    run.sync()
+    run.config(report=10)
+    blocks = [(400, 400, 0, 200)]
+    for k in range(3):
+        run.sci(30 + k, 5, 0, blocks, sync=False)
+        run.read(m.REG_VERSION)
+        run.history(k, 3)
+        run.tick(30 + k)
+        run.read(m.REG_STATUS)
+    run.sync()
+    run.config(report=60)
+
+    # Release events switched off
+    run.write(m.REG_TRACK_CTRL, 0x004)
+    run.sync()
+    run.read(m.REG_STATUS)
+    for slot in range(3):
+        record = run.model.slots[slot].record
+        run.crc(record.owner, slot, 1)
+    run.sync()
+    run.wait_core(50)
+    run.read(m.REG_STATUS)
+    run.write(m.REG_TRACK_CTRL, 0x104)
+    for subframe in range(33, 45):
+        run.tick(subframe)
+    run.read(m.REG_CBR)
+    run.finish()
+
+
+def run_random_mix():
+    run = Run('random_mix', 11, watchdog_us=400)
+    run.config(llr_out=55, report=45, llr_in=70, sci=70, crc=60, fe=75)
+    rng = run.random
+    run.measure_setup(threshold=rng.randint(20, 70))
+    subframe = rng.randrange(m.SUBFRAMES)
+    pending = []
+    for step in range(60):
+        roll = rng.random()
+        if roll < 0.3:
+            run.measured_tick(subframe)
+            subframe += 1
+        elif roll < 0.4:
+            run.tick(subframe)
+            subframe += 1
+        elif roll < 0.7:
+            count = rng.randint(1, 2)
+            blocks = []
+            for _ in range(count):
+                n = rng.randint(32, 2000)
+                blocks.append((n, rng.randint(1, 2 * n), rng.randrange(n), rng.randrange(n)))
+            gap = rng.randint(0, 6)
+            frequency = rng.randrange(256)
+            event = run.sci(subframe, gap, 0, blocks, frequency=frequency)
+            run.transport(event, blocks, 0)
+            run.sync()
+            if event['event'] == m.EVENT_ASSIGNED:
+                pending.append((subframe, gap, frequency, blocks, event))
+        elif pending:
+            start, gap, frequency, blocks, event = pending.pop(rng.randrange(len(pending)))
+            if rng.random() < 0.2:
+                run.crc(event['ident'], event['slot'], rng.randint(0, 1))
+                run.sync()
+                continue
+            paired = run.sci(start + gap, gap, 1, blocks, frequency=frequency)
+            counts = [rng.randint(1, 2 * block[0]) for block in blocks]
+            run.transport(paired, blocks, 1, counts=counts)
+            run.sync()
+        if step % 15 == 14:
+            run.read(m.REG_STATUS)
+            run.read(m.REG_CBR)
+            run.history(rng.randrange(8), rng.randint(1, 4))
+    run.finish()
+
+
+RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
+        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix]
+
+
+def main():
+    for build in RUNS:
+        build()
+
+
+if __name__ == '__main__':
+    main()
