@@ -227,6 +227,12 @@ retransmission takes the identifier of its initial transmission. The
 upstream demapper tags each LLR stream with the identifier, slot and
 combine flag of the tracker event of its SCI.
 
+Because identifiers come round again after 256, every stream and CRC
+result that carries an identifier must reach the block before 255
+further identifiers have been issued. A stream that arrives later can
+find its identifier on another transport block's slot and be combined
+with it.
+
 5.3 Initial SCI
 ---------------
 
@@ -295,9 +301,15 @@ A slot is released in four cases:
   releases a held or paired slot (event 6);
 * a core reset, which frees every slot without an event.
 
-A slot is streaming from the first beat of a stream that owns it (5.7)
-until that stream's last output beat has left. A release by CRC or expiry
-that falls while the slot is streaming takes effect when streaming ends.
+A slot is streaming while any stream that owns it (5.7) is between its
+ownership check and its last output beat. Several streams of one
+transport block can be in flight at once (a retransmission right behind
+its initial, or consecutive code blocks), so streaming ends when the last
+of them has left. The ownership check and the start of streaming happen
+in one cycle, and a release decided in that cycle is deferred. A release
+by CRC or expiry that falls while the slot is streaming takes effect when
+streaming ends. A slot is released once: the first cause is reported, and
+a later cause adds no event.
 
 5.7 Ownership of a stream
 -------------------------
@@ -427,12 +439,18 @@ sent.
 
 Without back-pressure the combiner accepts one beat a cycle. A beat whose
 indices cross N, or which splits at L(r) (6.5), takes one more cycle, and
-``llr_in_tready`` is low for that cycle. ``llr_out`` back-pressure stops the
-input before any beat is lost. The latency from a beat taken at ``llr_in``
-to its first output beat at ``llr_out`` is at most 8 core cycles without
-back-pressure. The first beat of a stream that owns its slot may wait up
-to two more cycles while its first soft-buffer words are read, with
-``llr_in_tready`` low.
+a beat that does both takes two more. ``llr_in_tready`` is low for those
+cycles. The first beat of a stream that owns its slot may wait up to two
+more cycles while its first soft-buffer words are read, and so may a
+stream that follows a stream of the same slot and code block. After the
+last beat of a retransmission stream that owns its slot, no beat is taken
+until its tail run, if any, has left ``llr_out``. ``llr_out``
+back-pressure stops the input before any beat is lost.
+
+Without contention, the latency from a beat taken at ``llr_in`` to its
+first output beat taken at ``llr_out`` is at most 8 core cycles. A beat
+is without contention when ``llr_out_tready`` is high and none of the
+three beats ahead of it in its stream took an extra cycle.
 
 7. Report packets
 =================
