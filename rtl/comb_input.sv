@@ -1,0 +1,205 @@
+// ----------------------------------------------------------------------
+// comb_input.sv    LLR input port register and parameter queue
+// ----------------------------------------------------------------------
+
+module comb_input (
+  input  logic         core_clk,
+  input  logic         core_rst,
+  input  logic         scan_en,
+
+  input  logic         llr_in_tvalid,
+  output logic         llr_in_tready,
+  input  logic [95:0]  llr_in_tdata,
+  input  logic [19:0]  llr_in_tuser,
+  input  logic         llr_in_tlast,
+
+  input  logic [7:0]   slot_busy,
+  input  logic [63:0]  slot_owner,
+  input  logic [15:0]  slot_blocks,
+  input  logic [7:0]   slot_large,
+  input  logic [23:0]  slot_second,
+  input  logic [67:0]  param_data,
+  output logic [2:0]   param_slot,
+  output logic [1:0]   param_block,
+  output logic         stream_begin,
+  output logic [2:0]   stream_begin_slot,
+
+  input  logic         tail_busy,
+
+  output logic         head_valid,
+  input  logic         head_pop,
+  output logic [95:0]  head_data,
+  output logic [19:0]  head_user,
+  output logic         head_last,
+  output logic         head_first,
+  output logic         head_own,
+  output logic [2:0]   head_second,
+  output logic [67:0]  head_param,
+  output logic [14:0]  head_length_less_shift,
+  output logic [15:0]  head_stored_less_shift
+);
+
+  localparam int WIDTH = 96 + 20 + 1 + 1 + 1 + 3 + 68 + 15 + 16;
+
+  // ----------------------------------------------------------------------
+  // Port register
+  // ----------------------------------------------------------------------
+
+  logic         pin_valid;
+  logic [95:0]  pin_data;
+  logic [19:0]  pin_user;
+  logic         pin_last;
+  logic         pin_clock;
+  logic         after_last;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      pin_valid <= 1'b0;
+    else
+      pin_valid <= llr_in_tvalid & llr_in_tready;
+  end
+
+  clock_gate u_pin_gate (
+    .clk         (core_clk),
+    .enable      (llr_in_tready),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clock)
+  );
+
+  always_ff @(posedge pin_clock) begin
+    pin_data <= llr_in_tdata;
+    pin_user <= llr_in_tuser;
+    pin_last <= llr_in_tlast;
+  end
+
+  // The beat after a tlast beat starts a new stream
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      after_last <= 1'b1;
+    else if (pin_valid)
+      after_last <= pin_last;
+  end
+
+  // ----------------------------------------------------------------------
+  // Ownership check and parameter read
+  // ----------------------------------------------------------------------
+
+  logic [7:0]  pin_id;
+  logic [2:0]  pin_slot;
+  logic        pin_combine;
+  logic [1:0]  pin_block;
+  logic        pin_own;
+  logic [14:0] param_length;
+  logic [14:0] param_stored;
+  logic [14:0] param_shift;
+
+  assign pin_id      = pin_user[7:0];
+  assign pin_slot    = pin_user[10:8];
+  assign pin_combine = pin_user[11];
+  assign pin_block   = pin_user[14:13];
+
+  assign pin_own = pin_combine
+                 & slot_busy[pin_slot]
+                 & (slot_owner[8*pin_slot +: 8] == pin_id)
+                 & (pin_block <= slot_blocks[2*pin_slot +: 2]);
+
+  // Only a large block has positions in a second slot
+  logic [2:0] pin_second;
+
+  assign pin_second = slot_large[pin_slot] ? slot_second[3*pin_slot +: 3] : pin_slot;
+
+  assign param_slot  = pin_slot;
+  assign param_block = pin_block;
+
+  assign stream_begin      = pin_valid & after_last & pin_own;
+  assign stream_begin_slot = pin_slot;
+
+  assign param_length = param_data[14:0];
+  assign param_stored = param_data[29:15];
+  assign param_shift  = param_data[67:53];
+
+  // ----------------------------------------------------------------------
+  // Queue of three beats
+  // ----------------------------------------------------------------------
+
+  logic [WIDTH-1:0] queue_entry [3];
+  logic [WIDTH-1:0] queue_write_data;
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [1:0]       queue_count;
+  logic [2:0]       reserved;
+
+  assign queue_write_data = {
+    pin_data,
+    pin_user,
+    pin_last,
+    after_last,
+    pin_own,
+    pin_second,
+    param_data,
+    param_length - param_shift,
+    {1'b0, param_stored} - {1'b0, param_shift}
+  };
+
+  for (genvar k = 0; k < 3; k++) begin : g_queue
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (core_clk),
+      .enable      (pin_valid && write_pointer == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clock)
+      entry <= queue_write_data;
+
+    assign queue_entry[k] = entry;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      queue_count   <= 2'd0;
+    end else begin
+      if (pin_valid)
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+      if (head_pop)
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+      queue_count <= queue_count + 2'(pin_valid) - 2'(head_pop);
+    end
+  end
+
+  assign head_valid = (queue_count != 2'd0);
+
+  assign {
+    head_data,
+    head_user,
+    head_last,
+    head_first,
+    head_own,
+    head_second,
+    head_param,
+    head_length_less_shift,
+    head_stored_less_shift
+  } = queue_entry[read_pointer];
+
+  // ----------------------------------------------------------------------
+  // Ready
+  // ----------------------------------------------------------------------
+
+  // A beat accepted now lands in the queue two edges later, so ready
+  // counts the pin register and the beat that may still arrive.
+  assign reserved = 3'(queue_count) + 3'(pin_valid) + 3'(llr_in_tready) - 3'(head_pop);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      llr_in_tready <= 1'b0;
+    else
+      llr_in_tready <= !tail_busy && (reserved <= 3'd2);
+  end
+
+endmodule
