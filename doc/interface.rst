@@ -449,8 +449,10 @@ back-pressure stops the input before any beat is lost.
 
 Without contention, the latency from a beat taken at ``llr_in`` to its
 first output beat taken at ``llr_out`` is at most 8 core cycles. A beat
-is without contention when ``llr_out_tready`` is high and none of the
-three beats ahead of it in its stream took an extra cycle.
+is without contention when ``llr_out_tready`` is high and neither the beat
+nor any of the three beats ahead of it in its stream took an extra cycle.
+A split beat waits for the soft-buffer port like a beat behind it, so it
+counts as contention too.
 
 7. Report packets
 =================

@@ -251,8 +251,26 @@ class Record:
         self.second = 0
         self.truncated = False
         self.state = 'held'
-        self.streaming = False
+        self.streams = 0
         self.pending = None
+
+
+class Stream:
+    """One code block's stream from its ownership check to its last output beat."""
+
+    def __init__(self, ident, slot, combine, retx, block, record):
+        self.ident = ident
+        self.slot = slot
+        self.combine = combine
+        self.retx = retx
+        self.block = block
+        self.record = record
+        self.offset = 0
+        self.beats = 0
+        self.outputs = []
+        self.extra = {}
+        self.first_tail = None
+        self.end_reports = None
 
 
 # ----------------------------------------------------------------------
@@ -441,10 +459,11 @@ class Model:
             self.event(code, record.owner, subframe, record)
 
     def request_release(self, record, code, subframe):
-        if record.streaming:
-            if record.pending is None:
-                record.pending = (code, subframe)
-        else:
+        # The first cause is kept, and reported once streaming has ended
+        if record.pending is None:
+            record.pending = (code, subframe)
+        if record.streams == 0:
+            code, subframe = record.pending
             self.release(record, code, subframe)
 
     def crc(self, word):
@@ -471,27 +490,33 @@ class Model:
             return record.first, position
         return record.second, position - SLOT_SIZE
 
-    def stream(self, ident, slot, combine, retx, block, beats, source=0, during=None):
-        """One code block's llr_in stream; beats are lists of LLRs (1 to 16).
-
-        Returns the output beats and the indices of the input beats that take
-        an extra cycle. `during` is called while the slot is streaming.
-        """
+    def open_stream(self, ident, slot, combine, retx, block):
+        """Ownership check on the first beat; the slot streams until close_stream."""
         record = self.owner_record(ident, slot, combine, block)
-        outputs = []
-        split_beats = []
         if record is not None:
-            record.streaming = True
-        if during is not None:
-            during()
+            record.streams += 1
+        return Stream(ident, slot, combine, retx, block, record)
 
-        offset = 0
-        for number, llrs in enumerate(beats):
+    def stream_beats(self, stream, beats, source=0):
+        """Input beats of an open stream; beats are lists of LLRs (1 to 16).
+
+        Output beats collect in stream.outputs, and stream.extra maps a beat
+        number to the extra cycles that the beat takes (6.7).
+        """
+        record = stream.record
+        ident = stream.ident
+        block = stream.block
+        retx = stream.retx
+        outputs = stream.outputs
+        for llrs in beats:
+            number = stream.beats
+            offset = stream.offset
+            stream.beats += 1
+            stream.offset += len(llrs)
+            full = (1 << len(llrs)) - 1
             if record is None:
-                mask = (1 << len(llrs)) - 1
-                outputs.append(dict(ident=ident, block=block, offset=offset, mask=mask, tail=0,
+                outputs.append(dict(ident=ident, block=block, offset=offset, mask=full, tail=0,
                                     uncombined=1, lanes=list(llrs), source=source + number))
-                offset += len(llrs)
                 continue
 
             code_block = record.blocks[block]
@@ -517,9 +542,9 @@ class Model:
                     lanes[k] = value
                 else:
                     lanes[k] = llr
-            full = (1 << len(llrs)) - 1
             crosses = indices[0] + len(llrs) > n
-            if stored_mask in (0, full):
+            split = stored_mask not in (0, full)
+            if not split:
                 outputs.append(dict(ident=ident, block=block, offset=offset, mask=full, tail=0,
                                     uncombined=int(stored_mask == 0), lanes=lanes, source=source + number))
             else:
@@ -527,37 +552,41 @@ class Model:
                                     uncombined=0, lanes=lanes, source=source + number))
                 outputs.append(dict(ident=ident, block=block, offset=offset, mask=full & ~stored_mask,
                                     tail=0, uncombined=1, lanes=lanes, source=source + number))
-            if crosses or stored_mask not in (0, full):
-                split_beats.append(number)
-            offset += len(llrs)
+            if crosses or split:
+                stream.extra[number] = int(crosses) + int(split)
 
-        first_tail = len(outputs)
-        if record is not None and retx:
-            code_block = record.blocks[block]
+    def close_stream(self, stream):
+        """Tail run and end of streaming; returns the output beats."""
+        record = stream.record
+        outputs = stream.outputs
+        stream.first_tail = len(outputs)
+        if record is not None and stream.retx:
+            code_block = record.blocks[stream.block]
             n = code_block.length
-            for low, high in tail_ranges(code_block.offset, offset, n, code_block.stored):
+            for low, high in tail_ranges(code_block.offset, stream.offset, n, code_block.stored):
                 for start in range(low, high, 16):
                     count = min(16, high - start)
                     lanes = [None] * 16
                     for k in range(count):
                         soft_slot, position = self.soft_cell(record, code_block.base + start + k)
                         lanes[k] = 4 * self.soft[soft_slot][position]
-                    outputs.append(dict(ident=ident, block=block, offset=(code_block.start_rv0 + start) % n,
-                                        mask=(1 << count) - 1, tail=1, uncombined=0, lanes=lanes,
-                                        source=None))
+                    outputs.append(dict(ident=stream.ident, block=stream.block,
+                                        offset=(code_block.start_rv0 + start) % n, mask=(1 << count) - 1,
+                                        tail=1, uncombined=0, lanes=lanes, source=None))
         for beat in outputs:
             beat['last'] = 0
         outputs[-1]['last'] = 1
 
+        stream.end_reports = len(self.reports)
         if record is not None:
-            record.streaming = False
-            if record.pending is not None:
+            record.streams -= 1
+            last_block = stream.block == len(record.blocks) - 1
+            if stream.retx and record.state == 'paired' and last_block and record.pending is None:
+                record.pending = (EVENT_RETX_DONE, 0)
+            if record.streams == 0 and record.pending is not None:
                 code, subframe = record.pending
-                record.pending = None
                 self.release(record, code, subframe)
-            elif retx and record.state == 'paired' and block == len(record.blocks) - 1:
-                self.release(record, EVENT_RETX_DONE, 0)
-        return outputs, split_beats, first_tail
+        return outputs
 
     # History
 

@@ -75,6 +75,35 @@ def main():
     failures += check('share', [block.base for block in record.blocks], [0, 5440, 10880])
     failures += check('stored', [block.stored for block in record.blocks], [5440] * 3)
 
+    # A retransmission right behind its initial, CRC pass while both stream
+    model = m.Model()
+    model.tick(0)
+    block = [m.sci_block(400, 400, 0, 200)]
+    model.sci([m.sci_header(10, 2, 0, 1, 2, 3, 1)] + block)
+    model.sci([m.sci_header(12, 2, 1, 1, 2, 3, 1)] + block)
+    initial = model.open_stream(0, 0, 1, 0, 0)
+    model.stream_beats(initial, [[1] * 16] * 25)
+    retx = model.open_stream(0, 0, 1, 1, 0)
+    model.stream_beats(retx, [[2] * 16] * 10)
+    model.crc(m.crc_word(0, 0, 1))
+    model.close_stream(initial)
+    failures += check('slot kept while the retransmission streams', model.slots[0].state, 'paired')
+    outputs = model.close_stream(retx)
+    failures += check('retransmission combined', outputs[0]['uncombined'], 0)
+    failures += check('retransmission tail', sum(beat['tail'] for beat in outputs), 16)
+    model.tick(20)
+    events = [m.bits(words[0], 59, 56) for kind, words in model.reports if kind == m.REPORT_EVENT]
+    failures += check('events, release once by CRC', events, [m.EVENT_ASSIGNED, m.EVENT_PAIRED, m.EVENT_CRC])
+    failures += check('slot free', model.slots[0].state, 'free')
+
+    # Beat 5 splits at L = 90; beat 6 also crosses N, so it takes two extra cycles
+    model = m.Model()
+    model.tick(0)
+    model.sci([m.sci_header(0, 2, 0, 1, 2, 3, 1), m.sci_block(100, 90, 0, 40)])
+    stream = model.open_stream(0, 0, 1, 0, 0)
+    model.stream_beats(stream, [[0] * 16] * 6 + [[0] * 10])
+    failures += check('extra cycles', stream.extra, {5: 1, 6: 2})
+
     if failures:
         print(f'model self-test: {failures} failed')
         return 1

@@ -3,6 +3,7 @@
 # generate.py    Bench stimulus and expected outputs from the model
 # ----------------------------------------------------------------------
 
+import copy
 import os
 import random
 import sys
@@ -28,6 +29,7 @@ OP_WAIT_FE = 0x11
 OP_SYNC = 0x12
 OP_DRAIN = 0x13
 OP_WAIT_LLR = 0x14
+OP_WAIT_IN = 0x15
 OP_CORE_RESET = 0x20
 OP_CORE_RELEASE = 0x21
 OP_FE_RESET = 0x22
@@ -36,15 +38,23 @@ OP_POWER_UP = 0x24
 OP_CONFIG = 0x30
 OP_TIMED = 0x31
 OP_WATCHDOG = 0x32
+OP_HOLD = 0x33
+OP_LET = 0x34
+OP_MARK = 0x35
 
 QUEUE_SCI = 1
 QUEUE_LLR = 2
 QUEUE_CRC = 4
 QUEUE_FE = 8
 QUEUE_ALL = 15
+LET_FIELD = {QUEUE_SCI: 0, QUEUE_LLR: 1, QUEUE_CRC: 2}
 
 STREAM_LLR = 0x01
 STREAM_REPORT = 0x02
+
+# Outcomes of a release that meets an ownership check
+OUTCOME_OWNED = 1
+OUTCOME_RELEASED = 2
 
 # Settling times. A row is coded within 64 fe cycles of its last beat and
 # then crosses in a few cycles of each clock. A configuration crosses in
@@ -77,6 +87,7 @@ class Run:
         self.config_pending = True
         self.in_stream = False
         self.during_action = None
+        self.report_marks = {}
         self.readies = dict(llr_out=100, report=100, llr_in=100, sci=100, crc=100, fe=100)
         self.op(OP_WATCHDOG, watchdog_us)
         self.config()
@@ -102,13 +113,28 @@ class Run:
     def drain(self, queues):
         self.op(OP_DRAIN, queues)
 
+    def let(self, delays):
+        """Releases held queues, each the given number of cycles from now."""
+        payload = 0
+        for queue, cycles in delays.items():
+            payload |= (queue << 160) | (cycles << (16 * LET_FIELD[queue]))
+        self.op(OP_LET, payload)
+
     def collect(self):
-        for kind, words in self.model.reports[self.reports_taken:]:
+        for number in range(self.reports_taken, len(self.model.reports)):
+            kind, words = self.model.reports[number]
+            after, region = self.report_marks.get(number, (0, 0))
             for k, word in enumerate(words):
                 last = int(k == len(words) - 1)
-                self.report_expect.append((STREAM_REPORT << 248) | (kind << 72) | (last << 64) | word)
+                self.report_expect.append((STREAM_REPORT << 248) | (region << 160) | (after << 128)
+                                          | (kind << 72) | (last << 64) | word)
             self.report_beats[kind] += len(words)
         self.reports_taken = len(self.model.reports)
+
+    def mark_reports(self, first, after, region=0):
+        """Reports from `first` on may leave only once llr_out has sent `after` beats."""
+        for number in range(first, len(self.model.reports)):
+            self.report_marks[number] = (after, region)
 
     def sync(self, queues=QUEUE_ALL, llr=True, kinds=(1, 3, 4, 5)):
         self.collect()
@@ -172,18 +198,25 @@ class Run:
 
     # LLR port
 
-    def stream(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False,
-               zero_count=False, during=None, during_beat=None):
+    def begin(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False,
+              zero_count=False, during=None, during_beat=None, holds=None):
+        """Input beats of one code block's stream; its outputs follow from finish_stream."""
         beats = [llrs[k:k + 16] for k in range(0, len(llrs), 16)]
+        holds = holds or {}
         source = self.llr_beats_in
-        outputs, splits, first_tail = self.model.stream(ident, slot, combine, retx, block, beats, source, during)
+        stream = self.model.open_stream(ident, slot, combine, retx, block)
+        if during is not None:
+            during()
+        self.model.stream_beats(stream, beats, source)
+        stream.source = source
+        stream.measured = measured
 
         if timed:
             self.drain(QUEUE_LLR)
             self.wait_core(24)
             # A stall may show a few cycles before or after its beat is taken
-            most = len(splits)
-            least = sum(1 for k in splits if 1 <= k <= len(beats) - 5)
+            most = sum(stream.extra.values())
+            least = sum(cycles for k, cycles in stream.extra.items() if 1 <= k <= len(beats) - 5)
             self.op(OP_TIMED, len(beats) | (least << 32) | (most << 48))
 
         expect_before = len(self.llr_expect)
@@ -195,30 +228,101 @@ class Run:
             field = 0 if (count == 16 and zero_count) else count
             user = m.llr_in_user(ident, slot, combine, retx, block, field)
             min_out = self.tail_end if number == 0 else 0
-            self.op(OP_LLR, (min_out << 120) | (int(measured) << 117) | (1 << 116 if number == len(beats) - 1 else 0)
-                    | (user << 96) | m.lanes_word(lanes))
+            last = int(number == len(beats) - 1)
+            self.op(OP_LLR, (holds.get(number, 0) << 160) | (min_out << 120) | (int(number == 0) << 118)
+                    | (int(measured) << 117) | (last << 116) | (user << 96) | m.lanes_word(lanes))
         self.llr_beats_in += len(beats)
+        return stream
 
+    def expect_words(self, stream):
+        words = []
         seen = set()
-        for beat in outputs:
+        for beat in stream.outputs:
             word = (STREAM_LLR << 248) | (beat['last'] << 139)
             word |= m.llr_out_user(beat['ident'], beat['block'], beat['offset'], beat['mask'], beat['tail'],
                                    beat['uncombined']) << 96
             word |= m.lanes_word([lane if (beat['mask'] >> k) & 1 else None for k, lane in enumerate(beat['lanes'])])
-            source_index = beat['source'] if beat['source'] is not None else 0xFFFFF
-            word |= source_index << 228
-            if beat['source'] is not None and beat['source'] not in seen:
-                seen.add(beat['source'])
+            source = beat['source']
+            word |= (source if source is not None else 0xFFFFF) << 228
+            if source is not None and source not in seen:
+                seen.add(source)
                 word |= 1 << 226
-            if measured:
-                word |= 1 << 227
-                # A beat taken right behind a split beat waits for it
-                if beat['source'] is not None and not any(0 < beat['source'] - source - k <= 3 for k in splits):
+                # Latency holds only when neither the beat nor the three beats ahead took an extra cycle
+                number = source - stream.source
+                if not any(0 <= number - k <= 3 for k in stream.extra):
                     word |= 1 << 225
-            self.llr_expect.append(word)
-        self.tail_end = len(self.llr_expect) if first_tail < len(outputs) else 0
+            if stream.measured:
+                word |= 1 << 227
+            words.append(word)
+        return words
+
+    def finish_stream(self, stream):
+        self.model.close_stream(stream)
+        self.llr_expect += self.expect_words(stream)
+        self.mark_reports(stream.end_reports, len(self.llr_expect))
+        self.tail_end = len(self.llr_expect) if stream.first_tail < len(stream.outputs) else 0
         self.collect()
-        return outputs
+        return stream.outputs
+
+    def stream(self, ident, slot, combine, retx, block, llrs, **options):
+        return self.finish_stream(self.begin(ident, slot, combine, retx, block, llrs, **options))
+
+    def race(self, port, word, ident, slot, retx, block, llrs, skew=None, after_in=None, after_first=None,
+             ahead=None, **options):
+        """A CRC or tick that meets the ownership check of a stream's first beat.
+
+        Either the stream owns its slot and the release waits for its last
+        output beat, or the release comes first and the stream passes
+        uncombined. The bench takes whichever outcome the first output beat
+        shows and holds the rest of the stream and the release event to it.
+        `ahead` is a stream of the same slot still in flight.
+        """
+        def apply(model):
+            if port == QUEUE_CRC:
+                model.crc(word)
+            else:
+                model.sci_packet([word])
+
+        self.collect()
+        reports_before = len(self.model.reports)
+        released, ahead_copy = copy.deepcopy((self.model, ahead))
+        apply(released)
+        if ahead_copy is not None:
+            released.close_stream(ahead_copy)
+        late = released.open_stream(ident, slot, 1, retx, block)
+        released.stream_beats(late, [llrs[k:k + 16] for k in range(0, len(llrs), 16)], self.llr_beats_in)
+        released.close_stream(late)
+
+        # Both offered at once, the release skew cycles after the first beat
+        if skew is not None:
+            self.op(OP_HOLD, (QUEUE_LLR | port) << 160)
+        elif after_in is not None:
+            self.op(OP_WAIT_IN, after_in)
+        owned = self.begin(ident, slot, 1, retx, block, llrs, during=lambda: apply(self.model), **options)
+        if after_first is not None:
+            self.op(OP_WAIT_IN, owned.source + after_first)
+        self.op(OP_CRC if port == QUEUE_CRC else OP_SCI, word | ((1 << 64) if port == QUEUE_SCI else 0))
+        if skew is not None:
+            self.let({QUEUE_LLR: 10, port: 10 + skew})
+        if ahead is not None:
+            self.finish_stream(ahead)
+        self.model.close_stream(owned)
+        late.source = owned.source
+        late.measured = False
+        assert owned.record is not None and late.record is None, 'race needs an owning stream'
+        if sorted(self.model.reports[reports_before:]) != sorted(released.reports[reports_before:]):
+            raise ValueError(f'{self.name}: the outcomes of a race report differently')
+
+        first = len(self.llr_expect)
+        owned_words = self.expect_words(owned)
+        late_words = self.expect_words(late)
+        for outcome, words in ((OUTCOME_OWNED, owned_words), (OUTCOME_RELEASED, late_words)):
+            for position, word in enumerate(words):
+                self.llr_expect.append(word | (outcome << 223) | (len(owned_words) << 206)
+                                       | (len(late_words) << 190) | (position << 174))
+        self.mark_reports(owned.end_reports, len(self.llr_expect), first + 1)
+        self.tail_end = 0
+        self.collect()
 
     def pending_during(self):
         action = self.during_action
@@ -457,6 +561,21 @@ def run_small_block():
     paired = run.sci(subframe + 5, 4, 1, blocks)
     run.stream(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(900), timed=True)
     run.sync()
+
+    # llr_out held low as a lap comes back to word 0 (beats 8 and 16 of the
+    # initial, 4 and 12 of the retransmission with d = 66), then random
+    # back-pressure over the rest
+    run.config(llr_out=65, llr_in=90)
+    blocks = [(132, 600, 2, 68)]
+    initial_holds = [{7: 2, 15: 1}, {8: 1, 16: 3}, {8: 3, 9: 1}, {6: 4, 17: 2}]
+    retx_holds = [{3: 2, 12: 1}, {4: 1, 11: 3}, {4: 3, 5: 1}, {2: 4, 13: 2}]
+    for number in range(4):
+        start = subframe + 10 + 3 * number
+        event = run.sci(start, 2, 0, blocks)
+        run.stream(event['ident'], event['slot'], 1, 0, 0, run.llrs(600), holds=initial_holds[number])
+        paired = run.sci(start + 2, 2, 1, blocks)
+        run.stream(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(230 + 50 * number), holds=retx_holds[number])
+        run.sync()
     run.read(m.REG_STATUS)
     run.finish()
 
@@ -497,6 +616,79 @@ def run_tail_run():
     run.transport(event, blocks, 0)
     paired = run.sci(233, 3, 1, blocks)
     run.transport(paired, blocks, 1, counts=[1500, 900, 400, 1300])
+    run.sync()
+
+    # d = 56, so the first beat spans words 0 and 1, read after another
+    # slot's traffic. A pass-through stream waits right behind the tail.
+    blocks = [(640, 600, 8, 64)]
+    early = run.sci(240, 6, 0, blocks)
+    run.transport(early, blocks, 0)
+    other = [(900, 900, 31, 481)]
+    between = run.sci(241, 3, 0, other)
+    run.transport(between, other, 0)
+    paired = run.sci(244, 3, 1, other)
+    run.transport(paired, other, 1, counts=[700])
+    run.sync()
+    late = run.sci(246, 6, 1, blocks)
+    plain = [(200, 64, 0, 100)]
+    behind = run.sci(247, 0, 0, plain)
+    run.transport(late, blocks, 1, counts=[400])
+    run.transport(behind, plain, 0)
+    run.sync()
+
+    # Retransmission right behind its initial, llr_out held after the
+    # initial's last beat, and a passed CRC taken once the retransmission has
+    # surely been checked. The release waits for the retransmission's tail.
+    blocks = [(800, 600, 20, 420)]
+    event = run.sci(250, 4, 0, blocks)
+    paired = run.sci(254, 4, 1, blocks)
+    behind = run.sci(255, 0, 0, plain)
+    initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(600), holds={37: 24})
+    retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(500))
+    run.op(OP_WAIT_IN, retx.source + 6)
+    run.op(OP_MARK, 1)
+    run.crc(event['ident'], event['slot'], ordered=False)
+    run.finish_stream(initial)
+    run.finish_stream(retx)
+    run.transport(behind, plain, 0)
+    run.sync()
+
+    # The same with the CRC taken right after the retransmission's first
+    # beat, while llr_out holds the initial's last beats. The CRC may now
+    # come before the ownership check.
+    event = run.sci(256, 4, 0, blocks)
+    paired = run.sci(260, 4, 1, blocks)
+    initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(600), holds={37: 40})
+    word = m.crc_word(event['ident'], event['slot'], 1)
+    run.race(QUEUE_CRC, word, paired['ident'], paired['slot'], 1, 0, run.llrs(500), after_first=1, ahead=initial)
+    run.op(OP_MARK, 2)
+    run.sync()
+
+    # Two code blocks, block 1 right behind block 0 (no tail), and a passed
+    # CRC taken once block 1 has surely been checked
+    blocks = [(400, 450, 3, 203), (420, 500, 11, 221)]
+    event = run.sci(262, 5, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(267, 5, 1, blocks)
+    first = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(420), holds={26: 24})
+    second = run.begin(paired['ident'], paired['slot'], 1, 1, 1, run.llrs(300))
+    run.op(OP_WAIT_IN, second.source + 6)
+    run.op(OP_MARK, 3)
+    run.crc(paired['ident'], paired['slot'], ordered=False)
+    run.finish_stream(first)
+    run.finish_stream(second)
+    run.sync()
+
+    # Block 0 with a tail, CRC taken right after its last beat: block 1
+    # either owns the slot or passes uncombined
+    event = run.sci(270, 5, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(275, 5, 1, blocks)
+    first = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(250))
+    run.finish_stream(first)
+    word = m.crc_word(paired['ident'], paired['slot'], 1)
+    run.race(QUEUE_CRC, word, paired['ident'], paired['slot'], 1, 1, run.llrs(350),
+             after_in=first.source + first.beats)
     run.sync()
     run.read(m.REG_STATUS)
     run.finish()
@@ -603,6 +795,27 @@ def run_stale_slot():
     w = run.sci(332, 2, 0, medium)
     run.stream_with(lambda: run.tick(336), w['ident'], w['slot'], 1, 0, 0, run.llrs(2000))
     run.sync()
+    run.read(m.REG_STATUS)
+
+    # CRC pass, then expiry tick, offered from eight cycles before to three
+    # after the first beat of a stream that owns its slot
+    run.crc(again['ident'], again['slot'], 1)
+    run.config(llr_in=100, crc=100, sci=100)
+    subframe = 340
+    for skew in range(-8, 4):
+        initial = run.sci(subframe, 1, 0, small, frequency=60)
+        word = m.crc_word(initial['ident'], initial['slot'], 1)
+        run.race(QUEUE_CRC, word, initial['ident'], initial['slot'], 0, 0, run.llrs(300), skew=skew)
+        run.sync()
+        subframe += 1
+    for skew in range(-8, 4):
+        initial = run.sci(subframe, 2, 0, small, frequency=70)
+        run.transport(initial, small, 0)
+        paired = run.sci(subframe + 2, 2, 1, small, frequency=70)
+        word = m.tick_packet(subframe + 4)
+        run.race(QUEUE_SCI, word, paired['ident'], paired['slot'], 1, 0, run.llrs(250), skew=skew)
+        run.sync()
+        subframe += 5
     run.read(m.REG_STATUS)
     run.finish()
 
