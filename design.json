@@ -13,6 +13,7 @@
     "rtl/hist.sv",
     "rtl/sci_track.sv",
     "rtl/ctrl.sv",
+    "rtl/comb_beat.sv",
     "rtl/comb_input.sv",
     "rtl/comb_issue.sv",
     "rtl/comb_lanes.sv",
@@ -24,16 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "fe_clk", "period_ns": 2.034, "target_ns": 2.034}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 2.034,
+      "target_ns": 2.034
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fe_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pssch_tb",
-    "files": ["tb/pssch_tb.sv"],
+    "files": [
+      "tb/pssch_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
@@ -51,9 +74,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/pssch.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/pssch_func.sdc"]},
-  "goal": {"figure": "bench_combine_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/pssch_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_combine_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

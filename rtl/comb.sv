@@ -43,8 +43,11 @@ module comb #(
   // Input port and parameter queue
   // ----------------------------------------------------------------------
 
-  logic         tail_busy;
   logic         tail_done;
+  logic         tail_none;
+  logic         stream_release;
+
+  assign stream_release = tail_done | tail_none;
   logic         head_valid;
   logic         head_pop;
   logic [95:0]  head_data;
@@ -54,8 +57,8 @@ module comb #(
   logic         head_own;
   logic [2:0]   head_second;
   logic [67:0]  head_param;
-  logic [14:0]  head_length_less_shift;
-  logic [15:0]  head_stored_less_shift;
+  logic [14:0]  head_to_wrap;
+  logic [15:0]  head_to_stored;
 
   comb_input u_input (
     .core_clk               (core_clk),
@@ -76,7 +79,7 @@ module comb #(
     .param_block            (param_block),
     .stream_begin           (stream_begin),
     .stream_begin_slot      (stream_begin_slot),
-    .tail_busy              (tail_busy),
+    .stream_release         (stream_release),
     .head_valid             (head_valid),
     .head_pop               (head_pop),
     .head_data              (head_data),
@@ -86,8 +89,8 @@ module comb #(
     .head_own               (head_own),
     .head_second            (head_second),
     .head_param             (head_param),
-    .head_length_less_shift (head_length_less_shift),
-    .head_stored_less_shift (head_stored_less_shift)
+    .head_to_wrap           (head_to_wrap),
+    .head_to_stored         (head_to_stored)
   );
 
   // ----------------------------------------------------------------------
@@ -131,10 +134,9 @@ module comb #(
     .head_own               (head_own),
     .head_second            (head_second),
     .head_param             (head_param),
-    .head_length_less_shift (head_length_less_shift),
-    .head_stored_less_shift (head_stored_less_shift),
-    .tail_busy              (tail_busy),
-    .tail_done              (tail_done),
+    .head_to_wrap           (head_to_wrap),
+    .head_to_stored         (head_to_stored),
+    .tail_none              (tail_none),
     .op_valid               (op_valid),
     .op_take                (op_take),
     .op_access              (op_access),
@@ -210,8 +212,10 @@ module comb #(
   logic [6:0]     insert_window_offset;
   logic [15:0]    insert_lanes;
 
+  localparam int CREDITS = 8;
+
   comb_issue #(
-    .CREDITS (8)
+    .CREDITS (CREDITS)
   ) u_issue (
     .core_clk             (core_clk),
     .core_rst             (core_rst),
@@ -379,7 +383,9 @@ module comb #(
   // Output port
   // ----------------------------------------------------------------------
 
-  comb_output u_output (
+  comb_output #(
+    .CREDITS (CREDITS)
+  ) u_output (
     .core_clk         (core_clk),
     .core_rst         (core_rst),
     .scan_en          (scan_en),

@@ -24,7 +24,7 @@ module comb_input (
   output logic         stream_begin,
   output logic [2:0]   stream_begin_slot,
 
-  input  logic         tail_busy,
+  input  logic         stream_release,
 
   output logic         head_valid,
   input  logic         head_pop,
@@ -35,8 +35,8 @@ module comb_input (
   output logic         head_own,
   output logic [2:0]   head_second,
   output logic [67:0]  head_param,
-  output logic [14:0]  head_length_less_shift,
-  output logic [15:0]  head_stored_less_shift
+  output logic [14:0]  head_to_wrap,
+  output logic [15:0]  head_to_stored
 );
 
   localparam int WIDTH = 96 + 20 + 1 + 1 + 1 + 3 + 68 + 15 + 16;
@@ -114,6 +114,24 @@ module comb_input (
   assign stream_begin      = pin_valid & after_last & pin_own;
   assign stream_begin_slot = pin_slot;
 
+  // Ownership of the stream in the pin register
+  logic stream_owned;
+  logic own_now;
+
+  always_ff @(posedge core_clk) begin
+    if (pin_valid && after_last)
+      stream_owned <= pin_own;
+  end
+
+  assign own_now = after_last ? pin_own : stream_owned;
+
+  // Distances to N and L from a stream's first index (d for a retransmission)
+  logic [14:0] start_to_wrap;
+  logic [15:0] start_to_stored;
+
+  assign start_to_wrap   = pin_user[12] ? param_length - param_shift : param_length;
+  assign start_to_stored = pin_user[12] ? {1'b0, param_stored} - {1'b0, param_shift} : {1'b0, param_stored};
+
   assign param_length = param_data[14:0];
   assign param_stored = param_data[29:15];
   assign param_shift  = param_data[67:53];
@@ -122,11 +140,11 @@ module comb_input (
   // Queue of three beats
   // ----------------------------------------------------------------------
 
-  logic [WIDTH-1:0] queue_entry [3];
+  // The head is always entry 0, so the sequencer reads it without a mux
+  logic [WIDTH-1:0] queue_entry [4];
   logic [WIDTH-1:0] queue_write_data;
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
   logic [1:0]       queue_count;
+  logic [1:0]       write_index;
   logic [2:0]       reserved;
 
   assign queue_write_data = {
@@ -137,40 +155,40 @@ module comb_input (
     pin_own,
     pin_second,
     param_data,
-    param_length - param_shift,
-    {1'b0, param_stored} - {1'b0, param_shift}
+    start_to_wrap,
+    start_to_stored
   };
 
+  assign write_index    = queue_count - 2'(head_pop);
+  assign queue_entry[3] = queue_write_data;
+
   for (genvar k = 0; k < 3; k++) begin : g_queue
-    logic entry_clock;
+    logic             entry_clock;
+    logic             write_here;
+    logic             shift_here;
+    logic [WIDTH-1:0] entry;
+
+    assign write_here = pin_valid && write_index == 2'(k);
+    assign shift_here = head_pop && queue_count > 2'(k + 1);
 
     clock_gate u_entry_gate (
       .clk         (core_clk),
-      .enable      (pin_valid && write_pointer == 2'(k)),
+      .enable      (write_here | shift_here),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
-    logic [WIDTH-1:0] entry;
-
     always_ff @(posedge entry_clock)
-      entry <= queue_write_data;
+      entry <= write_here ? queue_write_data : queue_entry[k + 1];
 
     assign queue_entry[k] = entry;
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      queue_count   <= 2'd0;
-    end else begin
-      if (pin_valid)
-        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
-      if (head_pop)
-        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+    if (core_rst)
+      queue_count <= 2'd0;
+    else
       queue_count <= queue_count + 2'(pin_valid) - 2'(head_pop);
-    end
   end
 
   assign head_valid = (queue_count != 2'd0);
@@ -183,9 +201,9 @@ module comb_input (
     head_own,
     head_second,
     head_param,
-    head_length_less_shift,
-    head_stored_less_shift
-  } = queue_entry[read_pointer];
+    head_to_wrap,
+    head_to_stored
+  } = queue_entry[0];
 
   // ----------------------------------------------------------------------
   // Ready
@@ -193,13 +211,34 @@ module comb_input (
 
   // A beat accepted now lands in the queue two edges later, so ready
   // counts the pin register and the beat that may still arrive.
+  logic ready;
+  logic hold;
+  logic hold_release;
+
   assign reserved = 3'(queue_count) + 3'(pin_valid) + 3'(llr_in_tready) - 3'(head_pop);
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
-      llr_in_tready <= 1'b0;
+      ready <= 1'b0;
     else
-      llr_in_tready <= !tail_busy && (reserved <= 3'd2);
+      ready <= (reserved <= 3'd2);
   end
+
+  // Input stops after the last beat of every combining retransmission
+  // until the combiner knows whether a tail run follows, and if so until
+  // it has left llr_out. A stream that does not own its slot is released
+  // from the pin register.
+  assign hold_release = stream_release | (pin_valid & pin_last & !(own_now & pin_user[12]));
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      hold <= 1'b0;
+    else if (hold)
+      hold <= !hold_release;
+    else
+      hold <= llr_in_tvalid & ready & llr_in_tlast & llr_in_tuser[11] & llr_in_tuser[12];
+  end
+
+  assign llr_in_tready = ready & !hold;
 
 endmodule

@@ -2,7 +2,9 @@
 // comb_output.sv    LLR output queue and port register
 // ----------------------------------------------------------------------
 
-module comb_output (
+module comb_output #(
+  parameter int CREDITS = 8
+) (
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         scan_en,
@@ -29,35 +31,33 @@ module comb_output (
   output logic [1:0]   stream_end_block
 );
 
-  // Seven entries and the port register hold the eight credits of the
-  // issue stage, enough for one beat a cycle around the credit loop.
-  localparam int DEPTH   = 7;
-  localparam int POINTER = 3;
-  localparam int WIDTH   = 96 + 43 + 1 + 1 + 3 + 1;
+  // The queue and the port register hold exactly the credits of the
+  // issue stage. The head is always entry 0.
+  localparam int DEPTH = CREDITS - 1;
+  localparam int WIDTH = 96 + 43 + 1 + 1 + 3 + 1;
 
-  logic [WIDTH-1:0]   beat;
-  logic [WIDTH-1:0]   queue [DEPTH];
-  logic [POINTER-1:0] write_pointer;
-  logic [POINTER-1:0] read_pointer;
-  logic [POINTER:0]   count;
+  logic [WIDTH-1:0]                beat;
+  logic [WIDTH-1:0]                queue [DEPTH + 1];
+  logic [DEPTH:0]                  full;
+  logic [DEPTH:0]                  free_first;
 
-  logic               take;
-  logic               load;
-  logic               empty;
-  logic               direct;
-  logic               pop;
-  logic               push;
+  logic                            take;
+  logic                            load;
+  logic                            empty;
+  logic                            direct;
+  logic                            pop;
+  logic                            push;
 
-  logic [WIDTH-1:0]   port;
-  logic               port_stream_end;
-  logic [2:0]         port_slot;
-  logic               port_retx;
+  logic [WIDTH-1:0]                port;
+  logic                            port_stream_end;
+  logic [2:0]                      port_slot;
+  logic                            port_retx;
 
   assign beat = {beat_data, beat_user, beat_last, beat_stream_end, beat_slot, beat_retx};
 
   assign take   = llr_out_tvalid & llr_out_tready;
   assign load   = !llr_out_tvalid | take;
-  assign empty  = (count == '0);
+  assign empty  = !full[0];
   assign direct = load & empty & beat_valid;
   assign pop    = load & !empty;
   assign push   = beat_valid & !direct;
@@ -66,36 +66,48 @@ module comb_output (
   // Queue
   // ----------------------------------------------------------------------
 
+  // Occupancy is kept as a thermometer so that the entry selects are
+  // two gates deep. Entry DEPTH never fills, since the credits stop at
+  // DEPTH entries and the port register.
+  assign queue[DEPTH]      = beat;
+  assign full[DEPTH]       = 1'b0;
+  assign free_first[0]     = !full[0];
+
+  for (genvar k = 1; k <= DEPTH; k++) begin : g_free
+    assign free_first[k] = full[k - 1] & !full[k];
+  end
+
   for (genvar k = 0; k < DEPTH; k++) begin : g_queue
-    logic entry_clock;
+    logic             entry_clock;
+    logic             write_here;
+    logic             shift_here;
+    logic [WIDTH-1:0] entry;
+
+    assign write_here = push & (pop ? free_first[k + 1] : free_first[k]);
+    assign shift_here = pop & full[k + 1];
 
     clock_gate u_entry_gate (
       .clk         (core_clk),
-      .enable      (push && write_pointer == POINTER'(k)),
+      .enable      (write_here | shift_here),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
-    logic [WIDTH-1:0] entry;
-
     always_ff @(posedge entry_clock)
-      entry <= beat;
+      entry <= write_here ? beat : queue[k + 1];
 
     assign queue[k] = entry;
-  end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-    end else begin
-      if (push)
-        write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      if (pop)
-        read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      count <= count + (POINTER + 1)'(push) - (POINTER + 1)'(pop);
+    logic occupied;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst)
+        occupied <= 1'b0;
+      else if (push != pop)
+        occupied <= push ? (full[k] | free_first[k]) : full[k + 1];
     end
+
+    assign full[k] = occupied;
   end
 
   // ----------------------------------------------------------------------
@@ -119,7 +131,7 @@ module comb_output (
   );
 
   always_ff @(posedge port_clock)
-    port <= pop ? queue[read_pointer] : beat;
+    port <= pop ? queue[0] : beat;
 
   assign {llr_out_tdata, llr_out_tuser, llr_out_tlast, port_stream_end, port_slot, port_retx} = port;
 

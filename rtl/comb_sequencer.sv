@@ -16,11 +16,10 @@ module comb_sequencer (
   input  logic         head_own,
   input  logic [2:0]   head_second,
   input  logic [67:0]  head_param,
-  input  logic [14:0]  head_length_less_shift,
-  input  logic [15:0]  head_stored_less_shift,
+  input  logic [14:0]  head_to_wrap,
+  input  logic [15:0]  head_to_stored,
 
-  output logic         tail_busy,
-  input  logic         tail_done,
+  output logic         tail_none,
 
   output logic         op_valid,
   input  logic         op_take,
@@ -68,6 +67,7 @@ module comb_sequencer (
     logic        uncombined;
     logic        last;
     logic        stream_end;
+    logic        decide;
     logic [1:0]  stream;
   } operation_t;
 
@@ -95,8 +95,9 @@ module comb_sequencer (
     logic        first_lap_a;
   } plan_t;
 
-  localparam logic [2:0] STEP_A = 3'b001;
-  localparam logic [2:0] STEP_B = 3'b010;
+  localparam logic [3:0] STEP_A    = 4'b0001;
+  localparam logic [3:0] STEP_B    = 4'b0010;
+  localparam logic [3:0] STEP_IDLE = 4'b1000;
 
   function automatic logic [15:0] thermometer(input logic [4:0] count);
     logic [16:0] wide;
@@ -130,6 +131,8 @@ module comb_sequencer (
   // Beat analysis
   // ----------------------------------------------------------------------
 
+  // The first beat of a stream and a later beat are analysed in parallel
+  // and chosen at the end, to keep the head flag off the long path.
   logic               first;
   logic               retx;
   logic               own;
@@ -137,24 +140,11 @@ module comb_sequencer (
   logic [14:0]        length;
   logic [14:0]        stored;
   logic [7:0]         base;
-  logic [14:0]        shift;
   logic [2:0]         first_slot;
   logic [2:0]         second_slot;
-  logic [14:0]        index_now;
-  logic [14:0]        to_wrap_now;
-  logic signed [15:0] to_stored_now;
   logic               wrapped_now;
   logic [14:0]        offset_now;
-
-  logic               wrap;
-  logic               exact;
-  logic [4:0]         count_a;
-  logic [4:0]         count_b;
-  logic [4:0]         stored_a;
-  logic [4:0]         stored_b;
-  logic [7:0]         word_a;
-  logic [6:0]         end_a;
-  logic [2:0]         steps_now;
+  logic [3:0]         steps_now;
   plan_t              plan_now;
 
   assign first       = head_first;
@@ -164,60 +154,103 @@ module comb_sequencer (
   assign length      = first ? head_param[14:0]  : stream_length;
   assign stored      = first ? head_param[29:15] : stream_stored;
   assign base        = first ? head_param[37:30] : stream_base;
-  assign shift       = first ? head_param[67:53] : stream_shift;
   assign first_slot  = first ? head_user[10:8]   : stream_slot;
   assign second_slot = first ? head_second       : stream_second;
-
-  always_comb begin
-    if (!first) begin
-      index_now     = index;
-      to_wrap_now   = to_wrap;
-      to_stored_now = to_stored;
-    end else if (retx) begin
-      index_now     = shift;
-      to_wrap_now   = head_length_less_shift;
-      to_stored_now = head_stored_less_shift;
-    end else begin
-      index_now     = 15'd0;
-      to_wrap_now   = length;
-      to_stored_now = {1'b0, stored};
-    end
-  end
-
   assign wrapped_now = first ? 1'b0  : wrapped;
   assign offset_now  = first ? 15'd0 : offset;
 
-  // Lanes before and after the wrap at N
-  assign wrap    = (to_wrap_now < 15'(count));
-  assign exact   = (to_wrap_now == 15'(count));
-  assign count_a = wrap ? to_wrap_now[4:0] : count;
-  assign count_b = count - count_a;
+  typedef struct packed {
+    logic [15:0]        lanes_a;
+    logic [15:0]        lanes_b;
+    logic [15:0]        stored_mask;
+    logic [15:0]        unstored_mask;
+    logic [9:0]         tag_a0;
+    logic [9:0]         tag_a1;
+    logic [9:0]         tag_b;
+    logic               two_a;
+    logic [6:0]         offset_a;
+    logic [6:0]         offset_b;
+    logic               first_lap_a;
+    logic [3:0]         steps;
+    logic [14:0]        index_next;
+    logic [14:0]        to_wrap_next;
+    logic signed [15:0] to_stored_next;
+    logic               wrapped_next;
+  } analysis_t;
 
-  // Stored lanes of each part, below L
-  always_comb begin
-    if (to_stored_now <= 16'sd0)
-      stored_a = 5'd0;
-    else if (to_stored_now < 16'(count_a))
-      stored_a = to_stored_now[4:0];
-    else
-      stored_a = count_a;
+  analysis_t begin_beat;
+  analysis_t later_beat;
+  analysis_t beat;
 
-    if (!wrap)
-      stored_b = 5'd0;
-    else if (stored < 15'(count_b))
-      stored_b = stored[4:0];
-    else
-      stored_b = count_b;
-  end
+  comb_beat u_begin (
+    .own            (head_own),
+    .retx           (retx),
+    .count          (count),
+    .length         (head_param[14:0]),
+    .stored         (head_param[29:15]),
+    .base           (head_param[37:30]),
+    .first_slot     (head_user[10:8]),
+    .second_slot    (head_second),
+    .index          (retx ? head_param[67:53] : 15'd0),
+    .to_wrap        (head_to_wrap),
+    .to_stored      (head_to_stored),
+    .wrapped        (1'b0),
+    .lanes_a        (begin_beat.lanes_a),
+    .lanes_b        (begin_beat.lanes_b),
+    .stored_mask    (begin_beat.stored_mask),
+    .unstored_mask  (begin_beat.unstored_mask),
+    .tag_a0         (begin_beat.tag_a0),
+    .tag_a1         (begin_beat.tag_a1),
+    .tag_b          (begin_beat.tag_b),
+    .two_a          (begin_beat.two_a),
+    .offset_a       (begin_beat.offset_a),
+    .offset_b       (begin_beat.offset_b),
+    .first_lap_a    (begin_beat.first_lap_a),
+    .steps          (begin_beat.steps),
+    .index_next     (begin_beat.index_next),
+    .to_wrap_next   (begin_beat.to_wrap_next),
+    .to_stored_next (begin_beat.to_stored_next),
+    .wrapped_next   (begin_beat.wrapped_next)
+  );
+
+  comb_beat u_later (
+    .own            (stream_own),
+    .retx           (retx),
+    .count          (count),
+    .length         (stream_length),
+    .stored         (stream_stored),
+    .base           (stream_base),
+    .first_slot     (stream_slot),
+    .second_slot    (stream_second),
+    .index          (index),
+    .to_wrap        (to_wrap),
+    .to_stored      (to_stored),
+    .wrapped        (wrapped),
+    .lanes_a        (later_beat.lanes_a),
+    .lanes_b        (later_beat.lanes_b),
+    .stored_mask    (later_beat.stored_mask),
+    .unstored_mask  (later_beat.unstored_mask),
+    .tag_a0         (later_beat.tag_a0),
+    .tag_a1         (later_beat.tag_a1),
+    .tag_b          (later_beat.tag_b),
+    .two_a          (later_beat.two_a),
+    .offset_a       (later_beat.offset_a),
+    .offset_b       (later_beat.offset_b),
+    .first_lap_a    (later_beat.first_lap_a),
+    .steps          (later_beat.steps),
+    .index_next     (later_beat.index_next),
+    .to_wrap_next   (later_beat.to_wrap_next),
+    .to_stored_next (later_beat.to_stored_next),
+    .wrapped_next   (later_beat.wrapped_next)
+  );
+
+  assign beat = first ? begin_beat : later_beat;
 
   function automatic logic [9:0] word_tag(input logic [7:0] word,
                                           input logic [2:0] first_slot_in,
                                           input logic [2:0] second_slot_in);
     return {word[7] ? second_slot_in : first_slot_in, word[6:0]};
   endfunction
-
-  assign word_a = base + index_now[13:6];
-  assign end_a  = {1'b0, index_now[5:0]} + {2'b00, stored_a};
 
   always_comb begin
     plan_now.data          = head_data;
@@ -230,35 +263,32 @@ module comb_sequencer (
     plan_now.last          = head_last;
     plan_now.decide        = own & retx & head_last;
     plan_now.stream        = first ? stream_number + 2'd1 : stream_number;
-    plan_now.lanes_a       = own ? thermometer(stored_a) : 16'd0;
-    plan_now.lanes_b       = own ? (thermometer(count_a + stored_b) & ~thermometer(count_a)) : 16'd0;
-    plan_now.stored_mask   = plan_now.lanes_a | plan_now.lanes_b;
-    plan_now.unstored_mask = thermometer(count) & ~plan_now.stored_mask;
-    plan_now.tag_a0        = word_tag(word_a, first_slot, second_slot);
-    plan_now.tag_a1        = word_tag(word_a + 8'd1, first_slot, second_slot);
-    plan_now.tag_b         = word_tag(base, first_slot, second_slot);
-    plan_now.two_a         = (end_a > 7'd64);
-    plan_now.offset_a      = {1'b0, index_now[5:0]};
-    plan_now.offset_b      = 7'd0 - {2'b00, count_a};
-    plan_now.first_lap_a   = !retx && !wrapped_now;
+    plan_now.lanes_a       = beat.lanes_a;
+    plan_now.lanes_b       = beat.lanes_b;
+    plan_now.stored_mask   = beat.stored_mask;
+    plan_now.unstored_mask = beat.unstored_mask;
+    plan_now.tag_a0        = beat.tag_a0;
+    plan_now.tag_a1        = beat.tag_a1;
+    plan_now.tag_b         = beat.tag_b;
+    plan_now.two_a         = beat.two_a;
+    plan_now.offset_a      = beat.offset_a;
+    plan_now.offset_b      = beat.offset_b;
+    plan_now.first_lap_a   = beat.first_lap_a;
   end
 
-  assign steps_now = {plan_now.unstored_mask != 16'd0,
-                      plan_now.lanes_b != 16'd0,
-                      plan_now.lanes_a != 16'd0};
+  assign steps_now = beat.steps;
 
   // ----------------------------------------------------------------------
   // Operation of one step
   // ----------------------------------------------------------------------
 
   function automatic operation_t build(input plan_t plan,
-                                       input logic [2:0] step,
-                                       input logic [2:0] remaining,
-                                       input logic no_tail_in);
+                                       input logic [3:0] step,
+                                       input logic [3:0] remaining);
     operation_t operation;
     logic       final_step;
 
-    final_step = (remaining == 3'b000);
+    final_step = (remaining[2:0] == 3'b000);
 
     operation               = '0;
     operation.data          = plan.data;
@@ -268,8 +298,9 @@ module comb_sequencer (
     operation.slot          = plan.slot;
     operation.retx          = plan.retx;
     operation.stream        = plan.stream;
-    operation.last          = final_step & plan.last & (!plan.decide | no_tail_in);
+    operation.last          = final_step & plan.last;
     operation.stream_end    = operation.last & plan.own;
+    operation.decide        = final_step & plan.decide;
 
     case (step)
       STEP_A: begin
@@ -304,8 +335,8 @@ module comb_sequencer (
     return operation;
   endfunction
 
-  function automatic logic [2:0] lowest(input logic [2:0] steps);
-    return steps & (~steps + 3'd1);
+  function automatic logic [3:0] lowest(input logic [3:0] steps);
+    return steps & (~steps + 4'd1);
   endfunction
 
   // ----------------------------------------------------------------------
@@ -390,40 +421,46 @@ module comb_sequencer (
   // ----------------------------------------------------------------------
 
   plan_t       plan;
-  logic [2:0]  pending;
+  logic [3:0]  pending;
   logic        skid_valid;
   logic        advance;
+  logic        deciding;
+  logic        decide_now;
   logic        start_beat;
   logic        start_tail;
-  logic [2:0]  step;
-  logic [2:0]  remaining;
+  logic [3:0]  step;
+  logic [3:0]  remaining;
   logic        emit_now;
   operation_t  next_operation;
 
+  // The tail decision is taken in the cycle after the last step of the
+  // stream leaves, from the stream state after its last beat
+  assign decide_now = advance && deciding && (pending == 4'b0000);
+  assign start_tail = decide_now && !no_tail;
+  assign tail_none  = decide_now && no_tail;
+
   assign advance    = !skid_valid;
-  assign start_beat = advance && !tail_active && (pending == 3'b000) && head_valid;
+  assign start_beat = advance && !tail_active && !deciding && (pending == 4'b0000) && head_valid;
   assign head_pop   = start_beat;
 
   always_comb begin
     next_operation = '0;
     emit_now       = 1'b0;
-    step           = 3'b000;
-    remaining      = 3'b000;
-    start_tail     = 1'b0;
+    step           = 4'b0000;
+    remaining      = 4'b0000;
 
     if (tail_active) begin
       next_operation = tail_operation;
       emit_now       = 1'b1;
-    end else if (pending != 3'b000) begin
+    end else if (pending != 4'b0000) begin
       step           = lowest(pending);
       remaining      = pending & ~step;
-      next_operation = build(plan, step, remaining, no_tail);
-      emit_now       = 1'b1;
-      start_tail     = plan.decide && (remaining == 3'b000) && !no_tail;
-    end else if (head_valid && !plan_now.decide) begin
+      next_operation = build(plan, step, remaining);
+      emit_now       = (step != STEP_IDLE);
+    end else if (head_valid && !deciding) begin
       step           = lowest(steps_now);
       remaining      = steps_now & ~step;
-      next_operation = build(plan_now, step, remaining, 1'b1);
+      next_operation = build(plan_now, step, remaining);
       emit_now       = 1'b1;
     end
   end
@@ -457,21 +494,11 @@ module comb_sequencer (
       stream_shift  <= head_param[67:53];
     end
 
-    if (wrap) begin
-      index     <= 15'(count_b);
-      to_wrap   <= length - 15'(count_b);
-      to_stored <= signed'({1'b0, stored}) - signed'(16'(count_b));
-    end else if (exact) begin
-      index     <= 15'd0;
-      to_wrap   <= length;
-      to_stored <= signed'({1'b0, stored});
-    end else begin
-      index     <= index_now + 15'(count);
-      to_wrap   <= to_wrap_now - 15'(count);
-      to_stored <= to_stored_now - signed'(16'(count));
-    end
-    wrapped <= wrapped_now | wrap | exact;
-    offset  <= offset_now + 15'(count);
+    index     <= beat.index_next;
+    to_wrap   <= beat.to_wrap_next;
+    to_stored <= beat.to_stored_next;
+    wrapped   <= beat.wrapped_next;
+    offset    <= offset_now + 15'(count);
   end
 
   always_ff @(posedge core_clk) begin
@@ -493,17 +520,26 @@ module comb_sequencer (
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
-      pending <= 3'b000;
+      pending <= 4'b0000;
     else if (start_beat)
-      pending <= plan_now.decide ? steps_now : remaining;
+      pending <= remaining;
     else if (advance && !tail_active)
       pending <= remaining;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      deciding <= 1'b0;
+    else if (decide_now)
+      deciding <= 1'b0;
+    else if (advance && emit_now && next_operation.decide)
+      deciding <= 1'b1;
   end
 
   // Tail run state
   clock_gate u_tail_gate (
     .clk         (core_clk),
-    .enable      (advance && (start_tail || tail_active)),
+    .enable      (start_tail || (advance && tail_active)),
     .test_enable (scan_en),
     .gated_clk   (tail_clock)
   );
@@ -535,20 +571,12 @@ module comb_sequencer (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst)
       tail_active <= 1'b0;
-      tail_busy   <= 1'b0;
-    end else begin
-      if (advance && start_tail)
-        tail_active <= 1'b1;
-      else if (advance && tail_active && tail_final && !tail_second)
-        tail_active <= 1'b0;
-
-      if (advance && start_tail)
-        tail_busy <= 1'b1;
-      else if (tail_done)
-        tail_busy <= 1'b0;
-    end
+    else if (start_tail)
+      tail_active <= 1'b1;
+    else if (advance && tail_active && tail_final && !tail_second)
+      tail_active <= 1'b0;
   end
 
   // ----------------------------------------------------------------------
@@ -556,6 +584,7 @@ module comb_sequencer (
   // ----------------------------------------------------------------------
 
   operation_t result;
+  operation_t resolved;
   operation_t skid;
   logic       result_valid;
   logic       result_clock;
@@ -593,11 +622,18 @@ module comb_sequencer (
     .gated_clk   (skid_clock)
   );
 
+  // The last step of a retransmission is tlast only when no tail follows
+  always_comb begin
+    resolved            = result;
+    resolved.last       = result.last & (!result.decide | no_tail);
+    resolved.stream_end = result.stream_end & (!result.decide | no_tail);
+  end
+
   always_ff @(posedge skid_clock)
-    skid <= result;
+    skid <= resolved;
 
   assign op_valid = skid_valid || result_valid;
-  assign offered  = skid_valid ? skid : result;
+  assign offered  = skid_valid ? skid : resolved;
 
   assign op_access        = offered.access;
   assign op_update        = offered.update;
