@@ -523,14 +523,18 @@ module meas (
     busy = scaled_present && !scaled_rsrp && code > busy_threshold;
   end
 
+  // Constant slices only: Yosys lowers a variable part-select on the
+  // left-hand side wrongly when read through slang.
   always_ff @(posedge code_clk) begin
-    if (scaled_valid) begin
-      if (scaled_rsrp) begin
-        row_data[16*scaled_subchannel+7 +: 7] <= code;
-      end else begin
-        row_data[16*scaled_subchannel +: 7]  <= code;
-        row_data[16*scaled_subchannel+14]    <= busy;
-        row_data[16*scaled_subchannel+15]    <= scaled_present;
+    for (int s = 0; s < 8; s++) begin
+      if (scaled_valid && scaled_subchannel == 3'(s)) begin
+        if (scaled_rsrp) begin
+          row_data[16*s+7 +: 7] <= code;
+        end else begin
+          row_data[16*s +: 7] <= code;
+          row_data[16*s+14]   <= busy;
+          row_data[16*s+15]   <= scaled_present;
+        end
       end
     end
   end
