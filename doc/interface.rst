@@ -450,7 +450,8 @@ back-pressure stops the input before any beat is lost.
 Without contention, the latency from a beat taken at ``llr_in`` to its
 first output beat taken at ``llr_out`` is at most 8 core cycles. A beat
 is without contention when ``llr_out_tready`` is high and neither the beat
-nor any of the three beats ahead of it in its stream took an extra cycle.
+nor any of the four beats ahead of it in its stream took an extra cycle
+(four beats fit between the pins and the combiner's sequencer).
 A split beat waits for the soft-buffer port like a beat behind it, so it
 counts as contention too.
 

@@ -199,10 +199,16 @@ class Run:
     # LLR port
 
     def begin(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False,
-              zero_count=False, during=None, during_beat=None, holds=None):
-        """Input beats of one code block's stream; its outputs follow from finish_stream."""
+              zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None):
+        """Input beats of one code block's stream; its outputs follow from finish_stream.
+
+        `slot_tags` gives later beats another slot field. The slot is decided
+        on the first beat, so the outputs do not change.
+        """
         beats = [llrs[k:k + 16] for k in range(0, len(llrs), 16)]
         holds = holds or {}
+        slot_tags = slot_tags or {}
+        assert 0 not in slot_tags, 'the first beat names the slot'
         source = self.llr_beats_in
         stream = self.model.open_stream(ident, slot, combine, retx, block)
         if during is not None:
@@ -226,7 +232,7 @@ class Run:
                 self.pending_during()
             count = len(lanes)
             field = 0 if (count == 16 and zero_count) else count
-            user = m.llr_in_user(ident, slot, combine, retx, block, field)
+            user = m.llr_in_user(ident, slot_tags.get(number, slot), combine, retx, block, field)
             min_out = self.tail_end if number == 0 else 0
             last = int(number == len(beats) - 1)
             self.op(OP_LLR, (holds.get(number, 0) << 160) | (min_out << 120) | (int(number == 0) << 118)
@@ -247,10 +253,12 @@ class Run:
             if source is not None and source not in seen:
                 seen.add(source)
                 word |= 1 << 226
-                # Latency holds only when neither the beat nor the three beats ahead took an extra cycle
+                # Latency holds only when neither the beat nor the four beats ahead took an extra cycle.
+                # The first beat of a stream that owns its slot may wait two cycles for its words, so
+                # it and the four beats behind it get those two cycles on top of the limit.
                 number = source - stream.source
-                if not any(0 <= number - k <= 3 for k in stream.extra):
-                    word |= 1 << 225
+                if not any(0 <= number - k <= 4 for k in stream.extra):
+                    word |= 1 << (222 if stream.record is not None and number <= 4 else 225)
             if stream.measured:
                 word |= 1 << 227
             words.append(word)
@@ -580,6 +588,63 @@ def run_small_block():
     run.finish()
 
 
+def word_laps(run, subframe):
+    """Repetition laps over word boundaries, with four slots in flight."""
+    run.config(llr_out=85, report=70, llr_in=95)
+    rng = run.random
+
+    # Lengths of every residue modulo 16, so that later laps and
+    # retransmissions start beats at every lane of a word. Four slots are
+    # filled, their initials sent back to back, then their retransmissions.
+    lengths = [197 + 67 * k for k in range(16)]
+    rng.shuffle(lengths)
+    for group in range(4):
+        pairs = []
+        for k, n in enumerate(lengths[4 * group:4 * group + 4]):
+            start_rv0 = rng.randrange(n)
+            shift = 16 * rng.randrange(n // 16) + rng.randint(9, 15)
+            blocks = [(n, 2 * n + rng.randrange(n), start_rv0, (start_rv0 + shift) % n)]
+            if group == 3:
+                blocks.append((n + 40, n + rng.randrange(n), rng.randrange(n), rng.randrange(n)))
+            event = run.sci(subframe, 3, 0, blocks, frequency=16 * group + k)
+            assert event['event'] == m.EVENT_ASSIGNED
+            pairs.append((blocks, event))
+        for blocks, event in pairs:
+            run.transport(event, blocks, 0)
+        run.sync()
+        retransmissions = []
+        for k, (blocks, _) in enumerate(pairs):
+            paired = run.sci(subframe + 3, 3, 1, blocks, frequency=16 * group + k)
+            assert paired['event'] == m.EVENT_PAIRED
+            counts = [block[0] + rng.randrange(1, block[0]) if k != 3 else block[0] // 2 for block in blocks]
+            retransmissions.append((blocks, paired, counts))
+        for blocks, paired, counts in retransmissions:
+            run.transport(paired, blocks, 1, counts=counts)
+        run.sync()
+        subframe += 4
+        if group == 1:
+            run.config(llr_out=60, llr_in=80)
+
+    # Later beats tagged with another slot. The first beat names the slot
+    # and the check holds to the last beat, so the lanes and the tail run
+    # are those of the stream's own slot.
+    run.config(llr_out=100, llr_in=100)
+    first_blocks = [(700, 900, 13, 389)]
+    other_blocks = [(530, 600, 301, 47)]
+    first = run.sci(subframe, 2, 0, first_blocks, frequency=200)
+    other = run.sci(subframe, 2, 0, other_blocks, frequency=201)
+    run.transport(first, first_blocks, 0)
+    run.transport(other, other_blocks, 0)
+    run.sync()
+    paired = run.sci(subframe + 2, 2, 1, first_blocks, frequency=200)
+    run.stream(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(400), slot_tags={24: other['slot']})
+    run.sync()
+    paired = run.sci(subframe + 2, 2, 1, other_blocks, frequency=201)
+    run.stream(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(250),
+               slot_tags={number: first['slot'] for number in range(1, 16)})
+    run.sync()
+
+
 def run_tail_run():
     run = Run('tail_run', 3)
     run.config(llr_out=60, report=70, llr_in=90)
@@ -690,6 +755,8 @@ def run_tail_run():
     run.race(QUEUE_CRC, word, paired['ident'], paired['slot'], 1, 1, run.llrs(350),
              after_in=first.source + first.beats)
     run.sync()
+    run.read(m.REG_STATUS)
+    word_laps(run, 280)
     run.read(m.REG_STATUS)
     run.finish()
 
@@ -816,6 +883,26 @@ def run_stale_slot():
         run.race(QUEUE_SCI, word, paired['ident'], paired['slot'], 1, 0, run.llrs(250), skew=skew)
         run.sync()
         subframe += 5
+    run.read(m.REG_STATUS)
+
+    # A retransmission whose gap, frequency, mcs or priority differs from
+    # the initial's in one bit is unpaired. The exact one then pairs.
+    key = dict(gap=9, frequency=0xA5, mcs=0x16, priority=5)
+    for field, width in (('gap', 4), ('frequency', 8), ('mcs', 5), ('priority', 3)):
+        for bit in range(width):
+            initial = run.sci(subframe, key['gap'], 0, small, frequency=key['frequency'], mcs=key['mcs'],
+                              priority=key['priority'])
+            near = dict(key)
+            near[field] ^= 1 << bit
+            stray = run.sci(subframe + key['gap'], near['gap'], 1, small, frequency=near['frequency'],
+                            mcs=near['mcs'], priority=near['priority'])
+            paired = run.sci(subframe + key['gap'], key['gap'], 1, small, frequency=key['frequency'],
+                             mcs=key['mcs'], priority=key['priority'])
+            assert initial['event'] == m.EVENT_ASSIGNED and stray['event'] == m.EVENT_UNPAIRED
+            assert paired['event'] == m.EVENT_PAIRED
+            run.crc(initial['ident'], initial['slot'], 1)
+            run.sync()
+            subframe += 1
     run.read(m.REG_STATUS)
     run.finish()
 
@@ -992,6 +1079,24 @@ def run_fe_reset():
     run.history(0, 8)
     run.read(m.REG_STATUS)
     run.read(m.REG_SUBCH)
+
+    # Reset while a new layout reaches the fe domain, one fe cycle later
+    # each time. The set is sent again after the reset, so the next row
+    # always uses the new layout.
+    wide = dict(channels=8, size=6, first=2)
+    narrow = dict(channels=3, size=11, first=9)
+    for delay in range(16):
+        run.write(m.REG_SUBCH, narrow['channels'] | (narrow['size'] << 4) | (narrow['first'] << 10))
+        run.drain(QUEUE_SCI)
+        run.wait_fe(delay)
+        run.fe_reset(first_access=False)
+        run.measured_tick(subframe, **narrow)
+        subframe += 1
+        run.write(m.REG_SUBCH, wide['channels'] | (wide['size'] << 4) | (wide['first'] << 10))
+        run.measured_tick(subframe, **wide)
+        subframe += 1
+    run.history(0, 16)
+    run.read(m.REG_STATUS)
     run.finish()
 
 
