@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 .PHONY: help test sim bench mutants coverage early ci signoff
 
 help:
-	@echo "make test       CI checks: lock, design, bench, mutants, placement, early sign-off"
+	@echo "make test       CI checks: lock, design, bench, mutants, placement, floorplan, early sign-off"
 	@echo "make sim        local bench runs with Verilator"
 	@echo "make model      Murphi models of slot ownership and the write pipeline"
 	@echo "make synth | floorplan | place    flow stages"
@@ -29,7 +29,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) --only mutants -j 8 --out $(BUILD)/signoff/mutants
 
 coverage:
 	$(SIGNOFF) --only coverage --out $(BUILD)/signoff/coverage
@@ -42,14 +42,15 @@ coverage:
 
 -include flow/flow.mk
 
-early: place
-	signoff run $(CONFIG) --early $(BUILD)/flow/results/3_place.odb
+# Constraints and taps on the globally placed design
+early: $(BUILD)/flow/gplace.odb
+	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------
 # CI and sign-off
 # ----------------------------------------------------------------------
 
-test: bench ci-place early
+test: bench mutants ci-place check-floorplan-cases early
 
 signoff:
 	$(SIGNOFF) --out $(BUILD)/signoff/pssch

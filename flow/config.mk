@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------
+# config.mk    ORFS design settings of the pssch block
+# ----------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+KIT_DIR      = $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = pssch
+export DESIGN_NICKNAME = pssch
+
+export VERILOG_FILES       = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(FLOW_DIR)/constraints/pssch_func.sdc
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram7_256x256.lef \
+                         $(KIT_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# Synthesis maps at the slow corner. Placement repairs at slow and fast,
+# with the macros' single typical view in both.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# LVT first gives the flops and clock buffers. This order leaves 11% of
+# the synthesized cells in SLVT, under the 32% limit.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock adder map (FAx1, HAxp5) is slow at this clock, and ABC's
+# area script pushes the SLVT share past the limit.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# The SDC sets its periods through variables, which ORFS can't parse
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# DONT_USE_CELLS and MAKE_TRACKS are set on make's command line
+# (flow.mk), because the platform assigns them after this file.
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Core from the synthesized area (standard cells and macros) at 52%,
+# width to height 1.6:1. The margin is eight rows (8 x 0.27 um) for the
+# pin escapes.
+export CORE_UTILIZATION    = 52
+export CORE_ASPECT_RATIO   = 0.625
+export CORE_MARGIN         = 2.16
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/pins.tcl
+export PIN_ORDER_FILE      = $(FLOW_DIR)/pin_order.cfg
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# The stock macro placer still runs and finds every macro fixed. It is
+# given the same halo as the rows.
+export MACRO_PLACE_HALO    = 2 2
+
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/scripts/place_repair.tcl
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+# Hold repair margin (ps), used from clock tree synthesis on
+export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

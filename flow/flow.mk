@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------
+# flow.mk    Synthesis, floorplan and placement targets
+# ----------------------------------------------------------------------
+
+# Included by the project Makefile, or run alone from the project root:
+#   make -f flow/flow.mk ci-place
+
+FLOW_BUILD   ?= build/flow
+FLOW_CPUS    ?= 0-7
+NUM_CORES    ?= 8
+FLOW_RTL     ?= $(sort $(wildcard rtl/*.sv))
+
+FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/pssch/base
+FLOW_REPORTS  = $(FLOW_BUILD)/reports
+FLOW_SCRIPTS  = flow/scripts
+
+# The platform assigns DONT_USE_CELLS and MAKE_TRACKS after the design
+# settings, so only the command line can set them. DFFHQx4 has no scan
+# twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(abspath flow/config.mk) \
+         WORK_HOME=$(abspath $(FLOW_BUILD)) \
+         NUM_CORES=$(NUM_CORES) \
+         VERILOG_FILES="$(abspath $(FLOW_RTL))" \
+         DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+         MAKE_TRACKS=$(abspath $(FLOW_SCRIPTS)/tracks.tcl)
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+
+# A stage reruns only when the content of its inputs changes. Each
+# stage's .inputs file holds their checksums and the ORFS command line,
+# and is rewritten only when they differ.
+FLOW_SETTINGS = flow/config.mk
+
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SETTINGS) \
+               flow/constraints/pssch_func.sdc
+
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
+                   $(FLOW_SETTINGS) flow/pin_order.cfg \
+                   $(addprefix $(FLOW_SCRIPTS)/,tracks.tcl pins.tcl macro_row.tcl \
+                     macros.tcl scan_swap.tcl pdn.tcl)
+
+GPLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+                $(FLOW_SETTINGS) $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+PLACE_INPUTS = $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS) \
+               $(FLOW_SCRIPTS)/place_repair.tcl
+
+define write_checksums
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(ORFS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+$(FLOW_BUILD)/synth.inputs: flow-force
+	$(call write_checksums,$(SYNTH_INPUTS))
+
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.odb flow-force
+	$(call write_checksums,$(FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/gplace.inputs: $(FLOW_BUILD)/floorplan.odb flow-force
+	$(call write_checksums,$(GPLACE_INPUTS))
+
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/gplace.odb flow-force
+	$(call write_checksums,$(PLACE_INPUTS))
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: synth floorplan gplace place
+
+synth:     $(FLOW_BUILD)/synth.odb
+floorplan: $(FLOW_BUILD)/floorplan.odb
+gplace:    $(FLOW_BUILD)/gplace.odb
+place:     $(FLOW_BUILD)/place.odb $(FLOW_REPORTS)/place_timing.rpt
+
+$(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.inputs
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_synth.odb $@
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	$(ORFS) do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+$(FLOW_BUILD)/gplace.odb: $(FLOW_BUILD)/gplace.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $@
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(FLOW_RESULTS)/3_place.odb $@
+
+# Setup at SS with the committed constraints, derates and uncertainties
+$(FLOW_REPORTS)/place_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/report_timing.tcl
+	@mkdir -p $(@D)
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/report_timing.tcl) \
+	  RUN_LOG_NAME_STEM=report_timing \
+	  CHECK_ODB=$(abspath $<) CHECK_SDC=$(abspath flow/constraints/pssch_func.sdc) \
+	  TIMING_REPORT=$(abspath $@)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+.PHONY: ci-place check-floorplan check-floorplan-cases flow-times
+
+# CI: synthesis, floorplan and global placement, then the constraint,
+# macro and supply checks and the floorplan check
+ci-place: $(FLOW_BUILD)/gplace.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/ci_checks.tcl) \
+	  RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_ODB=$(abspath $<) CHECK_SDC=$(abspath flow/constraints/pssch_func.sdc)
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/ci_checks.tcl) \
+	  RUN_LOG_NAME_STEM=ci_checks_shift CHECK_NAMES_ONLY=1 \
+	  CHECK_ODB=$(abspath $<) CHECK_SDC=$(abspath flow/constraints/pssch_shift.sdc)
+	$(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$<
+
+CHECK_ODB ?= $(FLOW_BUILD)/place.odb
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	  RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) PROJECT_DIR=$(abspath .)
+
+# Each case edits a copy of the placed design and must fail the check
+# with the line in its expected.txt
+check-floorplan-cases: $(FLOW_BUILD)/gplace.odb
+	@for case in tests/cases/floorplan_*; do \
+	  name=$$(basename $$case); \
+	  out=$(FLOW_BUILD)/cases/$$name; \
+	  mkdir -p $$out; \
+	  $(ORFS) run RUN_SCRIPT=$(abspath $$case/edit.tcl) RUN_LOG_NAME_STEM=case_edit \
+	    CHECK_ODB=$(abspath $<) EDITED_ODB=$(abspath $$out)/edited.odb > $$out/edit.log 2>&1 \
+	    || { echo "FAIL $$name: edit did not run"; exit 1; }; \
+	  if $(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$$out/edited.odb > $$out/check.log 2>&1; then \
+	    echo "FAIL $$name: the check passed"; exit 1; \
+	  fi; \
+	  if ! grep -qF -f $$case/expected.txt $$out/check.log; then \
+	    echo "FAIL $$name: expected failure not reported"; exit 1; \
+	  fi; \
+	  echo "PASS $$name"; \
+	done
+
+flow-times:
+	@$(ORFS) elapsed
