@@ -1,0 +1,40 @@
+===========
+Run records
+===========
+
+Each row is a run that decided something. Timing is setup at SS
+(0.63 V, 100 C) with 5% OCV, 10% on the SRAM macros and the
+specification's uncertainties. Before the clock tree, clocks are ideal
+and no hold figure exists. Area is the standard-cell area without taps,
+from the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / fe (ps)
+     - TNS core (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `place-r1 <place-r1.rst>`_
+     - 7345afe
+     - Detailed placement
+     - -39.6 / +533.8
+     - -620
+     - not run (no tree)
+     - not routed (placer's congestion 1.02)
+     - not run
+     - 11,367
+   * - `function-r1 <function-r1.rst>`_
+     - a6adcb1
+     - Bench and mutants on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
