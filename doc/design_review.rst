@@ -7,10 +7,11 @@ only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported the faults that they could show.
 DR-1 to DR-12 come from the review of the plan, and DR-13 to DR-18 from
 the same review of the architecture as changed by the first fixes. Each
-fix is in the block specification or the interface specification. No
-test or run listed below has been made yet, so each is marked planned.
-The run names are those of the verification plan in the block
-specification, section 12.3.
+fix is in the block specification or the interface specification. The
+bench runs are those of the verification plan in the block
+specification, section 12.3, and the result of each test or run is given
+in parentheses. Bench results are from run function-r1 and placement
+results from run place-r1.
 
 The findings are listed below with their fixes and coverage.
 
@@ -30,8 +31,10 @@ The findings are listed below with their fixes and coverage.
        and a one-word write buffer.
      - High
      - Two-word window read one beat ahead, two-word write buffer, and a
-       beat that crosses N split into two cycles.
-     - ``test=small_block``, write-pipeline model (planned)
+       beat that crosses N split into two cycles. The RTL holds the words
+       in a window of four tagged entries in place of the window and write
+       buffer (block specification, section 5.3).
+     - ``test=small_block`` (pass), write-pipeline model (pass)
    * - DR-2
      - TBS 1,032 (N = 3,180) in QPSK with E = 2,160 per transmission.
        Positions 636 to 1,655 are stored from the initial transmission
@@ -39,7 +42,7 @@ The findings are listed below with their fixes and coverage.
      - High
      - The stored indices that the retransmission does not reach are
        sent as a tail run after its last beat.
-     - ``test=tail_run`` (planned)
+     - ``test=tail_run`` (pass)
    * - DR-3
      - After a core reset alone at t = 5,000, the CBR sum restarts at 0
        while t = 5,001 subtracts a row with 6 busy subchannels, and stays
@@ -47,21 +50,21 @@ The findings are listed below with their fixes and coverage.
      - High
      - All rows are written as not sensed after each core reset, and CBR
        is the ratio of running busy and sensed sums.
-     - ``test=core_reset_cbr``, gate simulation from random starts
-       (planned)
+     - ``test=core_reset_cbr`` (pass), gate simulation from random
+       starts (not run)
    * - DR-4
      - Block X frees slot 5 on a CRC pass, block Z takes it, and X's
        retransmission tagged slot 5 with combine adds into Z's copy.
      - Medium
      - The identifier is carried in the stream tag, and a stream that
        does not own its slot passes uncombined without touching it.
-     - ``test=stale_slot``, slot ownership model (planned)
+     - ``test=stale_slot`` (pass), slot ownership model (pass)
    * - DR-5
      - With slots 0, 2, 4 and 6 busy, a large block that needs both slots
        of one macro is refused although four slots are free.
      - Medium
      - A large block takes any two free slots.
-     - ``test=large_block`` (planned)
+     - ``test=large_block`` (pass)
    * - DR-6
      - History indexed by subframe number: after 10,239 the row of
        subframe 0 overwrites subframe 10,000, only 240 subframes old, and
@@ -69,7 +72,7 @@ The findings are listed below with their fixes and coverage.
      - High
      - The row pointer counts ticks modulo 1,000, and requests name rows
        by age.
-     - ``test=subframe_wrap`` (planned)
+     - ``test=subframe_wrap`` (pass)
    * - DR-7
      - After an odd number of rows, an fe reset alone clears one toggle
        and the core side sees a false row. A core reset alone takes the
@@ -77,7 +80,7 @@ The findings are listed below with their fixes and coverage.
      - High
      - Both halves of each crossing are reset when either domain is
        reset, and the configuration is sent again after a reset.
-     - ``test=core_reset_rows``, ``test=fe_reset`` (planned)
+     - ``test=fe_reset`` (pass), ``test=core_reset_rows`` (pass)
    * - DR-8
      - 21,600 16QAM LLRs at a rate near 0.7 give three code blocks of
        N = 15,372. Numbered in one sequence, positions reach about 38,000
@@ -85,23 +88,27 @@ The findings are listed below with their fixes and coverage.
      - High
      - N, E and start positions per code block from the SCI packet, and
        each code block stored in its own share of the slot (DR-14).
-     - ``test=large_block`` (planned)
+     - ``test=large_block`` (pass)
    * - DR-9
      - With 8 register stages, the second half of a beat at 8 lanes
        leaves after 9 cycles, against a limit of 8.
      - Medium
      - 7 stages, with the output register taking the saturated sums of
-       stage 6.
-     - ``FIGURE combine_latency`` of ``test=workload``, LANES = 8 build
-       (planned)
+       stage 6. The combiner as built has 8 register edges and is built
+       for 16 lanes only (block specification, sections 2.1 and 5.2).
+     - ``test=workload``, ``combine_latency`` 8 at 16 lanes (pass). The
+       LANES = 8 check was not run, because ``LANES`` is fixed at 16 and
+       the case no longer arises.
    * - DR-10
      - 1,046 nets leave the channel between a soft-buffer pair. At 65% of the
        vertical tracks the row needs 282 um of a 266 um core.
      - High
      - One write-data bus per pair and the 2:1 read select in the
        channel, giving channels of 14 um and 8 um and a row of 244 um.
-     - First placement and global route, with the congestion map
-       (planned)
+     - Channels of 14 and 8 um at placement, a trial global route
+       without overflow, and cells filling 5% to 33% of the channels
+       before hold buffers (pass). Global route of the final design not
+       run yet.
    * - DR-11
      - Reserved M7 tracks are 0.192 um apart. A strap over both free
        tracks is 0.096 um wide, which needs 0.072 um of spacing, and any
@@ -109,8 +116,9 @@ The findings are listed below with their fixes and coverage.
      - High
      - Single-width M7 supply pins on the free tracks of every 16th
        group, joined to M6 by single V6 cuts.
-     - DRC of the first GDS, floorplan check of the reserved tracks
-       (planned)
+     - M7 tracks 3k removed from the block's routing grid, supply pins
+       on free tracks, and the floorplan check at placement (pass). DRC
+       of a GDS not run yet.
    * - DR-12
      - Gated registers are one ICG delay (60 to 100 ps at SS) later than
        the ungated ``tvalid`` and ``tready`` registers, against a port
@@ -118,21 +126,22 @@ The findings are listed below with their fixes and coverage.
      - Medium
      - Stock tree with the clock wire on M5, a delay cell on the ungated
        port registers' leaf nets, and port skew checked at SS and FF.
-     - Clock check of the first routed run (planned)
+     - Not run yet, since it needs the clock tree.
    * - DR-13
      - A retransmission that never arrives keeps its slot held for ever.
        Eight lost retransmissions in a row leave no slot free.
      - High
      - Each held or paired slot expires at n + gap + margin (margin a
        register, default 4), unless streaming.
-     - ``test=stale_slot``, slot ownership model (planned)
+     - ``test=stale_slot`` with eight lost retransmissions (pass), slot
+       ownership model (pass)
    * - DR-14
      - When the soft buffer overflows, the whole shortfall falls on the
        last code block, while the tail run claims to send every position.
      - Medium
      - Equal shares of whole 64-value words per code block, a truncated
        flag in the event, and a tail run of every stored position.
-     - ``test=large_block``, ``test=tail_run`` (planned)
+     - ``test=large_block`` (pass), ``test=tail_run`` (pass)
    * - DR-15
      - A reset of one domain reaches the other domain's synchronous-reset
        logic asynchronously and can change a register inside its setup
@@ -141,9 +150,8 @@ The findings are listed below with their fixes and coverage.
      - The crossing reset enters the other domain through a two-stage
        synchronizer for assertion and release, and is held by the source
        until acknowledged (``cdc_reset``).
-     - ``test=fe_reset``, ``test=core_reset_rows``, sign-off crossings
-       check
-       (planned)
+     - ``test=fe_reset`` (pass), ``test=core_reset_rows`` (pass), the
+       crossing structure check at sign-off (not run yet)
    * - DR-16
      - After an fe reset alone, the measurement runs on its default
        configuration until the next register write.
@@ -151,7 +159,7 @@ The findings are listed below with their fixes and coverage.
      - The core side sends the configuration whenever the crossing leaves
        reset, and no row is measured before it has arrived and a
        subframe has started.
-     - ``test=fe_reset`` (planned)
+     - ``test=fe_reset`` (pass)
    * - DR-17
      - Nothing ties a row to its tick, so a row that is late by one tick
        is filed against the wrong subframe.
@@ -159,11 +167,11 @@ The findings are listed below with their fixes and coverage.
      - Rows carry their subframe number across the crossing and are filed
        into the open row whose tick had that number. The CBR window
        closes a row three ticks late.
-     - ``test=subframe_wrap`` (planned)
+     - ``test=subframe_wrap`` (pass)
    * - DR-18
      - Without a slot, a block with repetition wrap is decoded from its
        last lap only, since each output supersedes the one before.
      - Medium
      - Output beats carry an uncombined flag. Uncombined LLRs add to
        earlier copies, and stored outputs supersede them.
-     - ``test=registers`` (planned)
+     - ``test=registers`` (pass), ``test=random_mix`` (pass)

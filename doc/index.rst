@@ -13,4 +13,5 @@ Document                                        Contents
 `Interface specification <interface.rst>`_      Ports, packets, registers, resets, outcomes at the ports
 `Integration notes <integration.rst>`_          Pin order, placement in the top, hand-off views, neighbours
 `Design review <design_review.rst>`_            Faults found in review, their fixes and coverage
+`Run records <../runs/index.rst>`_              Runs that decided something, with their figures
 =============================================== ==========================================================

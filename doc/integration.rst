@@ -3,8 +3,8 @@ Naseberry-PSSCH integration notes
 ==========================================
 
 The ``pssch`` block is delivered to the chip top as a hardened macro of
-about 271 um by 171 um (pending the first synthesis), with its pins on all four edges, signal
-routing on M2 to M7 and single-width supply pins on M7. It is delivered
+291.87 um by 184.04 um (run place-r1), with its pins on all four edges,
+signal routing on M2 to M7 and single-width supply pins on M7. It is delivered
 twice: the frozen database of the ``pssch`` sign-off level, and the
 database after the kit-update ECO of the ``pssch_eco`` level. Both have
 the same outline, pins, macros and power grid, so the top can place
@@ -40,9 +40,10 @@ South  West to east,      ``scan_in``, ``scan_en``, ``scan_mode``, ``fe_rst_n``,
        M5                 ``core_clk``, ``core_rst_n``, ``scan_out``
 ====== ================== =====================================================================
 
-The west and east pins lie in the upper half of their edges, beside the
-logic, because the lower half is taken by the macro row. The south pins
-lie in the gap between the history and soft-buffer macros. The pin-order
+The west and east pins lie between 88.16 um and 181.71 um from the south
+edge, beside the logic, because the macro row takes the part below. The
+south pins lie between 87.04 um and 126.71 um from the west edge, in the
+gap between the history and soft-buffer macros (run place-r1). The pin-order
 file of each hand-off gives the layer and position of each pin.
 
 Each port is registered next to its pin. Input and output budgets count
@@ -151,8 +152,10 @@ control processor passes on. It must:
   the last beat and ``llr_in_tlast`` on it.
 * Send the code blocks of a transmission in order, 0 to C - 1, because
   the slot is released after the last code block of the retransmission.
-* Hold a beat while ``llr_in_tready`` is low, which happens during splits
-  and tail runs.
+* Hold a beat while ``llr_in_tready`` is low. That happens during
+  splits, at the start of a stream while its first soft-buffer words are
+  read, and after the last beat of a retransmission with combine = 1
+  until its tail run has been decided or has left ``llr_out``.
 
 A stream whose event gave combine 0 (events 2, 3 and 7) passes through
 uncombined. A stream that is tagged wrongly or sent too late also passes

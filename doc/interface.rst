@@ -443,8 +443,11 @@ a beat that does both takes two more. ``llr_in_tready`` is low for those
 cycles. The first beat of a stream that owns its slot may wait up to two
 more cycles while its first soft-buffer words are read, and so may a
 stream that follows a stream of the same slot and code block. After the
-last beat of a retransmission stream that owns its slot, no beat is taken
-until its tail run, if any, has left ``llr_out``. ``llr_out``
+last beat of a retransmission stream with combine = 1 is taken,
+``llr_in_tready`` is low from the next cycle. It stays low for one cycle
+when the stream does not own its slot. When the stream owns its slot, it
+stays low until the combiner has found that no tail run follows, or
+until the last tail beat has left ``llr_out``. ``llr_out``
 back-pressure stops the input before any beat is lost.
 
 Without contention, the latency from a beat taken at ``llr_in`` to its

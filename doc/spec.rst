@@ -9,14 +9,15 @@ subchannel, keeps a 1,000-subframe sensing history with a running channel
 busy ratio (CBR), pairs the initial transmission of each transport block
 with its blind retransmission, and combines the soft bits of the two
 transmissions ahead of the turbo decoder. It is hardened flat on ASAP7
-with two asynchronous clocks, eight SRAM macros and about 50,000 placed
-cells.
+with two asynchronous clocks, eight SRAM macros and about 81,500 placed
+cells (run place-r1).
 
 What is seen at the ports and registers is specified in the
 *Naseberry-PSSCH interface specification*, and is not repeated here. This
 document gives the design behind it and derives its sizes and budgets.
 Figures marked (est.) are estimates. Figures that need a run which has
-not been made are marked pending.
+not been made are marked pending, and measured figures name the run that
+made them.
 
 
 1. Design
@@ -42,7 +43,7 @@ history rows and CBR reports leave on the north edge.
 -------------
 
 The block is one flat sign-off level, ``pssch`` (top module ``pssch``).
-No partition is hardened below it. At about 50,000 cells and eight macros
+No partition is hardened below it. At about 80,000 cells and eight macros
 a flat run fits the build machine, and a hierarchy would add abstract
 views, flat timing and a split of the IR-drop limit without shortening
 the run. The kit update is taken as an engineering change on the
@@ -53,49 +54,58 @@ signed-off database, with a second sign-off level, ``pssch_eco`` (section
 2. Units
 ========
 
-The block contains the units below. Cell counts are estimates for the
-placed design with scan, and are replaced by the counts of the first
-synthesis (pending).
+The block contains the units below. Flat synthesis does not keep the
+combinational cells of each unit, so the size of a unit is given by its
+flops at the first synthesis (run place-r1). The wrappers' flops are
+counted in the unit that holds them.
 
-=========== ============================== ========= ======================================================= ========================= =============
-Unit        Module                         Clock     Function                                                Macros                    Cells (est.)
-=========== ============================== ========= ======================================================= ========================= =============
-Measurement ``meas``                       fe_clk    Per-RE power, per-subchannel sums, dB codes, row        none                      12,000
-History     ``hist``                       core_clk  1,000-row history, running CBR, row requests            4 x fakeram_256x128       4,000
-SCI tracker ``sci_track``                  core_clk  Pairing, slot table, expiry and release                 none                      5,000
-Combiner    ``comb``                       core_clk  Soft-buffer write, repetition wrap, combining, output   4 x fakeram7_256x256      20,000
-Control     ``ctrl``                       core_clk  Packet parser, register file, report arbiter            none                      6,000
-Crossings   ``row_cdc``, ``cfg_cdc``,      both      Row and configuration transfer, crossing reset          none                      1,000
-            ``cdc_reset``
-Wrappers    ``sbuf_ram``, ``hist_ram``,    both      Macros, ICG cells, synchronizers                        as above                  in the above
-            ``clock_gate``, ``sync_2ff``,
-            ``reset_sync``
-=========== ============================== ========= ======================================================= ========================= =============
+====================== ==================== ========= ===================================================== ========================= =======
+Unit                   Module               Clock     Function                                              Macros                    Flops
+====================== ==================== ========= ===================================================== ========================= =======
+Combiner               ``comb``             core_clk  Soft-buffer write, repetition wrap, combining, output 4 x fakeram7_256x256      5,394
+SCI tracker            ``sci_track``        core_clk  Pairing, slot table, expiry and release               none                      3,323
+Measurement            ``meas``             fe_clk    Per-RE power, per-subchannel sums, dB codes, row      none                      2,367
+History                ``hist``             core_clk  1,000-row history, running CBR, row requests          4 x fakeram_256x128       387
+Row crossing           ``row_cdc``          both      Row transfer from fe_clk to core_clk                  none                      294
+Control                ``ctrl``             core_clk  Packet parser, register file, report arbiter          none                      254
+Configuration crossing ``cfg_cdc``          both      Configuration transfer from core_clk to fe_clk        none                      107
+Crossing reset         ``cdc_reset``        both      Reset of both crossing halves                         none                      18
+Reset synchronizers    ``reset_sync`` (2)   both      Release of each domain reset                          none                      4
+Wrappers               ``sbuf_ram``,        both      Macros, ICG cells, synchronizers                      as above                  in units
+                       ``hist_ram``,
+                       ``clock_gate``,
+                       ``sync_2ff``
+====================== ==================== ========= ===================================================== ========================= =======
 
-The combiner is the hardest unit and is written first, after the model
-of its write pipeline (section 12.2). The SCI tracker is the only unit
-that is mainly control.
+The first synthesis gave 80,338 cells, among them 12,151 flops and 121
+clock gates, and 10,083 um2 of standard cells (run place-r1). The cell
+count stands about 60% above the 50,000 cells of the plan. The excess is
+set by the function and not by the lane count. The largest items are the
+tracker's code-block parameter table (32 entries of 68 bits) with its
+32:1 read select, and the combiner's four-entry window and seven-entry
+output queue (section 5.3).
+
+The combiner is the hardest unit and was written after the model of its
+write pipeline (section 12.2). The SCI tracker is the only unit that is
+mainly control.
 
 2.1 Sizing parameter
 --------------------
 
 The block has one sizing parameter, ``LANES``, the number of combiner
-lanes.
+lanes. Its value is given below.
 
-=========== ======== ========== ============================================
-Parameter   Planned  Accepted   Status
-=========== ======== ========== ============================================
-``LANES``   16       8 or 16    Pending, confirmed at the first synthesis
-=========== ======== ========== ============================================
+=========== ======== =============================================================
+Parameter   Value    Reason
+=========== ======== =============================================================
+``LANES``   16       The locked goal of 1,400 cycles needs 16 LLRs a cycle
+=========== ======== =============================================================
 
-The ports stay 16 LLRs wide at either value. A beat of 16 LLRs takes
-16/``LANES`` cycles in the combiner, and ``LANES`` must divide 16. With 8
-lanes the combiner accepts a beat every second cycle, the latency rises
-from 7 to 8 cycles, and a 21,600-LLR retransmission takes about 2,700
-cycles in place of 1,350. Note that the locked throughput goal of 1,400
-cycles is stated for 16 lanes, so 8 lanes would leave that goal open. The
-value is kept at 16 unless the combiner misses 909 ps at the first
-synthesis.
+A 21,600-LLR retransmission takes about 1,350 cycles at 16 lanes and
+would take about 2,700 cycles at 8, which leaves the locked goal open.
+The combiner is built for 16 lanes only, and ``LANES`` = 8 does not build
+a working combiner. The parameter is kept on the top module, and the
+ports are 16 LLRs wide.
 
 
 3. Clocks, resets and modes
@@ -193,10 +203,11 @@ Each 256-bit word holds 64 stored values of 4 bits. Slot k uses 128 words
 sections 5.1 and 6.3. The macros are used in two pairs, ``u_sbuf0`` with
 ``u_sbuf1`` and ``u_sbuf2`` with ``u_sbuf3``. Both macros of a pair take
 one common write-data bus, and each macro has a separate address, enable
-and write enable. The pair's read data is registered next to the macros
-and reduced to one 256-bit bus by a 2:1 select, so at most one word a
-cycle returns from each pair. The combiner needs one read and one write
-at most in any cycle, and the pairing costs no throughput.
+and write enable. The read data of a pair passes a 2:1 select and is
+registered in the pair's channel, one 256-bit register for each pair, so
+at most one word a cycle returns from each pair. The combiner makes at
+most one read and one write-back in a cycle, on different macros, and the
+pairing costs no throughput.
 
 4.2 History
 -----------
@@ -235,64 +246,90 @@ can be written back without reading values that belong to another.
 5.2 Pipeline
 ------------
 
-The path from ``llr_in`` to ``llr_out`` has 7 register stages at 16
-lanes. Stage 1 captures the beat at the transfer edge, and stage 7 is the
-output register at the east pins. A beat taken at ``llr_in`` on edge T
-leaves on edge T + 7 when ``llr_out_tready`` is high.
+The combiner is counted in register edges from E0, the edge at which a
+beat is taken at ``llr_in``. The register loaded at each edge and the
+work in the cycle before it are listed below.
 
-====== ===================================================================== ==========================================
-Stage  Work                                                                  Binding delay
-====== ===================================================================== ==========================================
-1      Input register at the west pins                                       Port budget (section 11.1)
-2      Stored index, word address and lane offset, coverage (i < L),         Index counter and compare
-       owner check on a first beat, split at N or L, hazard compare
-3      Macro address, enable and write enable, registered by the macro       50 ps macro setup (55 with derate)
-4      Macro read, pair select, read data registered in the channel          218 ps read (240 with derate)
-5      Window select and forwarding, 64-to-16 lane extract                   64:1 value select
-6      Dequantize, add, saturate to 6 bits, requantize to 4 bits,            6-bit add and saturate
-       16-to-64 lane insert into the window
-7      Output register at the east pins, taking the saturated sums of        Wire to the east edge
-       stage 6
-====== ===================================================================== ==========================================
+====== ============================================ ==========================================================
+Edge   Register                                     Work before the edge
+====== ============================================ ==========================================================
+E0     ``llr_in`` pin register                      Input path from the pins (section 11.1)
+E1     Input queue entry                            Ownership check on a first beat, parameter read from the
+                                                    tracker, start distances N - d and L - d
+E2     Sequencer operation register                 Two beat analyses, step choice
+E3     Issue register, macro address and enables    Window tag compare, victim choice, read or write-back,
+                                                    credit check, hazard hold
+E4     Macro read                                   Macro setup, 50 ps (55 with derate)
+E5     Read register of each macro pair             Macro read, 218 ps (240 with derate), pair select
+E6     Extract register                             5:1 word select and forwarding, 64-to-16 rotate, bypass
+E7     ``llr_out`` pin register, requantized values Dequantize, add, saturate to 6 bits, requantize to 4 bits
+E8     Window entries                               16-to-64 insert
+====== ============================================ ==========================================================
 
-The output register takes the sums of stage 6 directly, so that
-requantization and the lane insert run beside the output path and add no
-stage. With 8 lanes the second half of a beat leaves one cycle after the
-first, and the latency is 8 cycles.
+A beat without contention is taken at ``llr_in`` on E0 and at
+``llr_out`` on E8, a latency of 8 cycles. The insert of E8 runs beside
+the output transfer and adds no cycle.
+
+The input queue holds three beats, and its head is always entry 0, so
+the sequencer reads it without a select. ``llr_in_tready`` is the AND of
+a ready register and the inverse of a hold register. The ready register
+counts the beats in the queue, the beat in the pin register and a beat
+that can still arrive, because a beat taken now enters the queue one
+edge later. The hold register is described in section 5.5.
+
+The sequencer analyses the head beat twice in parallel, once as the
+first beat of a stream taken from the queue and once as a later beat of
+the stream under way, and the right result is chosen at the end. This
+keeps the first-beat flag off the long path. It then chooses the step of
+the cycle: A and B (the parts of a beat before and after it crosses N),
+an unstored step (the lanes at or beyond L, which leave uncombined), or
+idle.
 
 The stored index is kept as a running counter per stream that wraps at N,
 and no modulo operation is made on the datapath. The distance d of a
 retransmission is computed once by the tracker at pairing.
 
-5.3 Window, write buffer and forwarding
----------------------------------------
+5.3 Window and forwarding
+-------------------------
 
-A beat of 16 stored indices that does not start on a multiple of 16 spans
-two adjacent words. The combiner keeps a window of two words, the current
-word and the next, and reads the next word one beat ahead. At 16 lanes a
-word enters the window every four beats, so reads and write-backs take
-about half of the macro port.
+A beat of 16 stored indices that starts in the last 15 values of a word
+spans two adjacent words. The window holds four word entries, each with
+its tag (macro, slot and word), a valid bit, a dirty bit and an age. At
+E3 the words of an operation are compared with the four tags. A word
+that is held is forwarded from its entry, and a word that is not held is
+read from the macro and taken from the pair's read register. The 5:1
+word select before E6 picks each word from one of the four entries or
+from the read register, under a registered select. If an operation needs
+two words and neither is held, the first is read one cycle ahead and the
+operation waits one cycle at E3.
 
-Words leave the window through a write buffer of two words. Reads take
-the port ahead of write-backs, and the write buffer drains in free
-cycles. A read of a word that is still in the window or in the write
-buffer is served by forwarding from there, and the macro is not read.
-This is the common case on small transport blocks. The smallest has 132
-stored positions (three words), so repetition wrap returns to a word in
-the write pipeline every eight or nine beats, and a buffer of 32 to 64
-positions lies within one word.
+A dirty entry that has not been used for 5 cycles is written back to the
+macro directly from the entry, in a cycle in which that macro is not
+read. An entry is replaced only when it is clean and has not been used
+for 5 cycles, so that every insert into it has landed. The first lap of an initial transmission
+writes without reading, and the values of a word that it does not reach
+are undefined, as the interface specification allows in section 4.1.
 
-The first beat of a stream has no beat ahead of it, and its lanes can
-span two words of one macro. For each code block of a paired slot the
-tracker therefore keeps the address of the first word that the
-retransmission reaches. On the first beat of a retransmission stream,
-that word is read in stage 2, one cycle ahead of the normal read, with
-the owner check of stage 2 as its enable. The second word then takes the
-normal stage-3 read.
+On blocks with N below 48, an operation can revisit positions whose
+insert from the operation two cycles earlier has not yet landed in the
+window. The extract then takes those lanes from the insert in flight
+(the bypass of E6). A new stream on the same slot and code block is held
+at E3 while an update of the previous stream is in the issue or macro
+stage, because the positions that the two share may not have been
+written yet.
 
-The first lap of an initial transmission writes without reading. It
-fills the values of its last word that the lap does not reach with zero,
-so that no unknown value is stored.
+The output queue holds seven beats, and the issue stage keeps eight
+credits, one for each queue entry and one for the ``llr_out`` pin
+register. An operation is issued only with a credit, so back-pressure on
+``llr_out`` never stalls a macro read in flight.
+
+Forwarding is the common case on small transport blocks. The smallest
+has 132 stored positions (three words), so repetition wrap returns to a
+word of the window every eight or nine beats.
+
+After placement the worst core path runs from the window's fill-pair
+select register through its buffer tree and the word select and extract
+into the extract register, at -39.6 ps (run place-r1).
 
 5.4 Splits and output beats
 ---------------------------
@@ -306,28 +343,38 @@ uncombined flag (interface specification, section 6.5).
 The output tag carries a 16-lane mask in place of a count. A beat that
 splits keeps each LLR in its lane and leaves as two beats with
 complementary masks, so no lane rotator is needed on the output path. The
-only rotators are the 64-to-16 extract of stage 5 and the 16-to-64 insert
-of stage 6, which sit after the macro read and are not on the same path
+only rotators are the 64-to-16 extract before E6 and the 16-to-64 insert
+before E8, which sit after the macro read and are not on the same path
 as it.
 
-5.5 Tail run
-------------
+5.5 Tail run and input hold
+---------------------------
 
 When a retransmission stream that owns its slot ends short of N, the
 combiner reads the stored indices that it did not reach and sends them as
-a tail run (interface specification, section 6.6). The tail generator
-uses the same read path, window and stage-7 register as a stream, with
-``llr_in_tready`` held low. It reads one word for each four beats, and a
-tail run leaves at one beat a cycle. The release of the slot after the
-retransmission waits for the last tail beat.
+a tail run (interface specification, section 6.6). The tail run is
+decided in the cycle after the last step of the stream leaves the
+sequencer. It uses the same issue stage, window and output path as a
+stream, reads one word for each four beats and leaves at one beat a
+cycle. The release of the slot after the retransmission waits for the
+last tail beat.
+
+The hold register stops the input while a tail run can still be decided.
+It is set at the edge at which the last beat of a retransmission with
+combine = 1 is taken, and it is cleared when the stream does not own its
+slot, when no tail run follows, or when the last tail beat has left
+``llr_out``.
 
 5.6 Ownership
 -------------
 
-Stage 2 compares the identifier, slot, combine flag and code block of the
-first beat of each stream with the tracker's slot table. A stream that
-does not own its slot passes uncombined and neither reads nor writes the
-soft buffer. The result holds to the last beat of the stream.
+The identifier, slot, combine flag and code block of the first beat of
+each stream are compared with the tracker's slot table in the cycle
+after the beat is taken, and the result enters the input queue at E1
+with the code block's parameters. The streaming count of the slot is
+raised in the same cycle. A stream that does not own its slot passes
+uncombined and neither reads nor writes the soft buffer. The result holds
+to the last beat of the stream.
 
 
 6. SCI tracker
@@ -343,13 +390,21 @@ Field              Bits    Use
 State              2       Free, held or paired
 Owner              8       Transmission identifier
 Expiry             14      Subframe at which the slot is released
-Streaming          1       A stream that owns the slot is in flight
-Release pending    1       A CRC pass or expiry met a streaming slot
+Streams            4       Streams that own the slot and are in flight
+Release pending    1 + 2   A release that waits for streaming to end, cause
 Large, second      1 + 3   Two-slot block and its second slot
 Blocks             2       C - 1
+Truncated          1       Flag of the event
 Pairing key        34      n + gap, gap, frequency, mcs and priority
-Per code block     4 x 55  N, d, L (15 bits each), first word (10 bits)
+Per code block     4 x 68  N, L, start_rv0 and d (15 bits each), base (8
+                           bits, in words)
 ================== ======= ==================================================
+
+The code-block parameters of all slots form a table of 32 entries of 68
+bits. The combiner reads the entry of a beat's slot and code block
+through a 32:1 select in the cycle after the beat is taken (section
+5.2). Streaming is a count, because several streams of one transport
+block can be in flight at once (interface specification, section 5.6).
 
 An SCI packet is handled over its 1 + C beats. Each code block beat gives
 min(E, N) and d = (start_rv2 - start_rv0) mod N. After the last beat the
@@ -367,7 +422,8 @@ Identifiers advance at most once per SCI, and a subframe carries at most
 earliest, which is longer than the longest slot life of 30 subframes (gap
 and margin of 15 each). A stream tagged with a released identifier can
 meet a new owner of the same identifier only when the demapper is more
-than 30 subframes late.
+than 30 subframes late. The upstream units are held to this by the limit
+of the interface specification, section 5.2.
 
 
 7. Measurement chain
@@ -478,37 +534,42 @@ in the same way.
 ------------
 
 The outline follows from the starting utilization of 52% (cells and
-macros over the core) and a width to height of 1.6:1. The standard-cell
-area is an estimate until the first synthesis. The derivation is given
-below.
+macros over the core) and a width to height of 1.6:1, with the
+standard-cell area of the first synthesis (run place-r1). The derivation
+is given below.
 
-================================== ========================= ==============
-Item                               Basis                     Value
-================================== ========================= ==============
-Soft-buffer macros                 4 x 33.25 x 84.00 um      11,172 um2
-History macros                     4 x 16.72 x 84.00 um      5,618 um2
-Standard cells (est.)              About 50,000 cells        6,300 um2
-Core area                          23,090 um2 / 0.52         44,404 um2
-Core width                         sqrt(1.6 x area)          266.5 um
-Core height                        Width / 1.6               166.6 um
-================================== ========================= ==============
+================================== ============================= ==============
+Item                               Basis                         Value
+================================== ============================= ==============
+Soft-buffer macros                 4 x 33.25 x 84.00 um          11,172 um2
+History macros                     4 x 16.72 x 84.00 um          5,618 um2
+Standard cells                     First synthesis               10,083 um2
+Synthesized area                   Cells and macros              26,873 um2
+Core area                          26,873 um2 / 0.52             51,679 um2
+Core width                         sqrt(1.6 x area)              287.55 um
+Core height                        Width / 1.6, in whole rows    179.55 um
+================================== ============================= ==============
 
-The height is 617 rows of 0.27 um. The die adds a margin of 2.16 um on
-each side of the core, which makes it about 270.8 um by 170.9 um, a ratio
-of 1.585. The hold buffers of the macro inputs (section 10.2) and timing
-repair come on top of the cell estimate. Each 10% of added cell area raises the
-utilization by about 1.4 points.
+The height is 665 rows of 0.27 um, and the core of 287.55 um by 179.55
+um gives 52.05% at a ratio of 1.60. The die is 291.87 um by 184.04 um,
+with a margin of 2.16 um on the west, south and east sides and 2.33 um on
+the north side. After placement and repair the cells take 11,367 um2
+and the utilization is 54.5% (run place-r1). The hold buffers of the
+macro inputs (section 10.2) come on top, and each 10% of added cell area
+raises the utilization by about 2 points.
 
 10.2 Macro row and channels
 ---------------------------
 
-Two 84 um macros cannot be stacked in 166.6 um with room for logic
+Two 84 um macros cannot be stacked in 179.55 um with room for logic
 between them, so all eight macros stand in one row along the south edge.
-From west to east, the row holds the two history pairs, a gap for the
-south pins, and the two soft-buffer pairs. The macros of a pair are
-mirrored so that their pin edges (the west edge of the unmirrored macro,
-on M4) face a common channel. The channel holds the pair's read
-registers, the 2:1 read select and the hold buffers of the macro inputs.
+From west to east, the row holds the two history pairs at the west end of
+the core, a gap for the south pins, and the two soft-buffer pairs at the
+east end. Neighbouring pairs abut back to back, where neither macro has
+pins. The macros of a pair are mirrored so that their pin edges (the west
+edge of the unmirrored macro, on M4) face a common channel. The channel
+holds the pair's read register, the 2:1 read select and the hold buffers
+of the macro inputs.
 
 The channel widths are set by the vertical tracks that the buses need.
 The vertical layers give 27.8 tracks a micron on M3 (0.036 um pitch),
@@ -526,19 +587,23 @@ History pair        128 write data, 128 read data, 2 x 8 address, 2 enable,     
 =================== ============================================================= ====== ==========
 
 534 nets need 13.9 um and 278 nets need 7.2 um. The row then takes
-133.0 + 66.9 + 2 x 14 + 2 x 8 = 243.9 um of the 266.5 um core width, and
-the remaining 22.6 um is split between the south pin gap and the two ends
-of the row. Each macro input needs about five hold buffers, since the
-macros need 50 ps of hold. That is about 1,400 buffers in a soft-buffer
-channel, 740 in a history channel and 4,200 in all.
-Signals can also leave over the macros on M5 to M7, since the macro
-obstruction covers only M1 to M4. The channel widths are confirmed at
-the first placement and global route (pending).
+133.0 + 66.9 + 2 x 14 + 2 x 8 = 243.9 um of the 287.55 um core width, and
+the remaining 43.65 um is the south pin gap. Each macro input needs about
+five hold buffers, since the macros need 50 ps of hold. That is about
+1,400 buffers in a soft-buffer channel, 740 in a history channel and
+4,200 in all (est.). Signals can also leave over the macros on M5 to M7,
+since the macro obstruction covers only M1 to M4.
+
+The channel widths held at the first placement (run place-r1). A trial
+global route of that placement, before timing repair, had no overflow,
+and the channels held 5% to 33% of their area in cells before the hold
+buffers. A global route of the final design has not been run.
 
 10.3 Logic band and pin edges
 -----------------------------
 
-The logic band above the macro row is about 80 um tall. The measurement
+The logic band above the macro row is 93.55 um tall, from 88.16 um to
+the top of the core. The measurement
 unit is placed in the west beside the sample pins and above the history,
 the combiner in the centre over the soft buffer, and the tracker and
 control in the north and east. The macro buses then run north in the
@@ -558,8 +623,8 @@ South  Clocks, resets, scan               22     M5, in the gap of the macro row
 
 West and east pins stay beside the logic band, because no port buffer can
 be placed beside a macro. The pins of an edge are spread evenly over its
-span, and the 343 west pins take about one M4 track in five. No signal pin is placed on M7. The pin
-order is given in the integration notes.
+span, and the 343 west pins take about one M4 track in six. No signal
+pin is placed on M7. The pin order is given in the integration notes.
 
 10.4 M7 reserved tracks
 -----------------------
@@ -580,7 +645,7 @@ um and 0.288 um wide) at a pitch of 5.4 um. M5 straps also run over the
 macros, where they reach the macros' M4
 supply pins. The block's supply pins are single-width M7 wires over the
 full height, VDD on track 48m + 1 and VSS on track 48m + 2, which puts a
-pair every 3.072 um (about 87 pairs) on 6% of the free M7 tracks. They
+pair every 3.072 um (about 94 pairs) on 6% of the free M7 tracks. They
 join the M6 straps by single V6 cuts, spaced to meet the deck's V6
 spacing. The top feeds them from M8 and M9, and the block uses neither.
 
@@ -591,8 +656,11 @@ The static drop limit is 3% of the supply on each of VDD and VSS, which
 is 21 mV at the typical corner (0.70 V). The power estimate is 15 mW of
 logic (est.) plus 3 mW for each 256x256 macro and 2 mW for each 256x128
 macro, 35 mW in all, or 50 mA a rail. Spread over their areas, that is
-0.78 uA/um2 over the logic, 1.53 uA/um2 over a soft-buffer macro and 2.03
-uA/um2 over a history macro.
+0.62 uA/um2 over the logic (the core less the macros), 1.53 uA/um2 over a
+soft-buffer macro and 2.03 uA/um2 over a history macro. The logic
+estimate was made for 50,000 cells. Scaled to the 80,338 cells of the
+first synthesis it is about 24 mW (est.), or 0.99 uA/um2, and the total
+is about 44 mW.
 
 The M7 supply pins are fed where the top's M8 straps cross them. The
 block assumes M8 straps of each net at most 30 um apart, and the drop
@@ -612,9 +680,9 @@ M1 and M2 rails between M5 straps            5.4 um               below 0.1 mV
 Total                                                             10.2 mV (1.5%)
 ============================================ ==================== ==============
 
-The budget holds for up to twice the estimated power. The figure is
-pending until the drop analysis runs on the routed block with the
-workload's activity.
+The budget holds for up to twice the estimated power, and so also for
+the scaled estimate. The figure is pending until the drop analysis runs
+on the routed block with the workload's activity.
 
 
 11. Budgets
@@ -672,16 +740,20 @@ A core stage has 909 ps, less 27 ps of uncertainty, about 90 ps of clock
 to output, 35 ps of setup and 30 ps of clock OCV, and 5% of the rest, or
 about 690 ps of logic and wire. That is 12 to 15 gate levels at SS. Each
 stage has one multiplier or wide adder at most, and wide selects are kept
-shallow. The macro read stage uses 240 ps for the derated read, about 30
-ps for the pair select and 35 ps for setup, which leaves about 500 ps for
-the wire from the macro pins to the channel register.
+shallow. The macro read cycle (E4 to E5) uses 240 ps for the derated
+read, about 30 ps for the pair select and 35 ps for setup, which leaves
+about 500 ps for the wire from the macro pins to the channel register.
+
+After placement with ideal clocks, ``core_clk`` has a worst slack of
+-39.6 ps, on the path into the extract register given in section 5.3,
+and ``fe_clk`` has +533.8 ps (run place-r1).
 
 11.3 Latency and throughput
 ---------------------------
 
-The combiner's latency is 7 cycles at 16 lanes (section 5.2), within the
-limit of 8 core cycles from a retransmission LLR in to its combined LLR
-out. At 8 lanes it is 8.
+The combiner's latency is 8 cycles at 16 lanes (section 5.2), which meets
+the limit of 8 core cycles from a retransmission LLR in to its combined
+LLR out.
 
 A 21,600-LLR 16QAM retransmission is 1,350 beats of 16 LLRs, and each
 beat that crosses N or splits at L adds one cycle. The workload uses one
@@ -689,15 +761,26 @@ code block of K = 6,144 (N = 18,444) with E = 21,600 and start positions
 378 (RV0) and 9,601 (RV2). The block is large and is stored up to L =
 16,384, and E above N leaves no tail run. The retransmission crosses N
 once and L once, so its last input beat is taken 1,351 cycles after the
-first and its last output beat 7 cycles later, at 1,358 cycles. The
-locked goal is 1,400 cycles. A case with E below N adds a tail run and is
-not a throughput case.
+first and its last output beat 8 cycles later, at 1,359 cycles. A case
+with E below N adds a tail run and is not a throughput case.
+
+The figures measured by the workload are given below. The measured span
+is one cycle above the count, within the wait at the start of a stream
+that the interface specification allows in section 6.7.
+
+============================ ========== ========== ==================
+Figure                       Limit      Measured   Run
+============================ ========== ========== ==================
+``combine_cycles``           1,400      1,360      function-r1
+``combine_latency``          8          8          function-r1
+============================ ========== ========== ==================
 
 11.4 Cells
 ----------
 
-At most 32% of the standard cells are SLVT. The size check allows 1.5
-times the cell count set in the locked limits.
+At most 32% of the standard cells are SLVT, and the first synthesis had
+11.2% (run place-r1). The size check allows 1.5 times the cell count set
+in the locked limits.
 
 
 12. Verification plan
@@ -706,35 +789,90 @@ times the cell count set in the locked limits.
 12.1 Reference model
 --------------------
 
-A bit-exact reference model is written from the interface specification
-before the RTL. It covers the combiner's arithmetic, stored indices, split
-and tail-run output, the tracker's events and slots, the measurement
-codes, the history with its filing rules, and the CBR code. It gives the
-expected outputs of each bench run.
+The bit-exact reference model (``model/pssch.py``) was written from the
+interface specification before the RTL. It covers the combiner's
+arithmetic, stored indices, split and tail-run output, the tracker's
+events and slots, the measurement codes, the history with its filing
+rules, and the CBR code. The generator ``tests/cases/generate.py`` writes
+the stimulus and expected outputs of each bench run from it.
 
 12.2 Model checks
 -----------------
 
-Two Murphi models are checked before the RTL that they describe, at the
+Two Murphi models were checked before the RTL that they describe, at the
 smallest size at which requests collide. ``make model`` runs them outside
-CI. The slot ownership model covers SCI, stream, CRC, tick and reset
-messages against the slot table, and treats a message that a state does
-not expect as an error. The write-pipeline model follows the combiner
-cycle by cycle with its window, write buffer, forwarding, first-beat read
-and splits. Both check ownership, data, order and deadlock. What they
-find, what they leave out and the decisions they forced are recorded
-here when they have run (pending), and each counterexample becomes a
-bench case.
+CI. The slot ownership model covers SCI, stream, CRC and expiry messages
+against the slot table, and treats a message that a state does not
+expect as an error. The write-pipeline model follows the planned
+combiner cycle by cycle, with a two-word window, a two-word write buffer,
+forwarding, splits, and an extra cycle when an operation needs two words
+that are not buffered. Both check
+ownership, data, order and deadlock. Their sizes and results are given
+below.
+
+===================================== =============================================== ========= ========= ======
+Model                                 Size                                            States    Time      Result
+===================================== =============================================== ========= ========= ======
+Slot ownership (``slot_ownership.m``) 3 slots, 2 live transport blocks, identifiers   229,773   5 to 6 s  pass
+                                      modulo 3, 2 streams in flight
+Write pipeline (``write_pipeline.m``) N = 9, beats of 2 lanes, words of 4 values,     65,301    8 to 9 s  pass
+                                      share cap 6
+===================================== =============================================== ========= ========= ======
+
+The slot ownership model leaves out several code blocks, the event
+encoding, real tick arithmetic and reset. The write-pipeline model leaves
+out the tail run, other slots, large blocks, real 4-bit and 6-bit
+arithmetic, the owner check, latency and ``LANES`` = 8. It also keeps
+the planned window and write buffer, so the four-entry window of the RTL
+(section 5.3), with its replacement and write-back rules, is covered by
+the bench runs only.
+
+The counterexamples that the models found are listed below with the rule
+that now prevents each and the bench run that repeats it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Counterexample
+     - Rule
+     - Test
+   * - An identifier is reused while a stream that carries it is
+       outstanding.
+     - An upstream limit (interface specification, section 5.2).
+     - None drives it.
+   * - With streaming held as one bit, a CRC pass frees a slot while a
+       retransmission right behind its initial is in flight.
+     - Streaming is a count (interface specification, section 5.6).
+     - ``test=tail_run``
+   * - The ownership check and the streaming mark fall in different
+       cycles, and a release slips between them.
+     - Both happen in one cycle (interface specification, section 5.6).
+     - CRC and expiry races in ``test=stale_slot``
+   * - A write-buffer entry is drained while a forward from it is
+       pending.
+     - An entry stays until every operation that counts on it has used
+       it (section 5.3).
+     - The smallest block under back-pressure at the lap return, in
+       ``test=small_block``
+   * - An operation needs two words, and neither is buffered.
+     - One more cycle (interface specification, section 6.7).
+     - d = 56 after other traffic, in ``test=tail_run``
+
+The models also forced three decisions, which the interface
+specification states: pairing needs an exact match of the fields, a slot
+is released once with the first cause reported, and the streams of one
+transport block arrive in order.
 
 12.3 Bench runs
 ---------------
 
 The self-checking testbench is written from the interface specification
-by an engineer other than the RTL's author. It has a watchdog, and its
-runs take at most 40 seconds together. The reference model writes each
-run's stimulus and expected outputs to the test cases, and the testbench
-compares every output beat with them. The runs are listed below. None has
-been run yet, and one of the 12 runs that the bench allows is left free.
+and not from the RTL. It has a watchdog, and its runs take at most 40
+seconds together. It compares every output beat with the expected
+outputs of the test cases. The runs are listed below. All eleven pass on
+the RTL through the sign-off command, in 2 s of CPU time for all of them
+(run function-r1).
 
 .. list-table::
    :header-rows: 1
@@ -749,66 +887,74 @@ been run yet, and one of the 12 runs that the bench allows is left free.
        (first beat taken at ``llr_in`` to last output beat taken at
        ``llr_out``) and ``FIGURE combine_latency`` (the largest
        edge-to-edge latency of a beat). Gives the activity for power.
-     - planned
+     - pass
    * - ``test=small_block``
      - The smallest block (N = 132) over several laps from starts off the
        16-position grid, retransmissions shorter than N, and the cost of
        split beats.
-     - planned
+     - pass
    * - ``test=tail_run``
      - TBS 1,032 in QPSK (N = 3,180, E = 2,160), unreached indices in two
        ranges, a stream right behind a tail run, and the tail of a
        truncated block.
-     - planned
+     - pass
    * - ``test=core_reset_cbr``
      - Core reset alone with a stream and a subframe under way, then CBR
        over the next 110 ticks.
-     - planned
+     - pass
    * - ``test=stale_slot``
      - A stale retransmission into a reused slot, eight retransmissions
        that never come, and CRC passes and expiry that meet a streaming
        slot.
-     - planned
+     - pass
    * - ``test=large_block``
      - Fragmented slots then a large block, three code blocks that store
        more than 16,384 positions, four code blocks, and two initial SCIs
        for the last free slots.
-     - planned
+     - pass
    * - ``test=subframe_wrap``
      - Ticks across subframe 10,239, late, early, duplicate and stray rows,
        a pair across the wrap, and over 1,000 ticks.
-     - planned
+     - pass
    * - ``test=fe_reset``
      - Fe reset alone after odd and even numbers of rows, a reset inside a
        subframe, a configuration write and a reset together, and a reset
        with no traffic.
-     - planned
+     - pass
    * - ``test=core_reset_rows``
      - Core reset alone after odd and even numbers of rows, inside a
        subframe, and a row that crosses before the first tick.
-     - planned
+     - pass
    * - ``test=registers``
      - The register map, out-of-range fields, bad packets, SCIs without a
        slot and their uncombined streams with repetition, all report
        sources under back-pressure, and release events switched off.
-     - planned
+     - pass
    * - ``test=random_mix``
      - Random SCIs, streams, CRC results, ticks, rows and requests with
        random back-pressure on every port.
-     - planned
-   * - LANES = 8 build
-     - The workload and the smallest block at 8 lanes, built outside the
-       bench by the project's simulation script, since the bench does not
-       override parameters.
-     - planned
+     - pass
    * - Scan and four-state
      - A shift simulation through all 8 chains of the scan netlist, and a
        short Icarus simulation in which no control output is unknown
        after reset.
-     - planned
+     - not run
 
 An access in the first cycle after each reset ends is part of each reset
-run.
+run. Gate-level simulation and coverage have not been run. The LANES = 8
+build of the plan was not run, because ``LANES`` is fixed at 16 (section
+2.1) and the case no longer arises.
+
+The mutation check caught 29 of 30 mutants and 20 of 20 control mutants
+(run function-r1). The one survivor (``u_ctrl.tick_settling`` stuck at 1)
+delays SCI packets only while the history or the tracker is busy, and no
+test can tell it apart while the interface specification states no rate
+for the SCI port.
+
+The baseline of the mutation check found that Yosys, reading the RTL
+through slang, lowers a write by a part-select with a variable base
+wrongly, so that every history row lost its codes (run function-r1). The
+RTL therefore writes such fields by constant slices under a decode.
 
 12.4 Sign-off
 -------------
