@@ -178,14 +178,15 @@ module comb #(
   logic           writeback_pair;
   logic           capture_valid;
   logic [1:0]     capture_macro;
+  logic           word_load;
+  logic [2:0]     word_source0;
+  logic [2:0]     word_source1;
   logic           select_valid;
-  logic [2:0]     select_source0;
-  logic [2:0]     select_source1;
   logic [6:0]     select_window_offset;
-  logic           select_fill_pair;
   logic           select_fill_load;
   logic [1:0]     select_fill_entry;
-  logic [1:0]     select_entry0;
+  logic [15:0]    select_bypass_lanes;
+  logic [3:0]     select_bypass_shift;
 
   logic           lane_valid;
   logic           lane_access;
@@ -252,14 +253,15 @@ module comb #(
     .writeback_pair       (writeback_pair),
     .capture_valid        (capture_valid),
     .capture_macro        (capture_macro),
+    .word_load            (word_load),
+    .word_source0         (word_source0),
+    .word_source1         (word_source1),
     .select_valid         (select_valid),
-    .select_source0       (select_source0),
-    .select_source1       (select_source1),
     .select_window_offset (select_window_offset),
-    .select_fill_pair     (select_fill_pair),
     .select_fill_load     (select_fill_load),
     .select_fill_entry    (select_fill_entry),
-    .select_entry0        (select_entry0),
+    .select_bypass_lanes  (select_bypass_lanes),
+    .select_bypass_shift  (select_bypass_shift),
     .lane_valid           (lane_valid),
     .lane_access          (lane_access),
     .lane_update          (lane_update),
@@ -344,14 +346,15 @@ module comb #(
     .writeback_pair       (writeback_pair),
     .capture_valid        (capture_valid),
     .capture_macro        (capture_macro),
+    .word_load            (word_load),
+    .word_source0         (word_source0),
+    .word_source1         (word_source1),
     .select_valid         (select_valid),
-    .select_source0       (select_source0),
-    .select_source1       (select_source1),
     .select_window_offset (select_window_offset),
-    .select_fill_pair     (select_fill_pair),
     .select_fill_load     (select_fill_load),
     .select_fill_entry    (select_fill_entry),
-    .select_entry0        (select_entry0),
+    .select_bypass_lanes  (select_bypass_lanes),
+    .select_bypass_shift  (select_bypass_shift),
     .old_values           (old_values),
     .new_load             (lane_valid & lane_update),
     .new_values           (new_values),

@@ -49,15 +49,18 @@ module comb_issue #(
   output logic         capture_valid,
   output logic [1:0]   capture_macro,
 
+  // Window select, decoded a stage early
+  output logic         word_load,
+  output logic [2:0]   word_source0,
+  output logic [2:0]   word_source1,
+
   // Window select
   output logic         select_valid,
-  output logic [2:0]   select_source0,
-  output logic [2:0]   select_source1,
   output logic [6:0]   select_window_offset,
-  output logic         select_fill_pair,
   output logic         select_fill_load,
   output logic [1:0]   select_fill_entry,
-  output logic [1:0]   select_entry0,
+  output logic [15:0]  select_bypass_lanes,
+  output logic [3:0]   select_bypass_shift,
 
   // Lane arithmetic
   output logic         lane_valid,
@@ -467,20 +470,61 @@ module comb_issue #(
     result_control <= gather_control;
 
   // ----------------------------------------------------------------------
+  // Bypass of the insert still in flight
+  // ----------------------------------------------------------------------
+
+  // The op now in the macro stage reaches the window select when the op
+  // now in the gather stage inserts. Their lane overlap is worked out here
+  // and registered, to keep the offset subtraction off the select path.
+  logic              bypass;
+  logic              bypass_near;
+  logic signed [7:0] lane_shift;
+  logic [47:0]       lanes_padded;
+  logic [4:0]        padded_shift;
+  logic [47:0]       lanes_moved;
+  logic [15:0]       bypass_lanes;
+  logic [15:0]       read_bypass_lanes;
+  logic [3:0]        read_bypass_shift;
+
+  assign bypass = gather_valid
+                & gather_control.update
+                & (gather_control.lanes != 16'd0)
+                & !gather_control.two_words
+                & (macro_control.source0 != SOURCE_FILL)
+                & (macro_control.entry0 == gather_control.entry0);
+
+  assign lane_shift = signed'({macro_control.window_offset[6], macro_control.window_offset})
+                    - signed'({gather_control.window_offset[6], gather_control.window_offset});
+
+  // Lane k takes the insert lane k + lane_shift, when that lies in 0 to 15
+  assign bypass_near  = (lane_shift > -8'sd16) & (lane_shift < 8'sd16);
+  assign lanes_padded = {16'd0, gather_control.lanes, 16'd0};
+  assign padded_shift = 5'(lane_shift) + 5'd16;
+  assign lanes_moved  = lanes_padded >> padded_shift;
+  assign bypass_lanes = (bypass & bypass_near) ? lanes_moved[15:0] : 16'd0;
+
+  always_ff @(posedge read_clock) begin
+    read_bypass_lanes <= bypass_lanes;
+    read_bypass_shift <= lane_shift[3:0];
+  end
+
+  // ----------------------------------------------------------------------
   // Stage outputs
   // ----------------------------------------------------------------------
 
   assign capture_valid = macro_valid & macro_control.read;
   assign capture_macro = macro_control.read_macro;
 
+  assign word_load    = macro_valid;
+  assign word_source0 = macro_control.source0;
+  assign word_source1 = macro_control.source1;
+
   assign select_valid         = read_valid;
-  assign select_source0       = read_control.source0;
-  assign select_source1       = read_control.source1;
   assign select_window_offset = read_control.window_offset;
-  assign select_fill_pair     = read_control.read_macro[1];
   assign select_fill_load     = read_valid & read_control.read;
   assign select_fill_entry    = read_control.fill_entry;
-  assign select_entry0        = read_control.entry0;
+  assign select_bypass_lanes  = read_bypass_lanes;
+  assign select_bypass_shift  = read_bypass_shift;
 
   assign lane_valid      = gather_valid;
   assign lane_access     = gather_control.access;

@@ -16,14 +16,16 @@ module comb_window (
   input  logic          capture_valid,
   input  logic [1:0]    capture_macro,
 
+  input  logic          word_load,
+  input  logic [2:0]    word_source0,
+  input  logic [2:0]    word_source1,
+
   input  logic          select_valid,
-  input  logic [2:0]    select_source0,
-  input  logic [2:0]    select_source1,
   input  logic [6:0]    select_window_offset,
-  input  logic          select_fill_pair,
   input  logic          select_fill_load,
   input  logic [1:0]    select_fill_entry,
-  input  logic [1:0]    select_entry0,
+  input  logic [15:0]   select_bypass_lanes,
+  input  logic [3:0]    select_bypass_shift,
   output logic [63:0]   old_values,
 
   input  logic          new_load,
@@ -37,34 +39,38 @@ module comb_window (
   input  logic [15:0]   insert_lanes
 );
 
-  localparam logic [2:0] SOURCE_FILL = 3'd4;
-
   logic [255:0] entry_data [4];
-  logic [255:0] read_pair  [2];
   logic [255:0] fill_data;
 
   // ----------------------------------------------------------------------
-  // Read capture, one register per macro pair
+  // Read capture
+  // ----------------------------------------------------------------------
+
+  // The macro is chosen here, a cycle ahead of the window select, so that
+  // the fill word leaves a register and no select fans out across the
+  // 256 bits of the window mux.
+  logic         capture_clock;
+  logic [255:0] read_word;
+
+  clock_gate u_capture_gate (
+    .clk         (core_clk),
+    .enable      (capture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  assign read_word = capture_macro[1] ? (capture_macro[0] ? mem_read_data[1023:768] : mem_read_data[767:512])
+                                      : (capture_macro[0] ? mem_read_data[511:256]  : mem_read_data[255:0]);
+
+  always_ff @(posedge capture_clock)
+    fill_data <= read_word;
+
+  // ----------------------------------------------------------------------
+  // Write-back data, one bus per macro pair
   // ----------------------------------------------------------------------
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    logic capture_clock;
     logic [1:0] write_entry;
-
-    clock_gate u_capture_gate (
-      .clk         (core_clk),
-      .enable      (capture_valid && capture_macro[1] == 1'(p)),
-      .test_enable (scan_en),
-      .gated_clk   (capture_clock)
-    );
-
-    logic [255:0] captured;
-
-    always_ff @(posedge capture_clock)
-      captured <= capture_macro[0] ? mem_read_data[512*p + 256 +: 256]
-                                   : mem_read_data[512*p +: 256];
-
-    assign read_pair[p] = captured;
 
     // The macro takes its write data straight from the window entry. An
     // entry chosen for write-back has no insert or fill due for at least
@@ -77,8 +83,6 @@ module comb_window (
     assign mem_write_data[256*p +: 256] = entry_data[write_entry];
   end
 
-  assign fill_data = read_pair[select_fill_pair];
-
   // ----------------------------------------------------------------------
   // Window select and 64-to-16 extract
   // ----------------------------------------------------------------------
@@ -89,9 +93,40 @@ module comb_window (
   logic [511:0] window_rotated;
   logic [8:0]   window_shift;
   logic [63:0]  extracted;
+  logic         word_clock;
 
-  assign word0 = (select_source0 == SOURCE_FILL) ? fill_data : entry_data[select_source0[1:0]];
-  assign word1 = (select_source1 == SOURCE_FILL) ? fill_data : entry_data[select_source1[1:0]];
+  clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  // The word select is decoded one stage early and held in one copy per
+  // quarter of the word, so that no select drives all 256 bits. The keep
+  // attribute on the process stops synthesis from merging the copies.
+  for (genvar g = 0; g < 4; g++) begin : g_quarter
+    logic [4:0] select0;
+    logic [4:0] select1;
+
+    (* keep *)
+    always_ff @(posedge word_clock) begin
+      select0 <= 5'd1 << word_source0;
+      select1 <= 5'd1 << word_source1;
+    end
+
+    assign word0[64*g +: 64] = ({64{select0[0]}} & entry_data[0][64*g +: 64])
+                             | ({64{select0[1]}} & entry_data[1][64*g +: 64])
+                             | ({64{select0[2]}} & entry_data[2][64*g +: 64])
+                             | ({64{select0[3]}} & entry_data[3][64*g +: 64])
+                             | ({64{select0[4]}} & fill_data[64*g +: 64]);
+
+    assign word1[64*g +: 64] = ({64{select1[0]}} & entry_data[0][64*g +: 64])
+                             | ({64{select1[1]}} & entry_data[1][64*g +: 64])
+                             | ({64{select1[2]}} & entry_data[2][64*g +: 64])
+                             | ({64{select1[3]}} & entry_data[3][64*g +: 64])
+                             | ({64{select1[4]}} & fill_data[64*g +: 64]);
+  end
 
   assign window         = {word1, word0};
   assign window_shift   = {select_window_offset, 2'b00};
@@ -103,28 +138,18 @@ module comb_window (
   // ----------------------------------------------------------------------
 
   // On blocks with N below 48 an op can revisit positions that the op
-  // issued two cycles earlier has not yet written into the window.
-  logic [63:0]       new_register;
-  logic              bypass;
-  logic signed [7:0] lane_shift;
-  logic [63:0]       gathered;
+  // issued two cycles earlier has not yet written into the window. The
+  // lanes to take and their rotation come registered from the issue unit.
+  logic [63:0]  new_register;
+  logic [127:0] new_twice;
+  logic [63:0]  new_rotated;
+  logic [63:0]  gathered;
 
-  assign bypass = insert_valid
-                & !insert_two_words
-                & (select_source0 != SOURCE_FILL)
-                & (select_entry0 == insert_entry0);
+  assign new_twice   = {new_register, new_register};
+  assign new_rotated = 64'(new_twice >> {select_bypass_shift, 2'b00});
 
-  assign lane_shift = signed'({select_window_offset[6], select_window_offset})
-                    - signed'({insert_window_offset[6], insert_window_offset});
-
-  always_comb begin
-    gathered = extracted;
-    for (int k = 0; k < 16; k++) begin
-      logic signed [8:0] source_lane;
-      source_lane = 9'(k) + 9'(lane_shift);
-      if (bypass && source_lane >= 0 && source_lane < 16 && insert_lanes[source_lane[3:0]])
-        gathered[4*k +: 4] = new_register[4*source_lane[3:0] +: 4];
-    end
+  for (genvar k = 0; k < 16; k++) begin : g_gather
+    assign gathered[4*k +: 4] = select_bypass_lanes[k] ? new_rotated[4*k +: 4] : extracted[4*k +: 4];
   end
 
   logic gather_clock;
