@@ -5,9 +5,11 @@ Naseberry-PSSCH design review
 The architecture was reviewed before design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported the faults that they could show.
-DR-1 to DR-12 come from the review of the plan, and DR-13 to DR-18 from
-the same review of the architecture as changed by the first fixes. Each
-fix is in the block specification or the interface specification. The
+DR-1 to DR-12 come from the review of the plan, DR-13 to DR-18 from
+the same review of the architecture as changed by the first fixes, and
+DR-19 to DR-26 from the review of the changed combiner and tracker. Each
+fix is in the block specification, the interface specification or the
+integration notes. The
 bench runs are those of the verification plan in the block
 specification, section 12.3, and the result of each test or run is given
 in parentheses. Bench results are from run function-r1 and placement
@@ -175,3 +177,78 @@ The findings are listed below with their fixes and coverage.
      - Output beats carry an uncombined flag. Uncombined LLRs add to
        earlier copies, and stored outputs supersede them.
      - ``test=registers`` (pass), ``test=random_mix`` (pass)
+   * - DR-19
+     - The worst core path at placement, from the fill-pair select
+       register through its buffer tree, the 5:1 word select and the
+       extract, misses by 39.6 ps before clock skew, routed parasitics
+       and the ECO's wire capacitance.
+     - High
+     - Decoded, duplicated select, so that its buffer tree leaves the
+       path. Open until the changed RTL is placed.
+     - Run place-r2 (planned)
+   * - DR-20
+     - After ``llr_out`` back-pressure ends, every later beat of a long
+       stream leaves after 10 cycles, because the output queue drains
+       only when the input pauses.
+     - Medium
+     - A beat is without contention only when ``llr_out_tready`` has been
+       high from 8 cycles before the first beat of its stream was taken.
+     - ``test=workload`` and the bench's latency check (pass)
+   * - DR-21
+     - A retransmission right behind its initial on one macro
+       (N = 3,084, d = 1,521) needs two words that are not held and finds
+       no clean entry for the second. Its first beat waits three cycles
+       for a write-back, against two allowed.
+     - Medium
+     - The first beat of a stream that owns its slot may wait up to three
+       more cycles. The write-pipeline model covers the planned two-word
+       window only, so the four-entry window is open.
+     - Case in ``test=tail_run`` (planned)
+   * - DR-22
+     - A core reset in mid-stream restarts identifiers at 0. A stale CRC
+       result for identifier 0 releases the slot of the next block, and
+       the rest of the cut stream passes as a new stream.
+     - Medium
+     - The demapper and the decoder drop every stream and CRC result
+       tagged before the reset and do not continue a cut stream. An
+       epoch bit in the tag was not taken, because the tag width is fixed
+       and the upstream units are reset with the core domain, whose
+       packets in flight are lost anyway.
+     - ``test=core_reset_cbr`` with a stream cut by the reset (pass)
+   * - DR-23
+     - With E below N, the tail runs add output beats. Two code blocks of
+       N = 13,260 and E = 10,800 take about 1,670 cycles against 1,400.
+     - Medium
+     - The limit is read as counting from the first beat taken to the
+       last combined beat out, with E at least N and no tail run. The
+       tail run leaves through the 16-LLR output port, so no design
+       change carries it within the limit.
+     - ``test=workload``, 1,360 cycles (pass). The E < N case is
+       calculated only.
+   * - DR-24
+     - A stream right behind a beat that split in the stream before
+       leaves its first beats after 9 cycles, and the rule counted extra
+       cycles in its own stream only.
+     - Low
+     - The four beats counted are the four taken at ``llr_in`` before
+       the beat, in any stream.
+     - Bench latency check across streams (planned)
+   * - DR-25
+     - The hold register of ``llr_in_tready`` is set through two gates
+       after the ``llr_in`` pins, against the rule of one gate.
+     - Low
+     - The hold path is a stated exception, because it must see the last
+       beat of a stream in the cycle in which that beat is taken. The
+       ready count assumes an arrival in every cycle, so it has no path
+       from the pins and needs no exception.
+     - Hold path with 174 ps of slack at placement (run place-r1)
+   * - DR-26
+     - The block specification said that every split beat leaves as two
+       beats, and gave no length for the same-slot hold, which read as
+       one cycle leaves a gap of two cycles between streams at any N.
+     - Low
+     - An N split gives one output beat and only an L split gives two.
+       The hold lasts up to two cycles, and the bypass compares positions
+       across streams at any N.
+     - ``test=small_block`` for N splits (pass). The case of d = 56 at
+       N = 132 right behind its initial is planned.

@@ -156,6 +156,9 @@ control processor passes on. It must:
   splits, at the start of a stream while its first soft-buffer words are
   read, and after the last beat of a retransmission with combine = 1
   until its tail run has been decided or has left ``llr_out``.
+* Drop every stream tagged before a core reset, including the rest of a
+  stream that the reset cut, because identifiers restart at 0 after the
+  reset (interface specification, section 11.2).
 
 A stream whose event gave combine 0 (events 2, 3 and 7) passes through
 uncombined. A stream that is tagged wrongly or sent too late also passes
@@ -220,3 +223,8 @@ stops its input before a beat is lost. After each transport block the
 decoder sends a CRC result with the identifier from the output tags and
 the first slot from the tracker event. A passed CRC releases the slot early. A failed CRC changes
 nothing and may be left out.
+
+After a core reset the decoder must drop the code blocks whose streams
+were cut by the reset, and must send no CRC result for a transport block
+tagged before the reset. Such a result could release the slot of a new
+transport block that has taken the same identifier and slot.

@@ -440,9 +440,9 @@ sent.
 Without back-pressure the combiner accepts one beat a cycle. A beat whose
 indices cross N, or which splits at L(r) (6.5), takes one more cycle, and
 a beat that does both takes two more. ``llr_in_tready`` is low for those
-cycles. The first beat of a stream that owns its slot may wait up to two
-more cycles while its first soft-buffer words are read, and so may a
-stream that follows a stream of the same slot and code block. After the
+cycles. The first beat of a stream that owns its slot may wait up to
+three more cycles while its first soft-buffer words are read, and so may
+a stream that follows a stream of the same slot and code block. After the
 last beat of a retransmission stream with combine = 1 is taken,
 ``llr_in_tready`` is low from the next cycle. It stays low for one cycle
 when the stream does not own its slot. When the stream owns its slot, it
@@ -452,11 +452,18 @@ back-pressure stops the input before any beat is lost.
 
 Without contention, the latency from a beat taken at ``llr_in`` to its
 first output beat taken at ``llr_out`` is at most 8 core cycles. A beat
-is without contention when ``llr_out_tready`` is high and neither the beat
-nor any of the four beats ahead of it in its stream took an extra cycle
-(four beats fit between the pins and the combiner's sequencer).
-A split beat waits for the soft-buffer port like a beat behind it, so it
-counts as contention too.
+is without contention when both of the following hold:
+
+* ``llr_out_tready`` has been high without a break from 8 cycles before
+  the first beat of its stream was taken.
+* Neither the beat nor any of the four beats taken before it at
+  ``llr_in``, in any stream, took an extra cycle. Four beats fit between
+  the pins and the combiner's sequencer, and a split beat waits for the
+  soft-buffer port like a beat behind it.
+
+The first condition is needed because beats delayed by back-pressure
+leave the combiner's output queue only when the input pauses. Until then
+the later beats keep that delay.
 
 7. Report packets
 =================
@@ -770,6 +777,13 @@ A reset of the core domain alone:
   defaults, which the core side sends again;
 * lets the measurement run, but its rows wait for the new configuration as
   above.
+
+Because identifiers restart at 0, a tag issued before a core reset can
+name a transport block announced after it. The demapper and the decoder
+must drop every stream and every CRC result tagged before the reset, and
+a stream cut by the reset must not be continued. A beat of such a stream
+offered after the reset is taken as the first beat of a new stream, and
+a stale CRC result can release the slot of a new transport block.
 
 Every port's ``tready`` is low while the logic behind it is in reset:
 ``fe_sample_tready`` during the fe reset, and ``llr_in_tready``,

@@ -310,13 +310,22 @@ for 5 cycles, so that every insert into it has landed. The first lap of an initi
 writes without reading, and the values of a word that it does not reach
 are undefined, as the interface specification allows in section 4.1.
 
-On blocks with N below 48, an operation can revisit positions whose
-insert from the operation two cycles earlier has not yet landed in the
-window. The extract then takes those lanes from the insert in flight
-(the bypass of E6). A new stream on the same slot and code block is held
-at E3 while an update of the previous stream is in the issue or macro
-stage, because the positions that the two share may not have been
-written yet.
+When no entry can be replaced, an operation that needs a word waits at
+E3 until a dirty entry has been written back. The write-back and the
+read share the single port of the macro, so they take separate cycles.
+This happens at the start of a stream right behind another on the same
+macro, while the last words of the stream before are still dirty, and
+costs the first beat up to three extra cycles.
+
+An operation can revisit positions whose insert from the operation two
+cycles earlier has not yet landed in the window. The extract then takes
+those lanes from the insert in flight (the bypass of E6). Within one
+stream this occurs only on blocks with N below 48. The bypass compares
+stored positions whatever their stream, so it also serves a stream that
+starts right behind another on the same code block, at any N. A new
+stream on the same slot and code block is held at E3 for up to two
+cycles, while an update of the stream before is in the issue or macro
+stage.
 
 The output queue holds seven beats, and the issue stage keeps eight
 credits, one for each queue entry and one for the ``llr_out`` pin
@@ -327,22 +336,25 @@ Forwarding is the common case on small transport blocks. The smallest
 has 132 stored positions (three words), so repetition wrap returns to a
 word of the window every eight or nine beats.
 
-After placement the worst core path runs from the window's fill-pair
+After placement the worst core path ran from the window's fill-pair
 select register through its buffer tree and the word select and extract
-into the extract register, at -39.6 ps (run place-r1).
+into the extract register, at -39.6 ps (run place-r1). The select is
+therefore decoded and duplicated, so that its buffer tree leaves the
+path. The placed timing of this change is pending (run place-r2).
 
 5.4 Splits and output beats
 ---------------------------
 
 N is at least 32, so the 16 indices of a beat cross N at most once. A beat
 that crosses N is split into two cycles, and ``llr_in_tready`` is low for
-one cycle on each lap. A beat whose lanes are partly stored (it crosses
-L) leaves as two beats, stored lanes first and the others with the
-uncombined flag (interface specification, section 6.5).
+one cycle on each lap. The two steps of such a beat merge into one
+output beat. A beat whose lanes are partly stored (it crosses L) leaves
+as two beats, stored lanes first and the others with the uncombined flag
+(interface specification, section 6.5).
 
-The output tag carries a 16-lane mask in place of a count. A beat that
-splits keeps each LLR in its lane and leaves as two beats with
-complementary masks, so no lane rotator is needed on the output path. The
+The output tag carries a 16-lane mask in place of a count. Each LLR
+keeps its lane, and the two beats of an L split carry complementary
+masks, so no lane rotator is needed on the output path. The
 only rotators are the 64-to-16 extract before E6 and the 16-to-64 insert
 before E8, which sit after the macro read and are not on the same path
 as it.
@@ -691,11 +703,12 @@ on the routed block with the workload's activity.
 11.1 Port timing
 ----------------
 
-Each port path has a register at the pin and at most one gate. Port
-budgets count from the mean clock arrival at the registers, and the port
-registers must lie within 45 ps of that mean (5% of the core period) at
-SS and at FF. The time left for the port buffer's wire and logic is
-derived from the items below, taken from the SS Liberty (est.).
+Each port path has a register at the pin and at most one gate, with the
+one exception given below. Port budgets count from the mean clock
+arrival at the registers, and the port registers must lie within 45 ps
+of that mean (5% of the core period) at SS and at FF. The time left for
+the port buffer's wire and logic is derived from the items below, taken
+from the SS Liberty (est.).
 
 ============================== ============ =====================================
 Item                           Value (ps)   Basis
@@ -723,6 +736,17 @@ Interface            Clock      Budget (ps)  Input (ps)   Output (ps)
 ``report_*``         core_clk   450          296          244
 ==================== ========== ============ ============ =============
 
+One input path has more than one gate. The hold register of
+``llr_in_tready`` (section 5.5) is set from ``llr_in_tvalid``,
+``llr_in_tlast`` and two tag bits through an AND5 and an OA21 behind the
+port buffer. It must see the last beat of a retransmission in the cycle
+in which that beat is taken, to avoid taking a beat of the next stream
+while a tail run leaves. After placement this path takes 320 ps of the
+382 ps and has 174 ps of slack with ideal clocks (run place-r1). The
+ready register counts a possible arrival in every cycle in which
+``llr_in_tready`` is high, whether ``llr_in_tvalid`` is high or not, so
+it has no path from the pins.
+
 The north ports are the tightest, because the control processor sits
 farther away. ``sci_tready`` has 197 ps, so it is driven straight from a
 register. Most registers sit behind ICGs, which add 60 to 100 ps at SS,
@@ -746,7 +770,8 @@ about 500 ps for the wire from the macro pins to the channel register.
 
 After placement with ideal clocks, ``core_clk`` has a worst slack of
 -39.6 ps, on the path into the extract register given in section 5.3,
-and ``fe_clk`` has +533.8 ps (run place-r1).
+and ``fe_clk`` has +533.8 ps (run place-r1). The fix of that path is
+given in section 5.3, and the core slack stays open until run place-r2.
 
 11.3 Latency and throughput
 ---------------------------
@@ -761,8 +786,18 @@ code block of K = 6,144 (N = 18,444) with E = 21,600 and start positions
 378 (RV0) and 9,601 (RV2). The block is large and is stored up to L =
 16,384, and E above N leaves no tail run. The retransmission crosses N
 once and L once, so its last input beat is taken 1,351 cycles after the
-first and its last output beat 8 cycles later, at 1,359 cycles. A case
-with E below N adds a tail run and is not a throughput case.
+first and its last output beat 8 cycles later, at 1,359 cycles.
+
+The limit of 1,400 cycles is read as the span from the retransmission's
+first beat taken at ``llr_in`` to its last combined beat taken at
+``llr_out``, for a code block with E at least N and so without a tail
+run. When E is below N, the tail run adds one output beat for each 16
+stored positions that the retransmission does not reach, because the
+tail leaves through the same 16-LLR output port. The span can then
+exceed 1,400 cycles. For example, two code blocks of K = 4,416 (N =
+13,260, E = 10,800, L = 8,192) with d of about 6,630 leave 2,460
+positions unreached in each code block, which adds 154 tail beats to
+each and gives about 1,670 cycles (est.).
 
 The figures measured by the workload are given below. The measured span
 is one cycle above the count, within the wait at the start of a stream
@@ -823,9 +858,10 @@ The slot ownership model leaves out several code blocks, the event
 encoding, real tick arithmetic and reset. The write-pipeline model leaves
 out the tail run, other slots, large blocks, real 4-bit and 6-bit
 arithmetic, the owner check, latency and ``LANES`` = 8. It also keeps
-the planned window and write buffer, so the four-entry window of the RTL
-(section 5.3), with its replacement and write-back rules, is covered by
-the bench runs only.
+the planned two-word window and write buffer. The four-entry window of
+the RTL (section 5.3), with its replacement and write-back rules, has
+no model check and remains open. The three-cycle wait of a first beat
+behind a stream on the same macro lies outside the model.
 
 The counterexamples that the models found are listed below with the rule
 that now prevents each and the bench run that repeats it.
@@ -896,7 +932,8 @@ the RTL through the sign-off command, in 2 s of CPU time for all of them
    * - ``test=tail_run``
      - TBS 1,032 in QPSK (N = 3,180, E = 2,160), unreached indices in two
        ranges, a stream right behind a tail run, and the tail of a
-       truncated block.
+       truncated block. A retransmission whose first beat waits three
+       cycles for a write-back (section 5.3) is planned.
      - pass
    * - ``test=core_reset_cbr``
      - Core reset alone with a stream and a subframe under way, then CBR
