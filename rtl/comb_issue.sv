@@ -158,8 +158,10 @@ module comb_issue #(
   logic       need_fill;
   logic [9:0] fill_tag;
   logic [3:0] eligible;
+  logic [3:0] replaceable;
   logic [1:0] victim;
   logic       victim_found;
+  logic       victim_dirty;
   logic [3:0] candidate;
   logic [1:0] candidate_index;
   logic       candidate_found;
@@ -175,15 +177,25 @@ module comb_issue #(
       return 2'd3;
   endfunction
 
+  logic       evict_valid;
+  logic [1:0] evict_entry;
+  logic [1:0] evict_macro;
+  logic [7:0] evict_address;
+  logic [3:0] evict_here;
+
   for (genvar e = 0; e < 4; e++) begin : g_compare
     assign hit0[e] = op_valid & op_access & entry_valid[e] & (entry_tag[e] == op_tag0);
     assign hit1[e] = op_valid & op_access & op_two_words & entry_valid[e] & (entry_tag[e] == op_tag1);
 
     // An entry may be replaced or written back only after every insert
     // of the ops that used it has landed, five edges after their issue.
-    assign eligible[e]  = !entry_valid[e]
-                        | (!entry_dirty[e] & (entry_age[e] >= 3'd5) & !hit0[e] & !hit1[e]);
-    assign candidate[e] = entry_valid[e] & entry_dirty[e] & (entry_age[e] >= 3'd5)
+    // Nothing is replaced or written back in the cycle of an eviction
+    // write, which owns the write path and blocks reads.
+    assign eligible[e]  = !evict_valid
+                        & (!entry_valid[e]
+                         | (!entry_dirty[e] & (entry_age[e] >= 3'd5) & !hit0[e] & !hit1[e]));
+    assign candidate[e] = !evict_valid
+                        & entry_valid[e] & entry_dirty[e] & (entry_age[e] >= 3'd5)
                         & !hit0[e] & !hit1[e];
   end
 
@@ -194,10 +206,19 @@ module comb_issue #(
   assign prefetch        = miss0 & miss1;
   assign need_fill       = miss0 | miss1;
   assign fill_tag        = miss0 ? op_tag0 : op_tag1;
-  assign victim          = first_set(eligible);
-  assign victim_found    = (eligible != 4'b0000);
   assign candidate_index = first_set(candidate);
   assign candidate_found = (candidate != 4'b0000);
+
+  // A clean entry is preferred. A dirty one is replaced only when no clean
+  // entry is free, and is then written back in the next cycle.
+  for (genvar e = 0; e < 4; e++) begin : g_replace
+    assign replaceable[e] = !evict_valid
+                          & (!entry_valid[e] | ((entry_age[e] >= 3'd5) & !hit0[e] & !hit1[e]));
+  end
+
+  assign victim_found = (replaceable != 4'b0000);
+  assign victim_dirty = (eligible == 4'b0000);
+  assign victim       = victim_dirty ? candidate_index : first_set(eligible);
 
   // ----------------------------------------------------------------------
   // Issue decision
@@ -237,9 +258,48 @@ module comb_issue #(
   assign writeback_macro = entry_tag[candidate_index][9:8];
   assign writeback_go    = candidate_found & !(read_go & (read_macro == writeback_macro));
 
-  assign writeback_valid = writeback_go;
-  assign writeback_entry = candidate_index;
-  assign writeback_pair  = writeback_macro[1];
+  assign writeback_valid = evict_valid | writeback_go;
+  assign writeback_entry = evict_valid ? evict_entry : candidate_index;
+  assign writeback_pair  = evict_valid ? evict_macro[1] : writeback_macro[1];
+
+  // ----------------------------------------------------------------------
+  // Eviction of a dirty entry
+  // ----------------------------------------------------------------------
+
+  // A dirty entry taken by a fill keeps its old word until the fill lands
+  // three edges later, so it is written back from the window in the next
+  // cycle. That cycle is kept free of reads by the eligible terms above.
+  // When the ordinary write-back already took the entry in the fill cycle,
+  // no eviction write is needed.
+  logic evict_next;
+
+  assign evict_next = fill_go & victim_dirty & !writeback_go;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      evict_valid <= 1'b0;
+    else
+      evict_valid <= evict_next;
+  end
+
+  logic evict_clock;
+
+  clock_gate u_evict_gate (
+    .clk         (core_clk),
+    .enable      (evict_next),
+    .test_enable (scan_en),
+    .gated_clk   (evict_clock)
+  );
+
+  always_ff @(posedge evict_clock) begin
+    evict_entry   <= candidate_index;
+    evict_macro   <= writeback_macro;
+    evict_address <= entry_tag[candidate_index][7:0];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_evict
+    assign evict_here[k] = evict_valid & (evict_macro == 2'(k));
+  end
 
   // ----------------------------------------------------------------------
   // Tag state
@@ -317,11 +377,15 @@ module comb_issue #(
 
   for (genvar k = 0; k < 4; k++) begin : g_macro
     logic read_here;
-    logic write_here;
+    logic access_here;
     logic address_clock;
 
     assign read_here  = read_go & (read_macro == 2'(k));
-    assign write_here = writeback_go & (writeback_macro == 2'(k));
+
+    // The enable does not wait for the read decision, because a write-back
+    // that loses the port to a read on this macro still enables it. An
+    // enabled macro that is not read is written.
+    assign access_here = read_here | evict_here[k] | (candidate_found & (writeback_macro == 2'(k)));
 
     logic       enable_bit;
     logic       write_bit;
@@ -331,19 +395,24 @@ module comb_issue #(
       if (core_rst)
         enable_bit <= 1'b0;
       else
-        enable_bit <= read_here | write_here;
+        enable_bit <= access_here;
     end
 
     clock_gate u_address_gate (
       .clk         (core_clk),
-      .enable      (read_here | write_here),
+      .enable      (access_here),
       .test_enable (scan_en),
       .gated_clk   (address_clock)
     );
 
     always_ff @(posedge address_clock) begin
-      write_bit <= write_here;
-      address   <= write_here ? entry_tag[candidate_index][7:0] : fill_tag[7:0];
+      write_bit <= !read_here;
+      if (read_here)
+        address <= fill_tag[7:0];
+      else if (evict_valid)
+        address <= evict_address;
+      else
+        address <= entry_tag[candidate_index][7:0];
     end
 
     assign mem_enable[k]         = enable_bit;

@@ -73,8 +73,8 @@ module comb_window (
     logic [1:0] write_entry;
 
     // The macro takes its write data straight from the window entry. An
-    // entry chosen for write-back has no insert or fill due for at least
-    // four edges, so the word holds through the write.
+    // entry chosen for write-back has no insert due, and a fill into an
+    // evicted entry lands one edge after the write, so the word holds.
     always_ff @(posedge core_clk) begin
       if (writeback_valid && writeback_pair == 1'(p))
         write_entry <= writeback_entry;

@@ -63,6 +63,13 @@ ROW_FE_WAIT = 72
 ROW_CORE_WAIT = 60
 CONFIG_WAIT = 150
 
+# Stream timing. The first beat of a stream that owns its slot, or that
+# follows a stream of the same slot and code block, may wait this many
+# cycles more. A stall shows at llr_in within a few beats of its cause,
+# so a timed stream also counts the stalls from TIMED_LATER_BEAT on.
+FIRST_WAIT = 3
+TIMED_LATER_BEAT = 8
+
 OFFSET_RSSI = -1600
 OFFSET_RSRP = -2080
 CALIBRATION = (OFFSET_RSSI & 0xFFF) | ((OFFSET_RSRP & 0xFFF) << 16)
@@ -89,6 +96,10 @@ class Run:
         self.during_action = None
         self.report_marks = {}
         self.readies = dict(llr_out=100, report=100, llr_in=100, sci=100, crc=100, fe=100)
+        self.extra_sources = {}
+        self.wait_sources = set()
+        self.previous_stream = None
+        self.barriers = 0
         self.op(OP_WATCHDOG, watchdog_us)
         self.config()
         self.op(OP_POWER_UP, 16)
@@ -97,6 +108,8 @@ class Run:
 
     def op(self, code, payload=0):
         self.ops.append((code << 248) | payload)
+        if code in (OP_WAIT_CORE, OP_WAIT_FE, OP_SYNC, OP_DRAIN, OP_WAIT_LLR, OP_WAIT_IN, OP_HOLD):
+            self.barriers += 1
 
     def config(self, **readies):
         self.readies.update(readies)
@@ -198,17 +211,23 @@ class Run:
 
     # LLR port
 
-    def begin(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False,
-              zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None):
+    def begin(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False, settle=True,
+              checked=False, zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None):
         """Input beats of one code block's stream; its outputs follow from finish_stream.
 
         `slot_tags` gives later beats another slot field. The slot is decided
-        on the first beat, so the outputs do not change.
+        on the first beat, so the outputs do not change. A timed stream
+        starts on an idle input unless `settle` is false. `checked` makes
+        llr_out back-pressure that voids a latency check of the stream an
+        error.
         """
         beats = [llrs[k:k + 16] for k in range(0, len(llrs), 16)]
         holds = holds or {}
         slot_tags = slot_tags or {}
         assert 0 not in slot_tags, 'the first beat names the slot'
+        if timed and settle:
+            self.drain(QUEUE_LLR)
+            self.wait_core(24)
         source = self.llr_beats_in
         stream = self.model.open_stream(ident, slot, combine, retx, block)
         if during is not None:
@@ -216,14 +235,19 @@ class Run:
         self.model.stream_beats(stream, beats, source)
         stream.source = source
         stream.measured = measured
+        stream.checked = checked
+        previous = self.previous_stream
+        stream.behind = previous is not None and previous[0] == source - 1 and previous[3] == self.barriers
+        stream.follows = stream.behind and previous[1:3] == (slot, block)
 
         if timed:
-            self.drain(QUEUE_LLR)
-            self.wait_core(24)
-            # A stall may show a few cycles before or after its beat is taken
-            most = sum(stream.extra.values())
-            least = sum(cycles for k, cycles in stream.extra.items() if 1 <= k <= len(beats) - 5)
-            self.op(OP_TIMED, len(beats) | (least << 32) | (most << 48))
+            self.op(OP_TIMED, self.timed_payload(stream, len(beats)))
+
+        # Later streams look back on these beats for the latency rule
+        for number, cycles in stream.extra.items():
+            self.extra_sources[source + number] = cycles
+        if self.may_wait(stream):
+            self.wait_sources.add(source)
 
         expect_before = len(self.llr_expect)
         for number, lanes in enumerate(beats):
@@ -238,7 +262,56 @@ class Run:
             self.op(OP_LLR, (holds.get(number, 0) << 160) | (min_out << 120) | (int(number == 0) << 118)
                     | (int(measured) << 117) | (last << 116) | (user << 96) | m.lanes_word(lanes))
         self.llr_beats_in += len(beats)
+        self.previous_stream = (self.llr_beats_in - 1, slot, block, self.barriers)
         return stream
+
+    @staticmethod
+    def may_wait(stream):
+        return stream.record is not None or stream.follows
+
+    def timed_payload(self, stream, count):
+        # A stall may show a few cycles before or after its beat is taken
+        extra = stream.extra
+        least = sum(cycles for k, cycles in extra.items() if 1 <= k <= count - 5)
+        most = sum(extra.values()) + (FIRST_WAIT if self.may_wait(stream) else 0)
+
+        # Right behind another stream, the last stalls of that stream can
+        # still show after the first beat of this one is taken
+        before = range(stream.source - 5, stream.source) if stream.behind else range(0)
+        most += sum(self.extra_sources.get(number, 0) for number in before)
+        if any(number in self.wait_sources for number in before):
+            most += FIRST_WAIT
+
+        later = TIMED_LATER_BEAT if count >= TIMED_LATER_BEAT + 8 else 0
+        later_least = sum(cycles for k, cycles in extra.items() if later + 1 <= k <= count - 5)
+        later_most = sum(cycles for k, cycles in extra.items() if k >= later - 4)
+        return (count | (least << 32) | (most << 48) | (stream.source << 64) | (later << 96)
+                | (later_least << 112) | (later_most << 128))
+
+    def latency_flags(self, stream, number):
+        """Latency bits of the first output beat of a stream's input beat.
+
+        The limit holds only when neither the beat nor the four beats taken
+        before it at llr_in, in any stream, took an extra cycle. A first
+        beat that may wait for its words gives FIRST_WAIT cycles more to
+        itself and the four beats behind it.
+        """
+        source = stream.source + number
+        extra = False
+        wait = False
+        for earlier in range(source - 4, source + 1):
+            if earlier >= stream.source:
+                extra = extra or earlier - stream.source in stream.extra
+                wait = wait or (earlier == stream.source and self.may_wait(stream))
+            else:
+                extra = extra or earlier in self.extra_sources
+                wait = wait or earlier in self.wait_sources
+        if extra:
+            return 0
+        flags = 1 << (222 if wait else 225)
+        if stream.checked:
+            flags |= 1 << 173
+        return flags
 
     def expect_words(self, stream):
         words = []
@@ -253,12 +326,7 @@ class Run:
             if source is not None and source not in seen:
                 seen.add(source)
                 word |= 1 << 226
-                # Latency holds only when neither the beat nor the four beats ahead took an extra cycle.
-                # The first beat of a stream that owns its slot may wait two cycles for its words, so
-                # it and the four beats behind it get those two cycles on top of the limit.
-                number = source - stream.source
-                if not any(0 <= number - k <= 4 for k in stream.extra):
-                    word |= 1 << (222 if stream.record is not None and number <= 4 else 225)
+                word |= self.latency_flags(stream, source - stream.source)
             if stream.measured:
                 word |= 1 << 227
             words.append(word)
@@ -317,6 +385,9 @@ class Run:
         self.model.close_stream(owned)
         late.source = owned.source
         late.measured = False
+        late.checked = False
+        late.behind = owned.behind
+        late.follows = owned.follows
         assert owned.record is not None and late.record is None, 'race needs an owning stream'
         if sorted(self.model.reports[reports_before:]) != sorted(released.reports[reports_before:]):
             raise ValueError(f'{self.name}: the outcomes of a race report differently')
@@ -456,6 +527,7 @@ class Run:
         self.model.reset_core()
         self.reports_taken = len(self.model.reports)
         self.tail_end = 0
+        self.previous_stream = None
         if first_access:
             # Offered all through the reset, so taken in the first cycle after it
             self.stream(3, 0, 1, 0, 0, self.llrs(40))
@@ -568,6 +640,35 @@ def run_small_block():
     run.stream(event['ident'], event['slot'], 1, 0, 0, run.llrs(900), timed=True)
     paired = run.sci(subframe + 5, 4, 1, blocks)
     run.stream(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(900), timed=True)
+    run.sync()
+
+    # An initial whose last beat crosses N, and a pass-through stream right
+    # behind it. The four beats after the crossing are exempt from the
+    # latency limit, and every later beat is held to it.
+    blocks = [(132, 270, 5, 71)]
+    event = run.sci(subframe + 30, 3, 0, blocks, frequency=90)
+    plain = [(300, 160, 0, 150)]
+    behind = run.sci(subframe + 30, 0, 0, plain, frequency=91)
+    initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(270), checked=True)
+    other = run.begin(behind['ident'], (event['slot'] + 1) % m.SLOTS, 0, 0, 0, run.llrs(160), checked=True)
+    assert 16 in initial.extra and not other.extra
+    assert [run.latency_flags(other, k) >> 225 & 1 for k in range(10)] == [0] * 4 + [1] * 6
+    run.finish_stream(initial)
+    run.finish_stream(other)
+    run.sync()
+
+    # d = 56 right behind an initial of E = 204 on the same slot. The first
+    # retransmission beat revisits positions 56 to 71 while the initial's
+    # last beat (positions 60 to 71) is still on its way to the window.
+    blocks = [(132, 204, 9, 65)]
+    event = run.sci(subframe + 31, 2, 0, blocks, frequency=92)
+    paired = run.sci(subframe + 33, 2, 1, blocks, frequency=92)
+    assert paired['event'] == m.EVENT_PAIRED and paired['slot'] == event['slot']
+    initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(204), checked=True)
+    retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(204), timed=True, settle=False,
+                     checked=True)
+    run.finish_stream(initial)
+    run.finish_stream(retx)
     run.sync()
 
     # llr_out held low as a lap comes back to word 0 (beats 8 and 16 of the
@@ -758,7 +859,49 @@ def run_tail_run():
     run.read(m.REG_STATUS)
     word_laps(run, 280)
     run.read(m.REG_STATUS)
+    behind_writeback(run, 310)
+    run.read(m.REG_STATUS)
     run.finish()
+
+
+def behind_writeback(run, subframe):
+    """First beats that need two unheld words while the window is dirty."""
+    run.config(llr_out=100, llr_in=100)
+
+    # Retransmission right behind its initial on one slot. The initial ends
+    # on words 47, 48 and 0, and the first retransmission beat needs
+    # positions 1,521 to 1,536 in words 23 and 24.
+    blocks = [(3084, 6176, 40, 1561)]
+    event = run.sci(subframe, 4, 0, blocks, frequency=120)
+    paired = run.sci(subframe + 4, 4, 1, blocks, frequency=120)
+    assert paired['event'] == m.EVENT_PAIRED and paired['slot'] == event['slot']
+    initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(6176), checked=True)
+    retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(6176), timed=True, settle=False,
+                     checked=True)
+    run.finish_stream(initial)
+    run.finish_stream(retx)
+    run.sync()
+
+    # The same across the two slots of macro 0: an initial of N = 204 on
+    # slot 0, then the retransmission of slot 1 with d = 121 (words 1 and 2)
+    waiting = [(400, 400, 0, 200)]
+    spare = run.sci(subframe + 10, 9, 0, waiting, frequency=121)
+    other_blocks = [(300, 300, 17, 138)]
+    other = run.sci(subframe + 10, 6, 0, other_blocks, frequency=122)
+    assert (spare['slot'], other['slot']) == (0, 1)
+    run.transport(other, other_blocks, 0)
+    run.crc(spare['ident'], spare['slot'], 1)
+    blocks = [(204, 416, 3, 103)]
+    event = run.sci(subframe + 11, 5, 0, blocks, frequency=123)
+    paired = run.sci(subframe + 16, 6, 1, other_blocks, frequency=122)
+    assert event['slot'] == 0 and paired['event'] == m.EVENT_PAIRED and paired['slot'] == 1
+    initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(416), checked=True)
+    retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(300), timed=True, settle=False,
+                     checked=True)
+    run.finish_stream(initial)
+    run.finish_stream(retx)
+    run.crc(event['ident'], event['slot'], 1)
+    run.sync()
 
 
 def run_core_reset_cbr():
