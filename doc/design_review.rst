@@ -201,9 +201,11 @@ The findings are listed below with their fixes and coverage.
        for a write-back, against two allowed.
      - Medium
      - The first beat of a stream that owns its slot may wait up to three
-       more cycles. The write-pipeline model covers the planned two-word
-       window only, so the four-entry window is open.
-     - Case in ``test=tail_run`` (planned)
+       more cycles, and a dirty window entry can take a fill before its
+       write-back. The write-pipeline model covers the planned two-word
+       window only, so the four-entry window is open there.
+     - Two cases in ``test=tail_run`` (pass after the dirty-victim fill;
+       they waited four cycles before it)
    * - DR-22
      - A core reset in mid-stream restarts identifiers at 0. A stale CRC
        result for identifier 0 releases the slot of the next block, and
@@ -232,7 +234,8 @@ The findings are listed below with their fixes and coverage.
      - Low
      - The four beats counted are the four taken at ``llr_in`` before
        the beat, in any stream.
-     - Bench latency check across streams (planned)
+     - Bench latency check across streams, case in ``test=small_block``
+       (pass)
    * - DR-25
      - The hold register of ``llr_in_tready`` is set through two gates
        after the ``llr_in`` pins, against the rule of one gate.
@@ -250,5 +253,5 @@ The findings are listed below with their fixes and coverage.
      - An N split gives one output beat and only an L split gives two.
        The hold lasts up to two cycles, and the bypass compares positions
        across streams at any N.
-     - ``test=small_block`` for N splits (pass). The case of d = 56 at
-       N = 132 right behind its initial is planned.
+     - ``test=small_block`` for N splits and for d = 56 at N = 132 right
+       behind its initial (pass)

@@ -305,17 +305,20 @@ operation waits one cycle at E3.
 
 A dirty entry that has not been used for 5 cycles is written back to the
 macro directly from the entry, in a cycle in which that macro is not
-read. An entry is replaced only when it is clean and has not been used
-for 5 cycles, so that every insert into it has landed. The first lap of an initial transmission
-writes without reading, and the values of a word that it does not reach
-are undefined, as the interface specification allows in section 4.1.
+read. An entry is replaced when it has not been used for 5 cycles, so
+that every insert into it has landed, and a clean entry is taken first.
+A dirty entry can take a fill too. Its old word stays in the entry until
+the fill lands three edges later, and it is written back from the entry
+in the cycle after the fill, in which no other read or write-back uses
+the port. A later read of the same word so comes after its write. The
+first lap of an initial transmission writes without reading, and the
+values of a word that it does not reach are undefined, as the interface
+specification allows in section 4.1.
 
-When no entry can be replaced, an operation that needs a word waits at
-E3 until a dirty entry has been written back. The write-back and the
-read share the single port of the macro, so they take separate cycles.
-This happens at the start of a stream right behind another on the same
-macro, while the last words of the stream before are still dirty, and
-costs the first beat up to three extra cycles.
+At the start of a stream right behind another on the same macro, the
+last words of the stream before are still dirty or too recently used to
+be replaced. The first beat then waits for its words, at most three
+extra cycles, as the two cases of ``test=tail_run`` show.
 
 An operation can revisit positions whose insert from the operation two
 cycles earlier has not yet landed in the window. The extract then takes
@@ -932,8 +935,8 @@ the RTL through the sign-off command, in 2 s of CPU time for all of them
    * - ``test=tail_run``
      - TBS 1,032 in QPSK (N = 3,180, E = 2,160), unreached indices in two
        ranges, a stream right behind a tail run, and the tail of a
-       truncated block. A retransmission whose first beat waits three
-       cycles for a write-back (section 5.3) is planned.
+       truncated block, and two first beats that wait three cycles for a
+       write-back (section 5.3).
      - pass
    * - ``test=core_reset_cbr``
      - Core reset alone with a stream and a subframe under way, then CBR
