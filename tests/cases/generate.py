@@ -861,6 +861,8 @@ def run_tail_run():
     run.read(m.REG_STATUS)
     behind_writeback(run, 310)
     run.read(m.REG_STATUS)
+    evicted_words(run, 340)
+    run.read(m.REG_STATUS)
     run.finish()
 
 
@@ -902,6 +904,97 @@ def behind_writeback(run, subframe):
     run.finish_stream(retx)
     run.crc(event['ident'], event['slot'], 1)
     run.sync()
+
+
+def evicted_words(run, subframe):
+    """The cases of behind_writeback on every macro, with each word read back.
+
+    The window can replace a dirty word before writing it back, and the
+    word is then written from the entry a cycle later. The evicting slot
+    reads the word back, and a guard transport block stored on the other
+    macro of the pair shows a write that lands there instead.
+    """
+    run.config(llr_out=100, llr_in=100)
+    held = {}
+    frequencies = iter(range(130, 256))
+
+    def store(slot, start):
+        blocks = [(3136 + 64 * slot, 3136 + 64 * slot, 7 * slot, 1500 + 41 * slot)]
+        frequency = next(frequencies)
+        event = run.sci(start, 12, 0, blocks, frequency=frequency)
+        assert event['slot'] == slot
+        run.transport(event, blocks, 0)
+        run.sync()
+        held[slot] = (start, frequency, blocks)
+
+    def read_back(slot, tail=False):
+        start, frequency, blocks = held.pop(slot)
+        paired = run.sci(start + 12, 12, 1, blocks, frequency=frequency)
+        assert paired['event'] == m.EVENT_PAIRED and paired['slot'] == slot
+        count = blocks[0][0] // 3 if tail else blocks[0][0]
+        run.transport(paired, blocks, 1, counts=[count])
+        run.sync()
+
+    # Retransmission right behind its initial, two laps of each. Word 47
+    # is evicted at the first retransmission beat and read on its first lap.
+    def evict(slot, start):
+        blocks = [(3084, 6176, 40, 1561)]
+        frequency = next(frequencies)
+        event = run.sci(start, 4, 0, blocks, frequency=frequency)
+        paired = run.sci(start + 4, 4, 1, blocks, frequency=frequency)
+        assert event['slot'] == slot and paired['event'] == m.EVENT_PAIRED and paired['slot'] == slot
+        initial = run.begin(event['ident'], slot, 1, 0, 0, run.llrs(6176))
+        retx = run.begin(paired['ident'], slot, 1, 1, 0, run.llrs(6176), settle=False)
+        run.finish_stream(initial)
+        run.finish_stream(retx)
+        run.sync()
+
+    # Guards on every slot
+    for slot in range(8):
+        store(slot, subframe)
+
+    # Slot 6 initial of N = 204, then slot 7 retransmission right behind
+    # it, while slots 4 and 5 of the pair's other macro hold guards
+    read_back(6)
+    read_back(7, tail=True)
+    small = [(400, 400, 0, 200)]
+    spare = run.sci(subframe + 1, 9, 0, small, frequency=next(frequencies))
+    other_blocks = [(300, 300, 17, 138)]
+    other_frequency = next(frequencies)
+    other = run.sci(subframe + 1, 6, 0, other_blocks, frequency=other_frequency)
+    assert (spare['slot'], other['slot']) == (6, 7)
+    run.transport(other, other_blocks, 0)
+    run.crc(spare['ident'], spare['slot'], 1)
+    blocks = [(204, 416, 3, 103)]
+    frequency = next(frequencies)
+    event = run.sci(subframe + 2, 5, 0, blocks, frequency=frequency)
+    paired = run.sci(subframe + 7, 6, 1, other_blocks, frequency=other_frequency)
+    assert event['slot'] == 6 and paired['event'] == m.EVENT_PAIRED and paired['slot'] == 7
+    initial = run.begin(event['ident'], 6, 1, 0, 0, run.llrs(416))
+    retx = run.begin(paired['ident'], 7, 1, 1, 0, run.llrs(300), settle=False)
+    run.finish_stream(initial)
+    run.finish_stream(retx)
+    run.sync()
+    again = run.sci(subframe + 7, 5, 1, blocks, frequency=frequency)
+    assert again['event'] == m.EVENT_PAIRED and again['slot'] == 6
+    run.transport(again, blocks, 1, counts=[150])
+    run.sync()
+    store(6, subframe + 8)
+    store(7, subframe + 8)
+
+    # Each even slot of a pair evicts while the other holds a guard. The
+    # higher pair goes first, because a free slot below takes the SCI.
+    for first, second in ((4, 6), (0, 2)):
+        read_back(first)
+        evict(first, subframe + 9)
+        store(first, subframe + 10)
+        read_back(second, tail=True)
+        evict(second, subframe + 11)
+        read_back(first, tail=True)
+
+    # Remaining guards
+    for slot in sorted(held):
+        read_back(slot, tail=slot % 4 == 3)
 
 
 def run_core_reset_cbr():
