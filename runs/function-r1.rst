@@ -5,7 +5,7 @@ function-r1: bench and mutants on the first RTL
 The eleven bench runs and the mutation check were run through the
 sign-off command (``--only lock,design,bench`` and ``--only mutants``)
 on the RTL of the first complete design. Three rounds decided the state
-at commit a6adcb1.
+at commit a6adcb1, and a fourth round at 7e354a9.
 
 1. RTL as Yosys reads it
 ========================
@@ -32,20 +32,31 @@ whole RTL.
 2. Mutants
 ==========
 
-The table below gives the two rounds of the mutation check. The draw
-follows each expression's text, so both rounds drew the same mutants.
+The table below gives the rounds of the mutation check. The draw
+follows each expression's text, so rounds 1 and 2 drew the same
+mutants. Rounds 3 and 4 ran on the combiner as changed for timing and
+for the dirty-victim fill (commits ed21e07 and 3220423), whose new
+expressions moved part of the draw.
 
 ========= =============== ================== ==========================
 Round     All (of 30)     Control (of 20)    Survivors
 ========= =============== ================== ==========================
 1         27 caught       17 caught          6
 2         29 caught       20 caught          1
+3         28 caught       20 caught          2
+4         29 caught       20 caught          1
 ========= =============== ================== ==========================
 
 The survivors of round 1 got these tests: a one-bit difference in each
 pairing field (gap, frequency, MCS, priority), layout changes around an
 fe reset, repetition laps over word boundaries on sixteen lengths, and
 slot tags that change after a stream's first beat.
+
+Round 3 left a new survivor in the combiner: the eviction write-back
+aimed at the other macro of a pair, for macros 2 and 3 only. The
+existing eviction cases all evicted from macro 0. Round 4 adds guards
+on every slot and repeats the eviction cases on slots 4, 6, 0 and 2, so
+that each evicted word and the pair's other macro are read back.
 
 One survivor remains. ``u_ctrl.tick_settling`` stuck at 1 makes SCI
 packets wait while the history or the tracker is busy for reasons other

@@ -30,7 +30,7 @@ from the placed database.
      - not run
      - 11,367
    * - `function-r1 <function-r1.rst>`_
-     - a6adcb1
+     - a6adcb1, 7e354a9
      - Bench and mutants on RTL
      - n/a
      - n/a
