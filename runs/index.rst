@@ -29,6 +29,15 @@ from the placed database.
      - not routed (placer's congestion 1.02)
      - not run
      - 11,367
+   * - `place-r2 <place-r2.rst>`_
+     - 3220423
+     - Detailed placement
+     - -4.3 / +548.7
+     - -31.5
+     - not run (no tree)
+     - not routed
+     - not run
+     - 10,917
    * - `function-r1 <function-r1.rst>`_
      - a6adcb1, 7e354a9
      - Bench and mutants on RTL

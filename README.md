@@ -9,7 +9,7 @@ in an eight-slot soft buffer ahead of the turbo decoder. It is one flat
 block on ASAP7 with two clocks (core_clk 1.1 GHz, fe_clk 491.52 MHz) and
 eight SRAM macros.
 
-![Placed design, flops coloured by unit, over the macro row](runs/place-r1/layout.png)
+![Placed design, flops coloured by unit, over the macro row](runs/place-r2/layout.png)
 
 The design is **not signed off**. It is synthesized and placed on its
 floorplan; clock trees, scan stitching, routing, GDS and the kit-update
@@ -21,24 +21,24 @@ Each measured figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | -39.6 ps after placement, ideal clocks | place-r1 |
-| fe_clk setup at SS, 5% OCV | 2,034 ps, WNS >= 0 | +533.8 ps after placement, ideal clocks | place-r1 |
+| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | -4.3 ps after placement, ideal clocks | place-r2 |
+| fe_clk setup at SS, 5% OCV | 2,034 ps, WNS >= 0 | +548.7 ps after placement, ideal clocks | place-r2 |
 | Hold at SS and FF | >= 0 | not run (no clock tree) | |
 | 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | function-r1 |
 | Retransmission latency | <= 8 cycles | 8 | function-r1 |
-| Placed cells | about 50,000 | 80,338 at synthesis, 81,553 placed | place-r1 |
-| Starting utilization, outline | 52%, 1.6:1 | 52.05%, core 287.55 x 179.55 um | place-r1 |
-| SLVT share | <= 32% | 11.2% at synthesis | place-r1 |
+| Placed cells | about 50,000 | 78,301 at synthesis, 79,202 placed | place-r2 |
+| Starting utilization, outline | 52%, 1.6:1 | 51.5%, core 286.42 x 179.01 um | place-r2 |
+| SLVT share | <= 32% | 5.5% placed | place-r2 |
 | Scan | 8 chains within 5% | not stitched | |
 | Static IR drop | <= 3% a rail | not run | |
-| M7 reserved tracks | every third track free | removed from the block's M7 | place-r1 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | function-r1 |
+| M7 reserved tracks | every third track free | removed from the block's M7 | place-r2 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | function-r1 (round 4) |
 | Kit-update ECO | all targets under new RC | not started | |
 
 Closed: the bench with its workload figures, mutants, the Murphi models
 of slot ownership and the combiner write pipeline, and the flow through
-detailed placement with its floorplan check. Open: the 40 ps setup miss
-in the combiner's window select, the cell count (60% over the plan's
+detailed placement with its floorplan check. Open: a placed setup miss
+of 4.3 ps on 22 endpoints, the cell count (about 57% over the plan's
 estimate, see runs/place-r1.rst), and everything from the clock tree on.
 
 ## Layout of the repository
