@@ -184,8 +184,9 @@ The findings are listed below with their fixes and coverage.
        and the ECO's wire capacitance.
      - High
      - Decoded, duplicated select, so that its buffer tree leaves the
-       path. Open until the changed RTL is placed.
-     - Run place-r2 (planned)
+       path, and the read word chosen in the capture stage.
+     - Run place-r2: the window's worst endpoint at -2.9 ps, the block's
+       at -4.3 ps (open until the clock tree and routing)
    * - DR-20
      - After ``llr_out`` back-pressure ends, every later beat of a long
        stream leaves after 10 cycles, because the output queue drains

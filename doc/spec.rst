@@ -343,7 +343,8 @@ After placement the worst core path ran from the window's fill-pair
 select register through its buffer tree and the word select and extract
 into the extract register, at -39.6 ps (run place-r1). The select is
 therefore decoded and duplicated, so that its buffer tree leaves the
-path. The placed timing of this change is pending (run place-r2).
+path, and the read word is chosen in the capture stage. In run place-r2
+the window's worst endpoint misses by 2.9 ps.
 
 5.4 Splits and output beats
 ---------------------------
@@ -771,10 +772,12 @@ shallow. The macro read cycle (E4 to E5) uses 240 ps for the derated
 read, about 30 ps for the pair select and 35 ps for setup, which leaves
 about 500 ps for the wire from the macro pins to the channel register.
 
-After placement with ideal clocks, ``core_clk`` has a worst slack of
--39.6 ps, on the path into the extract register given in section 5.3,
-and ``fe_clk`` has +533.8 ps (run place-r1). The fix of that path is
-given in section 5.3, and the core slack stays open until run place-r2.
+After placement with ideal clocks, ``core_clk`` had a worst slack of
+-39.6 ps in run place-r1, on the path into the extract register given
+in section 5.3. With that path changed, run place-r2 gives -4.3 ps on
+22 endpoints (TNS -31.5 ps), spread over the combiner's beat analysis,
+the tracker's expiry and share sums, the window extract and the
+parameter read, and ``fe_clk`` +548.7 ps. The core slack is still open.
 
 11.3 Latency and throughput
 ---------------------------
