@@ -9,14 +9,14 @@ SIGNOFF := signoff run $(CONFIG)
 
 export TMPDIR := /tmp
 
-.PHONY: help test sim bench mutants coverage early ci signoff
+.PHONY: help test sim bench mutants coverage xcheck early ci signoff
 
 help:
 	@echo "make test       CI checks: lock, design, bench, mutants, placement, floorplan, early sign-off"
 	@echo "make sim        local bench runs with Verilator"
 	@echo "make model      Murphi models of slot ownership and the write pipeline"
-	@echo "make synth | floorplan | place    flow stages"
-	@echo "make signoff    every level from a clean checkout, then the whole sign-off run"
+	@echo "make synth | floorplan | gplace | place | cts | route | final    flow stages"
+	@echo "make signoff    every stage to GDS, the whole sign-off run and the scan and floorplan checks"
 
 # ----------------------------------------------------------------------
 # Function
@@ -34,6 +34,12 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out $(BUILD)/signoff/coverage
 
+# Four-state run: no control output unknown after reset, and its
+# failing case
+xcheck:
+	scripts/xcheck.sh
+	scripts/xcheck_cases.sh
+
 -include formal/model.mk
 
 # ----------------------------------------------------------------------
@@ -50,7 +56,15 @@ early: $(BUILD)/flow/gplace.odb
 # CI and sign-off
 # ----------------------------------------------------------------------
 
-test: bench mutants ci-place check-floorplan-cases early
+test: bench mutants xcheck ci-place check-floorplan-cases early
 
-signoff:
-	$(SIGNOFF) --out $(BUILD)/signoff/pssch
+# Every stage to GDS, then the sign-off command and the project's own
+# checks on the result. All of them run, and any failure fails the target.
+signoff: final
+	status=0; \
+	$(SIGNOFF) --out $(BUILD)/signoff/pssch || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) -f flow/flow.mk scan-sim || status=1; \
+	$(MAKE) -f flow/flow.mk scan-sim-cases || status=1; \
+	$(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$(BUILD)/flow/final.odb || status=1; \
+	exit $$status

@@ -96,9 +96,31 @@ export SKIP_REPORT_METRICS    = 1
 export HOLD_SLACK_MARGIN      = 20
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Scan stitching and the macro clock pins come before the tree. The
+# stock repair after the tree is skipped, because the SDC must be read
+# again with propagated clocks first (post_cts.tcl).
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC               = $(FLOW_DIR)/constraints/pssch_func.sdc
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_gate.tcl
+
+# ----------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_rc.tcl

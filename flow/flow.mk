@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk    Synthesis, floorplan and placement targets
+# flow.mk    Flow stages from synthesis to GDS
 # ----------------------------------------------------------------------
 
 # Included by the project Makefile, or run alone from the project root:
@@ -50,6 +50,16 @@ GPLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc 
 PLACE_INPUTS = $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS) \
                $(FLOW_SCRIPTS)/place_repair.tcl
 
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SETTINGS) \
+             flow/constraints/pssch_func.sdc \
+             $(addprefix $(FLOW_SCRIPTS)/,clock_query.tcl scan_stitch.tcl pre_cts.tcl post_cts.tcl)
+
+ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
+               $(FLOW_SCRIPTS)/route_gate.tcl
+
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS) \
+               $(FLOW_SCRIPTS)/final_rc.tcl
+
 define write_checksums
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
@@ -72,16 +82,29 @@ $(FLOW_BUILD)/gplace.inputs: $(FLOW_BUILD)/floorplan.odb flow-force
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/gplace.odb flow-force
 	$(call write_checksums,$(PLACE_INPUTS))
 
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb flow-force
+	$(call write_checksums,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb flow-force
+	$(call write_checksums,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow-force
+	$(call write_checksums,$(FINAL_INPUTS))
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place
+.PHONY: synth floorplan gplace place cts route final
 
 synth:     $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
 gplace:    $(FLOW_BUILD)/gplace.odb
 place:     $(FLOW_BUILD)/place.odb $(FLOW_REPORTS)/place_timing.rpt
+cts:       $(FLOW_BUILD)/cts.odb $(FLOW_REPORTS)/cts_slow.rpt $(FLOW_REPORTS)/cts_fast.rpt \
+           $(FLOW_REPORTS)/cts_typical.rpt
+route:     $(FLOW_BUILD)/route.odb $(FLOW_REPORTS)/route_slow.rpt $(FLOW_REPORTS)/route_fast.rpt
+final:     $(FLOW_BUILD)/final.odb
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.inputs
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -99,6 +122,37 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+# Global route stops on overflow, and route_gate.tcl on a global route
+# far from timing, before the detailed router starts
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	cp $(FLOW_RESULTS)/6_final.odb $@
+
+# Slack, clock arrival and port-register spread, one corner a session
+$(FLOW_REPORTS)/cts_%.rpt: $(FLOW_BUILD)/cts.odb $(FLOW_SCRIPTS)/report_stage.tcl
+	@mkdir -p $(@D)
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/report_stage.tcl) \
+	  RUN_LOG_NAME_STEM=report_cts_$* REPORT_CORNER=$* \
+	  CHECK_ODB=$(abspath $<) CHECK_SDC=$(abspath flow/constraints/pssch_func.sdc) \
+	  STAGE_REPORT=$(abspath $@)
+
+$(FLOW_REPORTS)/route_%.rpt: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/report_stage.tcl
+	@mkdir -p $(@D)
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/report_stage.tcl) \
+	  RUN_LOG_NAME_STEM=report_route_$* REPORT_CORNER=$* \
+	  CHECK_ODB=$(abspath $<) CHECK_SDC=$(abspath flow/constraints/pssch_func.sdc) \
+	  STAGE_REPORT=$(abspath $@)
+
 # Setup at SS with the committed constraints, derates and uncertainties
 $(FLOW_REPORTS)/place_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/report_timing.tcl
 	@mkdir -p $(@D)
@@ -111,7 +165,7 @@ $(FLOW_REPORTS)/place_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/report
 # Checks
 # ----------------------------------------------------------------------
 
-.PHONY: ci-place check-floorplan check-floorplan-cases flow-times
+.PHONY: ci-place check-floorplan check-floorplan-cases scan-sim scan-sim-cases flow-times
 
 # CI: synthesis, floorplan and global placement, then the constraint,
 # macro and supply checks and the floorplan check
@@ -145,6 +199,27 @@ check-floorplan-cases: $(FLOW_BUILD)/gplace.odb
 	    echo "FAIL $$name: the check passed"; exit 1; \
 	  fi; \
 	  if ! grep -qF -f $$case/expected.txt $$out/check.log; then \
+	    echo "FAIL $$name: expected failure not reported"; exit 1; \
+	  fi; \
+	  echo "PASS $$name"; \
+	done
+
+# Shift through every chain of the final netlist
+scan-sim: $(FLOW_BUILD)/final.odb
+	scripts/scan_shift_sim.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_sim
+
+# Each case edits a copy of the final netlist and must fail the
+# simulation with the line in its expected.txt
+scan-sim-cases: $(FLOW_BUILD)/final.odb
+	@for case in tests/cases/scan_*; do \
+	  name=$$(basename $$case); \
+	  out=$(FLOW_BUILD)/cases/$$name; \
+	  mkdir -p $$out; \
+	  $$case/edit.sh $(FLOW_BUILD)/final.v $$out/edited.v || { echo "FAIL $$name: edit did not run"; exit 1; }; \
+	  if scripts/scan_shift_sim.sh $$out/edited.v $$out/sim > $$out/sim.log 2>&1; then \
+	    echo "FAIL $$name: the simulation passed"; exit 1; \
+	  fi; \
+	  if ! grep -qF -f $$case/expected.txt $$out/sim.log; then \
 	    echo "FAIL $$name: expected failure not reported"; exit 1; \
 	  fi; \
 	  echo "PASS $$name"; \

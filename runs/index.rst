@@ -38,6 +38,15 @@ from the placed database.
      - not routed
      - not run
      - 10,917
+   * - `cts-r1 <cts-r1.rst>`_
+     - 3220423
+     - Global route (hold repair stopped by hand)
+     - -88.9 / n/a
+     - -1,692
+     - 15,275 hold buffers after the tree
+     - 0
+     - not run
+     - not measured
    * - `function-r1 <function-r1.rst>`_
      - a6adcb1, 7e354a9
      - Bench and mutants on RTL

@@ -7,9 +7,9 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/results/asap7/pssch/base/1_2_yosys.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------
 # Macros
@@ -34,6 +34,50 @@ name = "shift"
 sdc  = ["flow/constraints/pssch_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+
+# Toggle handshakes of the row and configuration crossings, and the
+# requests and echoes of the crossing reset
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_row_cdc.send_toggle", "u_row_cdc.receive_toggle",
+          "u_cfg_cdc.send_toggle", "u_cfg_cdc.receive_toggle",
+          "u_cdc_reset.core_request", "u_cdc_reset.fe_request",
+          "u_cdc_reset.u_core_request_sync.q", "u_cdc_reset.u_fe_request_sync.q"]
+reason = "toggle and level handshakes, each into a two-stage synchronizer"
+
+# Held words, loaded by a clock gate whose enable follows the
+# synchronized request toggle
+[[crossing]]
+scheme = "qualified"
+from   = ["u_row_cdc.send_word"]
+to     = ["u_row_cdc.out_data", "u_row_cdc.out_subframe"]
+reason = "the measurement row is held from its toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.send_word"]
+to     = ["u_cfg_cdc.fe_config"]
+reason = "the configuration word is held from its toggle until the acknowledge returns"
+
+# Asynchronous reset inputs. In test modes scan_mode hands both resets
+# to the tester past the synchronizers.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous assert, release through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fe_rst_n"]
+to     = ["u_fe_reset.stage1", "u_fe_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous assert, release through the fe_clk reset synchronizer"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
@@ -42,3 +86,10 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# One DLLx1 holds the shift data for half a cycle where a chain passes
+# from fe_clk to core_clk
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latch between the fe_clk and core_clk parts of a chain"

@@ -109,6 +109,24 @@ set_output_delay {*}$core_outside -max 450 $report_out
 set_output_delay {*}$core_outside -min 0   $report_out
 
 # ----------------------------------------------------------------------
+# Scan ports (south)
+# ----------------------------------------------------------------------
+
+# In functional mode each scan_out shows the last flop of its chain,
+# which nothing outside reads, so these outputs are not timed here. The
+# shift mode times them.
+set_false_path -to [get_ports scan_out*]
+
+# The scan lockup latch (fe_clk) feeds only the scan input of a core_clk
+# flop. The flop's SI timing arcs do not depend on SE, so functional
+# mode would time this shift-only path across the asynchronous clocks.
+# The latch exists from scan stitching on.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_false_path -from $lockups
+}
+
+# ----------------------------------------------------------------------
 # Resets (south)
 # ----------------------------------------------------------------------
 

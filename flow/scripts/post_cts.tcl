@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------
+# post_cts.tcl    Macro clocks, port registers and timing repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_query.tcl]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------
+
+# Each SRAM clock pin (25 fF) gets a BUFx12 of its own, fed from the
+# net that feeds the leaf buffer of the nearest ungated register. The
+# SRAM is then clocked at leaf level with the registers around it, and
+# no leaf carries a macro pin. The buffer starts 1 um beyond the 2 um
+# macro halo, on the pin side.
+proc leaf_for {x y clock} {
+  set best ""
+  set best_distance 1e30
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance && [clock_source $net 0] eq $clock} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set leaf [leaf_for [$box xMin] [$box yMin] [dict get $::sram_clock_nets [$inst getName]]]
+  if {$leaf eq ""} { error "post_cts: no leaf buffer near [$inst getName]" }
+
+  set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_$index"]
+  set net    [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro_box [$inst getBBox]
+  set clearance [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+    set x [expr {[$macro_box xMin] - $clearance - [$clock_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $clearance}]
+  }
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM clock: [$inst getName] on sram_clock_$index, beside [$leaf getName]"
+  incr index
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Registers on port paths must lie within 45 ps of their clock's mean
+# arrival. The clock gates' registers come late, so the early ungated
+# ones get a buffer on their leaf net, one more each round, until all
+# lie within 30 ps at SS.
+set ::port_register_window 30.0
+set delay_cell BUFx2_ASAP7_75t_L
+
+foreach clock {core_clk fe_clk} {
+  set registers [port_registers $clock]
+  for {set round 1} {$round <= 6} {incr round} {
+    report_wns > /dev/null
+    lassign [clock_arrivals $registers arrival_max_rise] mean arrivals
+    set early [dict create]
+    dict for {name arrival} $arrivals {
+      if {$arrival < $mean - $::port_register_window} {
+        set pin [dict get $registers $name]
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    puts [format "Port registers %s round %d: %d registers, mean %.1f ps, %d early" \
+            $clock $round [dict size $registers] $mean \
+            [tcl::mathop::+ 0 {*}[lmap pins [dict values $early] {llength $pins}]]]
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $pins 0]] \
+        -load_pins $pins -buffer_name port_delay -net_name port_delay_net
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+# Every SRAM input needs about five hold buffers at the fast corner,
+# which is more than the default allowance of 20% of the cells.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement

@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl    Scan chains stitched by placed location
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set ::scan_chain_count 8
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set output_master [$db findMaster BUFx4_ASAP7_75t_L]
+
+# ----------------------------------------------------------------------
+# Scan flops and their clock domains
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_query.tcl]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x\d_ASAP7_75t_} [[$inst getMaster] getName]]} continue
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {$clock ni {core_clk fe_clk}} {
+    error "scan_stitch: [$inst getName] is clocked from '$clock'"
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst $clock \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------
+
+# Each domain is walked in horizontal bands, east and west in turn, fe_clk
+# first. Cutting that walk into equal parts gives compact chains and a
+# single change of clock domain.
+set band_count 32
+set band_height [expr {([$core yMax] - [$core yMin]) / double($band_count)}]
+
+proc band_walk {entries core_ly band_height} {
+  set bands [dict create]
+  foreach entry $entries {
+    set band [expr {int(([lindex $entry 3] - $core_ly) / $band_height)}]
+    dict lappend bands $band $entry
+  }
+  set walk {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    set row [lsort -integer -index 2 [dict get $bands $band]]
+    if {$band % 2} { set row [lreverse $row] }
+    lappend walk {*}$row
+  }
+  return $walk
+}
+
+set walk {}
+foreach clock {fe_clk core_clk} {
+  set members {}
+  foreach entry $flops {
+    if {[lindex $entry 1] eq $clock} { lappend members $entry }
+  }
+  lappend walk {*}[band_walk $members [$core yMin] $band_height]
+}
+
+# A synchronizer's second stage follows its first, so that the first
+# stage never ends a chain and feeds no other scan input. The second
+# stage is the flop whose D the first stage drives, directly or through
+# one inverter.
+set first_stage {(^|\.)stage1\$_DFF}
+
+proc second_stage_of {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^SDF[HL]} $master] && [[$iterm getMTerm] getName] eq "D"} { return $load }
+      if {[regexp {^(INV|BUF)} $master] && $index == 0} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  error "scan_stitch: no second stage for [$inst getName]"
+}
+
+set partners [dict create]
+foreach entry $walk {
+  set inst [lindex $entry 0]
+  if {[regexp $first_stage [$inst getName]]} {
+    dict set partners [$inst getName] [[second_stage_of $inst] getName]
+  }
+}
+set held [dict create]
+foreach entry $walk {
+  set name [[lindex $entry 0] getName]
+  if {$name in [dict values $partners]} { dict set held $name $entry }
+}
+set order {}
+foreach entry $walk {
+  set name [[lindex $entry 0] getName]
+  if {[dict exists $held $name]} continue
+  lappend order $entry
+  if {[dict exists $partners $name]} {
+    lappend order [dict get $held [dict get $partners $name]]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+
+set total [llength $order]
+set chains {}
+set start 0
+for {set k 0} {$k < $::scan_chain_count} {incr k} {
+  set end [expr {($k + 1) * $total / $::scan_chain_count}]
+  if {$k < $::scan_chain_count - 1} {
+    if {[regexp $first_stage [[lindex $order [expr {$end - 1}] 0] getName]]} { incr end }
+  }
+  lappend chains [lrange $order $start [expr {$end - 1}]]
+  set start $end
+}
+
+# Returns the net on an output pin, created when the pin is open
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set lockups 0
+for {set k 0} {$k < $::scan_chain_count} {incr k} {
+  set chain [lindex $chains $k]
+
+  set in_term [$block findBTerm "scan_in\[$k\]"]
+  set net [$in_term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $in_term connect $net
+  }
+
+  set previous_clock ""
+  set previous_inst ""
+  foreach entry $chain {
+    lassign $entry inst clock x y
+
+    # A low-transparent latch on the launching clock holds the data for
+    # half a cycle where the chain passes to the other clock tree.
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
+      [$lockup findITerm D] connect $net
+      [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_${k}_q"]
+      [$lockup findITerm Q] connect $net
+      $lockup setLocation [expr {$x - [$lockup_master getWidth]}] [expr {$y - [$lockup_master getHeight] / 2}]
+      $lockup setPlacementStatus PLACED
+      incr lockups
+      puts "Scan chain $k: lockup latch between [$previous_inst getName] ($previous_clock) and [$inst getName] ($clock)"
+    }
+
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [output_net $inst QN]
+    set previous_clock $clock
+    set previous_inst  $inst
+  }
+
+  # The RTL ties scan_out low. The tie cell goes, and a buffer beside
+  # the pin drives it from the chain.
+  set out_term [$block findBTerm "scan_out\[$k\]"]
+  set out_net  [$out_term getNet]
+  foreach iterm [$out_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set buffer [odb::dbInst_create $block $output_master "scan_out_buffer_$k"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  set pin_box [lindex [[lindex [$out_term getBPins] 0] getBoxes] 0]
+  set bx [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$output_master getWidth])}]
+  set by [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$output_master getHeight])}]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------
+
+set lengths {}
+for {set k 0} {$k < $::scan_chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  set clocks [lsort -unique [lmap entry $chain { lindex $entry 1 }]]
+  lappend lengths [llength $chain]
+  puts [format "Scan chain %d: %5d flops (%s), %s to %s" $k [llength $chain] [join $clocks ", "] \
+          [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]]
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+puts [format "Scan chains: %d flops, %d lockup latches, lengths %d to %d (%.2f%%)" \
+        $total $lockups $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}]]
