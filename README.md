@@ -11,9 +11,10 @@ eight SRAM macros.
 
 ![Placed design, flops coloured by unit, over the macro row](runs/place-r2/layout.png)
 
-The design is **not signed off**. It is synthesized and placed on its
-floorplan; clock trees, scan stitching, routing, GDS and the kit-update
-ECO are still to come.
+The design is **not signed off**. It is synthesized, placed on its
+floorplan, scan-stitched, clock-tree synthesized and globally routed.
+Detailed routing, GDS, the whole sign-off run and the kit-update ECO are
+still to come.
 
 ## Targets
 
@@ -23,13 +24,15 @@ Each measured figure names the run that made it (records in `runs/`).
 |---|---|---|---|
 | core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | -4.3 ps after placement, ideal clocks | place-r2 |
 | fe_clk setup at SS, 5% OCV | 2,034 ps, WNS >= 0 | +548.7 ps after placement, ideal clocks | place-r2 |
-| Hold at SS and FF | >= 0 | not run (no clock tree) | |
+| Setup after the clock tree | WNS >= 0 | -88.9 ps at global route | cts-r1 |
+| Hold at SS and FF | >= 0 | -82 ps (SS), -86 ps (FF) after the tree, before routing | cts-r1 |
+| Global-route overflow | none | 0, 766 mm of wire | cts-r1 |
 | 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | function-r1 |
 | Retransmission latency | <= 8 cycles | 8 | function-r1 |
 | Placed cells | about 50,000 | 78,301 at synthesis, 79,202 placed | place-r2 |
 | Starting utilization, outline | 52%, 1.6:1 | 51.5%, core 286.42 x 179.01 um | place-r2 |
 | SLVT share | <= 32% | 5.5% placed | place-r2 |
-| Scan | 8 chains within 5% | not stitched | |
+| Scan | 8 chains within 5% | 1,494 to 1,495 flops (0.07%) | cts-r1 |
 | Static IR drop | <= 3% a rail | not run | |
 | M7 reserved tracks | every third track free | removed from the block's M7 | place-r2 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | function-r1 (round 4) |
@@ -37,9 +40,10 @@ Each measured figure names the run that made it (records in `runs/`).
 
 Closed: the bench with its workload figures, mutants, the Murphi models
 of slot ownership and the combiner write pipeline, and the flow through
-detailed placement with its floorplan check. Open: a placed setup miss
-of 4.3 ps on 22 endpoints, the cell count (about 57% over the plan's
-estimate, see runs/place-r1.rst), and everything from the clock tree on.
+detailed placement with its floorplan check. Open: setup after the clock
+tree (-88.9 ps) and hold repair at global route, the cell count (about
+57% over the plan's estimate, see runs/place-r1.rst), and everything
+from detailed routing on.
 
 ## Layout of the repository
 
