@@ -114,8 +114,17 @@ set_output_delay {*}$core_outside -min 0   $report_out
 
 # In functional mode each scan_out shows the last flop of its chain,
 # which nothing outside reads, so these outputs are not timed here. The
-# shift mode times them.
-set_false_path -to [get_ports scan_out*]
+# shift mode times them. Before the chains are stitched the outputs are
+# tied low and have no path, so the exception waits for the chains.
+set scan_out_tied 1
+foreach driver [get_pins -quiet -of_objects [get_nets -quiet scan_out*] -filter "direction == output"] {
+  if {![string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    set scan_out_tied 0
+  }
+}
+if {!$scan_out_tied} {
+  set_false_path -to [get_ports scan_out*]
+}
 
 # The scan lockup latch (fe_clk) feeds only the scan input of a core_clk
 # flop. The flop's SI timing arcs do not depend on SE, so functional
