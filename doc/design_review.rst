@@ -109,8 +109,9 @@ The findings are listed below with their fixes and coverage.
        channel, giving channels of 14 um and 8 um and a row of 244 um.
      - Channels of 14 and 8 um at placement, a trial global route
        without overflow, and cells filling 5% to 33% of the channels
-       before hold buffers (pass). Global route of the final design not
-       run yet.
+       before hold buffers (pass). Global route of the final RTL after
+       the clock tree without overflow, 766 mm of wire (run cts-r1).
+       Detailed route not run yet.
    * - DR-11
      - Reserved M7 tracks are 0.192 um apart. A strap over both free
        tracks is 0.096 um wide, which needs 0.072 um of spacing, and any
@@ -128,7 +129,10 @@ The findings are listed below with their fixes and coverage.
      - Medium
      - Stock tree with the clock wire on M5, a delay cell on the ungated
        port registers' leaf nets, and port skew checked at SS and FF.
-     - Not run yet, since it needs the clock tree.
+     - Run cts-r1: six rounds of leaf delay buffers put every core_clk
+       port register within 30 ps of the mean in the flow's estimate,
+       but a report from placement parasitics reads -58 to +31 ps at SS
+       (open until routed figures exist).
    * - DR-13
      - A retransmission that never arrives keeps its slot held for ever.
        Eight lost retransmissions in a row leave no slot free.
