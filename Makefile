@@ -56,7 +56,7 @@ early: $(BUILD)/flow/gplace.odb
 # CI and sign-off
 # ----------------------------------------------------------------------
 
-test: bench mutants xcheck ci-place check-floorplan-cases early
+test: bench mutants coverage xcheck ci-place check-floorplan-cases early
 
 # Every stage to GDS, then the sign-off command and the project's own
 # checks on the result. All of them run, and any failure fails the target.
