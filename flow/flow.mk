@@ -19,13 +19,17 @@ FLOW_SCRIPTS  = flow/scripts
 # twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(abspath flow/config.mk) \
          WORK_HOME=$(abspath $(FLOW_BUILD)) \
          NUM_CORES=$(NUM_CORES) \
          VERILOG_FILES="$(abspath $(FLOW_RTL))" \
          DONT_USE_CELLS="$(FLOW_DONT_USE)" \
          MAKE_TRACKS=$(abspath $(FLOW_SCRIPTS)/tracks.tcl)
+
+# The thread count changes results and the cores they run on do not, so
+# only the first is a stage input
+ORFS = taskset -c $(FLOW_CPUS) $(ORFS_CALL)
 
 # ----------------------------------------------------------------------
 # Stage inputs
@@ -52,7 +56,8 @@ PLACE_INPUTS = $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS) \
 
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SETTINGS) \
              flow/constraints/pssch_func.sdc \
-             $(addprefix $(FLOW_SCRIPTS)/,clock_query.tcl scan_stitch.tcl pre_cts.tcl post_cts.tcl)
+             $(addprefix $(FLOW_SCRIPTS)/,clock_query.tcl scan_stitch.tcl pre_cts.tcl \
+               clock_balance.tcl post_cts.tcl)
 
 ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
                $(FLOW_SCRIPTS)/route_gate.tcl
@@ -63,7 +68,7 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SE
 define write_checksums
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
-	@echo '$(ORFS)' >> $@.new
+	@echo '$(ORFS_CALL)$(if $(2), $(2))' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -83,7 +88,7 @@ $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/gplace.odb flow-force
 	$(call write_checksums,$(PLACE_INPUTS))
 
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb flow-force
-	$(call write_checksums,$(CTS_INPUTS))
+	$(call write_checksums,$(CTS_INPUTS),$(CTS_FLAGS))
 
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb flow-force
 	$(call write_checksums,$(ROUTE_INPUTS))
@@ -122,8 +127,16 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
+# The tree builder's own insertion-delay balancing puts its delay below
+# the clock gates, which makes their enables earlier still. It is
+# switched off, and clock_balance.tcl levels the branches after the
+# tree, above the gates where it can. Only this stage reads the flags,
+# so they stand here and not in config.mk.
+CTS_FLAGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+              -buf_list BUFx12_ASAP7_75t_L"
+
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) $(CTS_FLAGS) do-4_1_cts do-4_cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # Global route stops on overflow, and route_gate.tcl on a global route

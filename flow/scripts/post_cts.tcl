@@ -7,6 +7,21 @@ source [file join [file dirname [info script]] clock_query.tcl]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Branch delays
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# ----------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------
 
@@ -64,13 +79,6 @@ foreach inst [$block getInsts] {
   incr index
 }
 detailed_placement
-
-# ----------------------------------------------------------------------
-# Constraints with the tree
-# ----------------------------------------------------------------------
-
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
 
 estimate_parasitics -placement
 
