@@ -87,6 +87,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["crc_tdata[12]", "crc_tdata[13]", "crc_tdata[14]", "crc_tdata[15]"]
+reason = "reserved bits of the CRC result word (interface specification, section 5.5)"
+
 # One DLLx1 holds the shift data for half a cycle where a chain passes
 # from fe_clk to core_clk
 [[allow]]

@@ -112,27 +112,25 @@ set_output_delay {*}$core_outside -min 0   $report_out
 # Scan ports (south)
 # ----------------------------------------------------------------------
 
-# In functional mode each scan_out shows the last flop of its chain,
-# which nothing outside reads, so these outputs are not timed here. The
-# shift mode times them. Before the chains are stitched the outputs are
-# tied low and have no path, so the exception waits for the chains.
-set scan_out_tied 1
-foreach driver [get_pins -quiet -of_objects [get_nets -quiet scan_out*] -filter "direction == output"] {
-  if {![string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
-    set scan_out_tied 0
-  }
-}
-if {!$scan_out_tied} {
-  set_false_path -to [get_ports scan_out*]
-}
+# The top holds scan_in still in functional mode and reads no scan_out.
+# Every port is still constrained, with the core edges' 360 ps, so that
+# none is left untimed.
+set scan_in  [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+set_input_delay  {*}$core_outside -max 360 $scan_in
+set_input_delay  {*}$core_outside -min 0   $scan_in
+set_output_delay {*}$core_outside -max 360 $scan_out
+set_output_delay {*}$core_outside -min 0   $scan_out
 
 # The scan lockup latch (fe_clk) feeds only the scan input of a core_clk
 # flop. The flop's SI timing arcs do not depend on SE, so functional
-# mode would time this shift-only path across the asynchronous clocks.
-# The latch exists from scan stitching on.
+# mode times this shift-only path across the asynchronous clocks. It is
+# bounded like the other crossings, by one core period without a hold
+# relation. The latch exists from scan stitching on.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-  set_false_path -from $lockups
+  set_max_delay $core_period -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
 }
 
 # ----------------------------------------------------------------------

@@ -67,3 +67,58 @@ set_input_delay  {*}$tester -max 3000 $inputs
 set_input_delay  {*}$tester -min 0    $inputs
 set_output_delay {*}$tester -max 3000 [all_outputs]
 set_output_delay {*}$tester -min 0    [all_outputs]
+
+# ----------------------------------------------------------------------
+# Resets and clock domain crossings
+# ----------------------------------------------------------------------
+
+# The crossings keep the bounds of functional mode, one core period
+# without a hold relation. Shift clocks both domains from one source,
+# but the functional crossing paths end on D pins that shift does not
+# select, and the trees of the two clocks are not balanced to each
+# other.
+set crossing_bound 909
+
+# The reset pins reach only the reset synchronizers' clear pins
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
+
+# The registers of one crossing that one clock drives
+proc crossing_registers {crossing clock} {
+  set registers {}
+  foreach register [all_registers -cells -clock $clock] {
+    if {[string match "${crossing}.*" [get_full_name $register]]} {
+      lappend registers $register
+    }
+  }
+  return $registers
+}
+
+set row_fe      [crossing_registers u_row_cdc fe_clk]
+set row_core    [crossing_registers u_row_cdc core_clk]
+set config_fe   [crossing_registers u_cfg_cdc fe_clk]
+set config_core [crossing_registers u_cfg_cdc core_clk]
+set reset_fe    [crossing_registers u_cdc_reset fe_clk]
+set reset_core  [crossing_registers u_cdc_reset core_clk]
+
+# Row word and toggle, fe_clk to core_clk
+set_max_delay $crossing_bound -ignore_clock_latency -from $row_fe -to $row_core
+set_false_path -hold -from $row_fe -to $row_core
+
+# Row acknowledge toggle, core_clk to fe_clk
+set_max_delay $crossing_bound -ignore_clock_latency -from $row_core -to $row_fe
+set_false_path -hold -from $row_core -to $row_fe
+
+# Configuration word and toggle, core_clk to fe_clk
+set_max_delay $crossing_bound -ignore_clock_latency -from $config_core -to $config_fe
+set_false_path -hold -from $config_core -to $config_fe
+
+# Configuration acknowledge toggle, fe_clk to core_clk
+set_max_delay $crossing_bound -ignore_clock_latency -from $config_fe -to $config_core
+set_false_path -hold -from $config_fe -to $config_core
+
+# Crossing-reset requests and echoes, each into a synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_core -to $reset_fe
+set_false_path -hold -from $reset_core -to $reset_fe
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_fe -to $reset_core
+set_false_path -hold -from $reset_fe -to $reset_core
