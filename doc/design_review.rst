@@ -7,7 +7,8 @@ only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported the faults that they could show.
 DR-1 to DR-12 come from the review of the plan, DR-13 to DR-18 from
 the same review of the architecture as changed by the first fixes, and
-DR-19 to DR-26 from the review of the changed combiner and tracker. Each
+DR-19 to DR-26 from the review of the changed combiner and tracker.
+DR-27 was found in the timing reports of run cts-r2. Each
 fix is in the block specification, the interface specification or the
 integration notes. The
 bench runs are those of the verification plan in the block
@@ -260,3 +261,14 @@ The findings are listed below with their fixes and coverage.
        across streams at any N.
      - ``test=small_block`` for N splits and for d = 56 at N = 132 right
        behind its initial (pass)
+   * - DR-27
+     - ``llr_out_tready`` passes through the take, load and pop terms to
+       the clock-gate enables and entry selects of all seven output-queue
+       entries (about 1,000 registers), against the rule of one gate
+       after the pins. After the clock tree the path to the enable of
+       entry 0 is 19 ps short at SS, with placement parasitics.
+     - Medium
+     - Open. A registered ready with a second output register would
+       leave one gate after the pin. It changes the RTL, so it waits for
+       the RTL changes that the routed runs call for.
+     - Run cts-r2 (fail, -19.2 ps)
