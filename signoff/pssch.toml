@@ -33,6 +33,15 @@ sdc  = ["flow/constraints/pssch_func.sdc"]
 name = "shift"
 sdc  = ["flow/constraints/pssch_shift.sdc"]
 
+# The specification gives the scan pins no functional budget. The top
+# holds them still in functional mode, and the functional SDC gives them
+# the core edges' 0.36 ns so that no port is left untimed.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
 # ----------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------
