@@ -62,6 +62,30 @@ if {$utilization < 50.0 || $utilization > 65.0} {
 }
 
 # ----------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------
+
+# The master's suffix gives the Vt (_SL, _L, _R). Fill cells are left
+# out of the count.
+set vt_counts [dict create SLVT 0 LVT 0 RVT 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  switch -regexp -- [$master getName] {
+    {_ASAP7_75t_SL$} { dict incr vt_counts SLVT }
+    {_ASAP7_75t_L$}  { dict incr vt_counts LVT }
+    {_ASAP7_75t_R$}  { dict incr vt_counts RVT }
+  }
+}
+set vt_total [tcl::mathop::+ {*}[dict values $vt_counts]]
+set slvt_share [expr {100.0 * [dict get $vt_counts SLVT] / max($vt_total, 1)}]
+if {$vt_total == 0} {
+  lappend failures "vt: no standard cell with a Vt suffix"
+} elseif {$slvt_share > 32.0} {
+  lappend failures [format "vt: SLVT on %.1f%% of %d cells, allowed 32%%" $slvt_share $vt_total]
+}
+
+# ----------------------------------------------------------------------
 # Macro row
 # ----------------------------------------------------------------------
 
@@ -400,6 +424,8 @@ if {!$stitched} {
 puts ""
 puts [format "Core %.2f x %.2f um, utilization %.1f%% (cells %.0f um2, macros %.0f um2)" \
         $core_width $core_height $utilization $cell_area $macro_area]
+puts [format "Cells by Vt: SLVT %d, LVT %d, RVT %d, SLVT share %.1f%%" \
+        [dict get $vt_counts SLVT] [dict get $vt_counts LVT] [dict get $vt_counts RVT] $slvt_share]
 foreach note $notes { puts "NOT CHECKED $note" }
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL $failure" }
