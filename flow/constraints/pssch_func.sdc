@@ -114,13 +114,41 @@ set_output_delay {*}$core_outside -min 0   $report_out
 
 # The top holds scan_in still in functional mode and reads no scan_out.
 # Every port is still constrained, with the core edges' 360 ps, so that
-# none is left untimed.
-set scan_in  [get_ports scan_in*]
-set scan_out [get_ports scan_out*]
-set_input_delay  {*}$core_outside -max 360 $scan_in
-set_input_delay  {*}$core_outside -min 0   $scan_in
-set_output_delay {*}$core_outside -max 360 $scan_out
-set_output_delay {*}$core_outside -min 0   $scan_out
+# none is left untimed. Each port is timed against the clock of the
+# flop at its end of the chain, because the fe_clk chains start and end
+# on fe_clk flops.
+set fe_registers [all_registers -clock fe_clk]
+
+proc scan_port_clock {port direction registers} {
+  if {$direction eq "in"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach end $ends {
+    if {[lsearch -exact $registers [get_cells -of_objects $end]] >= 0} { return fe_clk }
+  }
+  return core_clk
+}
+
+foreach port [get_ports scan_in*] {
+  if {[scan_port_clock $port in $fe_registers] eq "fe_clk"} {
+    set outside $fe_outside
+  } else {
+    set outside $core_outside
+  }
+  set_input_delay {*}$outside -max 360 $port
+  set_input_delay {*}$outside -min 0   $port
+}
+foreach port [get_ports scan_out*] {
+  if {[scan_port_clock $port out $fe_registers] eq "fe_clk"} {
+    set outside $fe_outside
+  } else {
+    set outside $core_outside
+  }
+  set_output_delay {*}$outside -max 360 $port
+  set_output_delay {*}$outside -min 0   $port
+}
 
 # The scan lockup latch (fe_clk) feeds only the scan input of a core_clk
 # flop. The flop's SI timing arcs do not depend on SE, so functional
@@ -129,7 +157,9 @@ set_output_delay {*}$core_outside -min 0   $scan_out
 # relation. The latch exists from scan stitching on.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
+  # Bounded by one core period, clock latency left out
   set_max_delay $core_period -ignore_clock_latency -from $lockups
+  # No hold relation between the two clocks on this path
   set_false_path -hold -from $lockups
 }
 
@@ -144,6 +174,7 @@ set_input_delay {*}$fe_outside   0 [get_ports fe_rst_n]
 # synchronizers' clear pins, so their paths are bounded by one core
 # period instead of the clock edges, and carry no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
+# An asynchronous pin has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
 
 # ----------------------------------------------------------------------
@@ -173,25 +204,32 @@ set reset_core  [crossing_registers u_cdc_reset core_clk]
 # core period, so the word has settled before the synchronized toggle
 # loads it. The clocks are asynchronous, so there is no hold relation.
 set_max_delay $core_period -ignore_clock_latency -from $row_fe -to $row_core
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $row_fe -to $row_core
 
 # Row acknowledge toggle back to the fe synchronizer, as above
 set_max_delay $core_period -ignore_clock_latency -from $row_core -to $row_fe
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $row_core -to $row_fe
 
 # Configuration crossing, the held word and toggle from core_clk to
 # fe_clk, bounded for the same reason as the row crossing
 set_max_delay $core_period -ignore_clock_latency -from $config_core -to $config_fe
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $config_core -to $config_fe
 
 # Configuration acknowledge toggle back to the core synchronizer
 set_max_delay $core_period -ignore_clock_latency -from $config_fe -to $config_core
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $config_fe -to $config_core
 
 # Crossing-reset handshake. Each request and echo is a level that only
 # enters a synchronizer, so one core period bounds it and no hold
 # relation exists.
 set_max_delay $core_period -ignore_clock_latency -from $reset_core -to $reset_fe
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $reset_core -to $reset_fe
+# Bounded by one core period, clock latency left out
 set_max_delay $core_period -ignore_clock_latency -from $reset_fe -to $reset_core
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $reset_fe -to $reset_core

@@ -69,19 +69,16 @@ set_output_delay {*}$tester -max 3000 [all_outputs]
 set_output_delay {*}$tester -min 0    [all_outputs]
 
 # ----------------------------------------------------------------------
-# Resets and clock domain crossings
+# Clock domain crossings
 # ----------------------------------------------------------------------
 
 # The crossings keep the bounds of functional mode, one core period
 # without a hold relation. Shift clocks both domains from one source,
 # but the functional crossing paths end on D pins that shift does not
 # select, and the trees of the two clocks are not balanced to each
-# other.
+# other. The reset pins keep the tester's timing, because shift hands
+# both resets to the tester past their synchronizers.
 set crossing_bound 909
-
-# The reset pins reach only the reset synchronizers' clear pins
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fe_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fe_rst_n}]
 
 # The registers of one crossing that one clock drives
 proc crossing_registers {crossing clock} {
@@ -103,22 +100,29 @@ set reset_core  [crossing_registers u_cdc_reset core_clk]
 
 # Row word and toggle, fe_clk to core_clk
 set_max_delay $crossing_bound -ignore_clock_latency -from $row_fe -to $row_core
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $row_fe -to $row_core
 
 # Row acknowledge toggle, core_clk to fe_clk
 set_max_delay $crossing_bound -ignore_clock_latency -from $row_core -to $row_fe
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $row_core -to $row_fe
 
 # Configuration word and toggle, core_clk to fe_clk
 set_max_delay $crossing_bound -ignore_clock_latency -from $config_core -to $config_fe
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $config_core -to $config_fe
 
 # Configuration acknowledge toggle, fe_clk to core_clk
 set_max_delay $crossing_bound -ignore_clock_latency -from $config_fe -to $config_core
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $config_fe -to $config_core
 
 # Crossing-reset requests and echoes, each into a synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_core -to $reset_fe
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $reset_core -to $reset_fe
+# Bounded by one core period, clock latency left out
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_fe -to $reset_core
+# No hold relation between the two clocks on this path
 set_false_path -hold -from $reset_fe -to $reset_core
