@@ -8,7 +8,7 @@ it, recomputed its budgets and reported the faults that they could show.
 DR-1 to DR-12 come from the review of the plan, DR-13 to DR-18 from
 the same review of the architecture as changed by the first fixes, and
 DR-19 to DR-26 from the review of the changed combiner and tracker.
-DR-27 was found in the timing reports of run cts-r2. Each
+DR-27 was found in the timing reports of run route-r2. Each
 fix is in the block specification, the interface specification or the
 integration notes. The
 bench runs are those of the verification plan in the block
@@ -110,9 +110,9 @@ The findings are listed below with their fixes and coverage.
        channel, giving channels of 14 um and 8 um and a row of 244 um.
      - Channels of 14 and 8 um at placement, a trial global route
        without overflow, and cells filling 5% to 33% of the channels
-       before hold buffers (pass). Global route of the final RTL after
-       the clock tree without overflow, 766 mm of wire (run cts-r1).
-       Detailed route not run yet.
+       before hold buffers (pass). Global route after the clock tree and
+       repair without overflow (760 mm of wire), and detailed route with
+       no violation left (614 mm), in run route-r2 (pass).
    * - DR-11
      - Reserved M7 tracks are 0.192 um apart. A strap over both free
        tracks is 0.096 um wide, which needs 0.072 um of spacing, and any
@@ -121,19 +121,23 @@ The findings are listed below with their fixes and coverage.
      - Single-width M7 supply pins on the free tracks of every 16th
        group, joined to M6 by single V6 cuts.
      - M7 tracks 3k removed from the block's routing grid, supply pins
-       on free tracks, and the floorplan check at placement (pass). DRC
-       of a GDS not run yet.
+       on free tracks, the floorplan check on the final database, and
+       the sign-off DRC of the GDS with no error beyond a stock block's
+       (run route-r2, pass).
    * - DR-12
      - Gated registers are one ICG delay (60 to 100 ps at SS) later than
        the ungated ``tvalid`` and ``tready`` registers, against a port
        skew limit of 45 ps.
      - Medium
-     - Stock tree with the clock wire on M5, a delay cell on the ungated
-       port registers' leaf nets, and port skew checked at SS and FF.
-     - Run cts-r1: six rounds of leaf delay buffers put every core_clk
-       port register within 30 ps of the mean in the flow's estimate,
-       but a report from placement parasitics reads -58 to +31 ps at SS
-       (open until routed figures exist).
+     - Stock tree builder with the clock wire on M5 and its own
+       insertion-delay balancing off, then delay cells at the inputs of
+       the tree's branches, above the clock gates where the registers
+       allow, and leaf delay cells on early port registers. Port skew is
+       checked at SS and FF.
+     - Run cts-r1 missed (up to 58 ps at SS). With the tree's branches
+       levelled by delay cells above the clock gates, the sign-off
+       clocks check reads 27.3 ps at the worst corner (run route-r2,
+       pass).
    * - DR-13
      - A retransmission that never arrives keeps its slot held for ever.
        Eight lost retransmissions in a row leave no slot free.
@@ -268,7 +272,12 @@ The findings are listed below with their fixes and coverage.
        after the pins. After the clock tree the path to the enable of
        entry 0 is 19 ps short at SS, with placement parasitics.
      - Medium
-     - Open. A registered ready with a second output register would
-       leave one gate after the pin. It changes the RTL, so it waits for
-       the RTL changes that the routed runs call for.
-     - Run cts-r2 (fail, -19.2 ps)
+     - The output queue moves on a registered skid flag, and a skid
+       register beside the pin register takes the head when
+       ``llr_out_tready`` is low. The ready reaches the two clock gates
+       and the flags through one gate, and the queue has six entries so
+       that the stage still holds the eight credits (block specification,
+       section 5.3).
+     - Run route-r2 (fail, -19.2 ps, before the fix). Bench with random
+       back-pressure (pass, ``combine_latency`` 8). Timing of the fix
+       not run yet.

@@ -82,8 +82,8 @@ clock gates, and 10,083 um2 of standard cells (run place-r1). The cell
 count stands about 60% above the 50,000 cells of the plan. The excess is
 set by the function and not by the lane count. The largest items are the
 tracker's code-block parameter table (32 entries of 68 bits) with its
-32:1 read select, and the combiner's four-entry window and seven-entry
-output queue (section 5.3).
+32:1 read select, and the combiner's four-entry window and output
+queue (section 5.3).
 
 The combiner is the hardest unit and was written after the model of its
 write pipeline (section 12.2). The SCI tracker is the only unit that is
@@ -262,7 +262,8 @@ E3     Issue register, macro address and enables    Window tag compare, victim c
 E4     Macro read                                   Macro setup, 50 ps (55 with derate)
 E5     Read register of each macro pair             Macro read, 218 ps (240 with derate), pair select
 E6     Extract register                             5:1 word select and forwarding, 64-to-16 rotate, bypass
-E7     ``llr_out`` pin register, requantized values Dequantize, add, saturate to 6 bits, requantize to 4 bits
+E7     ``llr_out`` pin or skid register,            Dequantize, add, saturate to 6 bits, requantize to 4 bits
+       requantized values
 E8     Window entries                               16-to-64 insert
 ====== ============================================ ==========================================================
 
@@ -330,10 +331,24 @@ stream on the same slot and code block is held at E3 for up to two
 cycles, while an update of the stream before is in the issue or macro
 stage.
 
-The output queue holds seven beats, and the issue stage keeps eight
-credits, one for each queue entry and one for the ``llr_out`` pin
-register. An operation is issued only with a credit, so back-pressure on
-``llr_out`` never stalls a macro read in flight.
+The output stage holds eight beats in three parts: a queue of six
+entries, a skid register and the ``llr_out`` pin register. The issue
+stage keeps eight credits, one for each of these registers. An operation
+is issued only with a credit, so back-pressure on ``llr_out`` never
+stalls a macro read in flight.
+
+The head of the output stage is entry 0 of the queue, or the new beat
+when the queue is empty. It moves whenever the skid register is empty,
+into the pin register when that is empty or being taken, and into the
+skid register when it is not. A full skid register is emptied into the
+pin register at the next transfer, and the head waits meanwhile. The
+queue therefore moves on the registered skid flag alone, and
+``llr_out_tready`` reaches only the pin and skid registers and a few
+flags (section 11.1). Without back-pressure the skid register stays
+empty and each beat goes from the add straight to the pin register, so
+the latency of section 5.2 is kept. After a stall the skid register is
+emptied at the first transfer, and the queue resumes in the next cycle
+without a gap at the pins.
 
 Forwarding is the common case on small transport blocks. The smallest
 has 132 stored positions (three words), so repetition wrap returns to a
@@ -708,11 +723,16 @@ on the routed block with the workload's activity.
 ----------------
 
 Each port path has a register at the pin and at most one gate, with the
-one exception given below. Port budgets count from the mean clock
-arrival at the registers, and the port registers must lie within 45 ps
-of that mean (5% of the core period) at SS and at FF. The time left for
-the port buffer's wire and logic is derived from the items below, taken
-from the SS Liberty (est.).
+one exception given below. ``llr_out_tready`` meets this rule because
+the output queue moves on the registered skid flag (section 5.3). It
+reaches the clock gates of the pin and skid registers, the ``tvalid`` and
+skid flags and the credit, tail and stream-end flags through one gate
+each.
+
+Port budgets count from the mean clock arrival at the registers, and the
+port registers must lie within 45 ps of that mean (5% of the core period)
+at SS and at FF. The time left for the port buffer's wire and logic is
+derived from the items below, taken from the SS Liberty (est.).
 
 ============================== ============ =====================================
 Item                           Value (ps)   Basis
@@ -753,13 +773,16 @@ it has no path from the pins.
 
 The north ports are the tightest, because the control processor sits
 farther away. ``sci_tready`` has 197 ps, so it is driven straight from a
-register. Most registers sit behind ICGs, which add 60 to 100 ps at SS,
-while the ``tvalid`` and ``tready`` registers do not. The ungated port
-registers therefore get a matching delay cell on their leaf nets after
-the tree is built, and port skew is checked after clock tree synthesis at
-both corners. The core tree is built by the stock tree builder with the
-clock wire on M5, and the macros' clock pins join the register tree after
-it is built.
+register. 122 ICGs clock 11,623 of the 11,962 registers, and
+the branch behind a gate is up to four buffer levels long. The core tree
+is built by the stock tree builder with the clock wire on M5 and without
+its insertion-delay balancing. Each branch then gets a chain of delay
+cells at its input, as long as the earliest register below allows, so
+that the delay stands above the clock gates where it can and their
+enables keep their time. Port registers still more than 30 ps early get
+a delay cell on their leaf net. The macros' clock pins join the
+register tree after that, and port skew is checked at both corners
+(27.3 ps in run route-r2).
 
 11.2 Stage timing
 -----------------

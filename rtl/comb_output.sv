@@ -31,9 +31,9 @@ module comb_output #(
   output logic [1:0]   stream_end_block
 );
 
-  // The queue and the port register hold exactly the credits of the
-  // issue stage. The head is always entry 0.
-  localparam int DEPTH = CREDITS - 1;
+  // The queue, the skid register and the port register hold exactly the
+  // credits of the issue stage. The head is always entry 0.
+  localparam int DEPTH = CREDITS - 2;
   localparam int WIDTH = 96 + 43 + 1 + 1 + 3 + 1;
 
   logic [WIDTH-1:0]                beat;
@@ -42,11 +42,17 @@ module comb_output #(
   logic [DEPTH:0]                  free_first;
 
   logic                            take;
-  logic                            load;
   logic                            empty;
   logic                            direct;
   logic                            pop;
   logic                            push;
+
+  logic [WIDTH-1:0]                head;
+  logic                            head_valid;
+  logic                            skid_valid;
+  logic [WIDTH-1:0]                skid;
+  logic                            pending;
+  logic                            stall_arm;
 
   logic [WIDTH-1:0]                port;
   logic                            port_stream_end;
@@ -55,11 +61,12 @@ module comb_output #(
 
   assign beat = {beat_data, beat_user, beat_last, beat_stream_end, beat_slot, beat_retx};
 
+  // The queue moves on the skid flag alone, so llr_out_tready reaches
+  // only the port, skid and report registers, each through one gate.
   assign take   = llr_out_tvalid & llr_out_tready;
-  assign load   = !llr_out_tvalid | take;
   assign empty  = !full[0];
-  assign direct = load & empty & beat_valid;
-  assign pop    = load & !empty;
+  assign direct = beat_valid & empty & !skid_valid;
+  assign pop    = !empty & !skid_valid;
   assign push   = beat_valid & !direct;
 
   // ----------------------------------------------------------------------
@@ -68,7 +75,7 @@ module comb_output #(
 
   // Occupancy is kept as a thermometer so that the entry selects are
   // two gates deep. Entry DEPTH never fills, since the credits stop at
-  // DEPTH entries and the port register.
+  // DEPTH entries, the skid register and the port register.
   assign queue[DEPTH]      = beat;
   assign full[DEPTH]       = 1'b0;
   assign free_first[0]     = !full[0];
@@ -111,27 +118,61 @@ module comb_output #(
   end
 
   // ----------------------------------------------------------------------
+  // Skid register
+  // ----------------------------------------------------------------------
+
+  // The head leaves the queue whenever the skid register is empty. It
+  // goes to the port register if that is free or taken, and to the skid
+  // register if not.
+  assign head       = full[0] ? queue[0] : beat;
+  assign head_valid = full[0] | beat_valid;
+  assign pending    = skid_valid | head_valid;
+  assign stall_arm  = llr_out_tvalid & !skid_valid & head_valid;
+
+  logic skid_clock;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= llr_out_tvalid & !llr_out_tready & pending;
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (stall_arm & !llr_out_tready),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock)
+    skid <= head;
+
+  // ----------------------------------------------------------------------
   // Port register
   // ----------------------------------------------------------------------
 
+  logic port_free;
   logic port_clock;
+
+  assign port_free = !llr_out_tvalid | llr_out_tready;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
       llr_out_tvalid <= 1'b0;
-    else if (load)
-      llr_out_tvalid <= !empty | beat_valid;
+    else if (port_free)
+      llr_out_tvalid <= pending;
   end
 
   clock_gate u_port_gate (
     .clk         (core_clk),
-    .enable      (pop | direct),
+    .enable      (port_free & pending),
     .test_enable (scan_en),
     .gated_clk   (port_clock)
   );
 
   always_ff @(posedge port_clock)
-    port <= pop ? queue[0] : beat;
+    port <= skid_valid ? skid : head;
 
   assign {llr_out_tdata, llr_out_tuser, llr_out_tlast, port_stream_end, port_slot, port_retx} = port;
 
@@ -151,12 +192,12 @@ module comb_output #(
     end
   end
 
+  // The tracker reads these only with stream_end, so they follow the port
+  // register in every cycle and keep llr_out_tready off their enable.
   always_ff @(posedge core_clk) begin
-    if (take) begin
-      stream_end_slot  <= port_slot;
-      stream_end_retx  <= port_retx;
-      stream_end_block <= llr_out_tuser[9:8];
-    end
+    stream_end_slot  <= port_slot;
+    stream_end_retx  <= port_retx;
+    stream_end_block <= llr_out_tuser[9:8];
   end
 
 endmodule
