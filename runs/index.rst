@@ -6,7 +6,8 @@ Each row is a run that decided something. Timing is setup at SS
 (0.63 V, 100 C) with 5% OCV, 10% on the SRAM macros and the
 specification's uncertainties. Before the clock tree, clocks are ideal
 and no hold figure exists. Area is the standard-cell area without taps,
-from the placed database.
+from the placed database, and for the routed runs the sign-off's cell
+area of the final database. Routed figures are the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +48,24 @@ from the placed database.
      - 0
      - not run
      - not measured
+   * - `route-r1 <route-r1.rst>`_
+     - 3220423
+     - GDS and sign-off run (probe, no repair after global route)
+     - -169 / met
+     - -12,300
+     - -59 (func), -92 (shift)
+     - 0
+     - 0
+     - 12,732
+   * - `route-r2 <route-r2.rst>`_
+     - 3220423
+     - GDS and whole sign-off run (SIGNOFF OPEN)
+     - -30.5 / met
+     - -366
+     - -37.6 (``scan_in`` paths)
+     - 0
+     - 0
+     - 13,145
    * - `function-r1 <function-r1.rst>`_
      - a6adcb1, 7e354a9
      - Bench and mutants on RTL

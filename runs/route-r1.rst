@@ -70,7 +70,7 @@ so the false path to ``scan_out`` is gone, and the lockup-latch path is
 bounded by one core period without a hold check. The configuration
 lists the four reserved ``crc_tdata`` bits as unread. A re-run of the
 sdc, constrained, exceptions and structure checks on this database
-with those changes is recorded in run cts-r2.
+with those changes is recorded in run route-r2.
 
 Slew, setup and hold come from the missing repair and the cts-r1 tree,
 and were not followed further here. The missing ``scan_in`` buffers
