@@ -52,8 +52,8 @@ Repair after the tree left setup at -24.7 ps on 10 endpoints and added
 
 Global routing had no overflow, with 760 mm of wire (M2 32.2%, M3
 24.9%, M4 21.2%, M5 6.9%, M6 17.7%, M7 0.6% of their tracks). Repair on
-its parasitics added 6,445 hold buffers to reach the 20 ps margin and
-left setup at -32.5 ps. The route gate read::
+its parasitics took 54 minutes, added 6,445 hold buffers to reach the
+20 ps margin and left setup at -32.5 ps. The route gate read::
 
    Clock      Corner    Setup WNS    Setup TNS     Hold WNS
    core_clk   slow          -33.3       -337.0         34.9
@@ -71,8 +71,8 @@ with the output queue's clock-gate enables from ``llr_out_tready``
 =========================
 
 The detailed router converged from 28,849 violations after the first
-pass to none, as in run route-r1, in about 80 minutes at a peak of
-36 GB. The routed wire is 613.9 mm (M2 144 mm, M3 192 mm, M4 144 mm,
+pass to none, as in run route-r1, in 80 minutes at a peak of 37 GB.
+The routed wire is 613.9 mm (M2 144 mm, M3 192 mm, M4 144 mm,
 M5 43 mm, M6 88 mm, M7 2.1 mm). Fill, the final report and the GDS
 merge followed without error.
 
