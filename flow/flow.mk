@@ -140,9 +140,14 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # Global route stops on overflow, and route_gate.tcl on a global route
-# far from timing, before the detailed router starts
+# far from timing, before the detailed router starts. The detailed
+# router peaks at about 38 GB on this block, so two builds on one
+# machine take turns at it (a lock file in TMPDIR).
+DROUTE_LOCK ?= $(TMPDIR)/pssch-droute.lock
+
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_1_grt
+	flock $(DROUTE_LOCK) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
