@@ -211,7 +211,7 @@ module comb #(
   logic [1:0]     insert_entry1;
   logic           insert_two_words;
   logic [6:0]     insert_window_offset;
-  logic [15:0]    insert_lanes;
+  logic [127:0]   insert_enables;
 
   localparam int CREDITS = 8;
 
@@ -284,7 +284,7 @@ module comb #(
     .insert_entry1        (insert_entry1),
     .insert_two_words     (insert_two_words),
     .insert_window_offset (insert_window_offset),
-    .insert_lanes         (insert_lanes)
+    .insert_enables       (insert_enables)
   );
 
   // ----------------------------------------------------------------------
@@ -363,7 +363,7 @@ module comb #(
     .insert_entry1        (insert_entry1),
     .insert_two_words     (insert_two_words),
     .insert_window_offset (insert_window_offset),
-    .insert_lanes         (insert_lanes)
+    .insert_enables       (insert_enables)
   );
 
   comb_lanes u_lanes (

@@ -87,7 +87,7 @@ module comb_issue #(
   output logic [1:0]   insert_entry1,
   output logic         insert_two_words,
   output logic [6:0]   insert_window_offset,
-  output logic [15:0]  insert_lanes
+  output logic [127:0] insert_enables
 );
 
   localparam logic [2:0] SOURCE_FILL = 3'd4;
@@ -535,8 +535,21 @@ module comb_issue #(
     gather_payload <= read_payload;
   end
 
-  always_ff @(posedge result_clock)
+  // The insert's nibble enables across the two-word window are rotated
+  // here, a stage ahead, so that the window offset and the lanes do not
+  // fan out across the 512-bit insert in the cycle of the write (setup
+  // at SS in run route-r2: -30.5 ps from insert_window_offset and
+  // insert_lanes into the window entries).
+  logic [127:0] gather_enables_wide;
+  logic [127:0] result_enables;
+
+  assign gather_enables_wide = {112'd0, gather_control.lanes};
+
+  always_ff @(posedge result_clock) begin
     result_control <= gather_control;
+    result_enables <= (gather_enables_wide << gather_control.window_offset)
+                    | (gather_enables_wide >> (8'd128 - {1'b0, gather_control.window_offset}));
+  end
 
   // ----------------------------------------------------------------------
   // Bypass of the insert still in flight
@@ -618,6 +631,6 @@ module comb_issue #(
   assign insert_entry1        = result_control.entry1;
   assign insert_two_words     = result_control.two_words;
   assign insert_window_offset = result_control.window_offset;
-  assign insert_lanes         = result_control.lanes;
+  assign insert_enables       = result_enables;
 
 endmodule

@@ -36,7 +36,7 @@ module comb_window (
   input  logic [1:0]    insert_entry1,
   input  logic          insert_two_words,
   input  logic [6:0]    insert_window_offset,
-  input  logic [15:0]   insert_lanes
+  input  logic [127:0]  insert_enables
 );
 
   logic [255:0] entry_data [4];
@@ -168,12 +168,11 @@ module comb_window (
   // 16-to-64 insert
   // ----------------------------------------------------------------------
 
-  logic        new_clock;
+  logic         new_clock;
   logic [511:0] insert_values;
-  logic [127:0] insert_enables;
-  logic [8:0]   insert_shift;
-  logic [511:0] values_wide;
-  logic [127:0] enables_wide;
+  logic [127:0] insert_twice;
+  logic [127:0] insert_shifted;
+  logic [63:0]  insert_rotated;
 
   clock_gate u_new_gate (
     .clk         (core_clk),
@@ -185,12 +184,15 @@ module comb_window (
   always_ff @(posedge new_clock)
     new_register <= new_values;
 
-  assign values_wide    = {448'd0, new_register};
-  assign enables_wide   = {112'd0, insert_lanes};
-  assign insert_shift   = {insert_window_offset, 2'b00};
-  assign insert_values  = (values_wide << insert_shift) | (values_wide >> (10'd512 - {1'b0, insert_shift}));
-  assign insert_enables = (enables_wide << insert_window_offset)
-                        | (enables_wide >> (8'd128 - {1'b0, insert_window_offset}));
+  // Insert lane j lands on window nibble (offset + j) mod 128, and only
+  // nibbles whose enable is set are written. On those, j is the nibble's
+  // position mod 16 less the offset's low four bits, so a 16-lane rotate
+  // by those bits, repeated across the window, gives every written
+  // nibble its value. The enables come rotated from the issue stage.
+  assign insert_twice   = {new_register, new_register};
+  assign insert_shifted = insert_twice << {insert_window_offset[3:0], 2'b00};
+  assign insert_rotated = insert_shifted[127:64];
+  assign insert_values  = {8{insert_rotated}};
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic         fill_here;
