@@ -49,6 +49,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 
+# Register arrays are mapped word by word right after reading, so that
+# the netlist keeps the RTL's register names (see the script)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_memories.tcl
+
 # The SDC sets its periods through variables, which ORFS can't parse
 export ABC_CLOCK_PERIOD_IN_PS = 909
 

@@ -41,7 +41,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(ORFS_CALL)
 FLOW_SETTINGS = flow/config.mk
 
 SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SETTINGS) \
-               flow/constraints/pssch_func.sdc
+               flow/constraints/pssch_func.sdc $(FLOW_SCRIPTS)/synth_memories.tcl
 
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
                    $(FLOW_SETTINGS) flow/pin_order.cfg \
