@@ -134,6 +134,17 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Places a port buffer at the core's edge beside the port's pin
+proc place_beside_pin {buffer term} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$buffer getMaster]
+  set pin_box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  set bx [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set by [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+}
+
 set lockups 0
 for {set k 0} {$k < $::scan_chain_count} {incr k} {
   set chain [lindex $chains $k]
@@ -144,6 +155,14 @@ for {set k 0} {$k < $::scan_chain_count} {incr k} {
     set net [odb::dbNet_create $block "scan_in\[$k\]"]
     $in_term connect $net
   }
+
+  # Every switching port has a buffer of its own beside its pin; the
+  # chain starts behind it.
+  set buffer [odb::dbInst_create $block $output_master "scan_in_buffer_$k"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_buffered_$k"]
+  [$buffer findITerm Y] connect $net
+  place_beside_pin $buffer $in_term
 
   set previous_clock ""
   set previous_inst ""
@@ -185,11 +204,7 @@ for {set k 0} {$k < $::scan_chain_count} {incr k} {
   set buffer [odb::dbInst_create $block $output_master "scan_out_buffer_$k"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
-  set pin_box [lindex [[lindex [$out_term getBPins] 0] getBoxes] 0]
-  set bx [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$output_master getWidth])}]
-  set by [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$output_master getHeight])}]
-  $buffer setLocation $bx $by
-  $buffer setPlacementStatus PLACED
+  place_beside_pin $buffer $out_term
 }
 
 # ----------------------------------------------------------------------
