@@ -118,6 +118,81 @@ foreach clock {core_clk fe_clk} {
 }
 
 # ----------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------
+
+# The specification allows 60 ps of slew at a register's clock pin at
+# TT. The slow corner read 7% more on the worst pin of run route-r2
+# (84.6 ps at SS for 78.9 ps at TT), so a clock net whose slew reaches
+# 50 ps at a register pin here, at the worse of the two corners loaded,
+# is mended: first its BUFx12 driver becomes a BUFx16f; the driver of a
+# net still over the limit then moves to the centre of its loads. On the
+# placed database of run route-r2 the three nets over the limit came
+# down from 75 to 71 ps by size alone: their drivers stood up to 60 um
+# from their registers, and the wire dominates. Slews read in the
+# libraries' unit, ps.
+set ::clock_slew_limit 50.0
+
+proc over_limit_nets {block} {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} continue
+    set pin [get_pins "[$inst getName]/CLK"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew < $::clock_slew_limit} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
+      dict set nets [$net getName] $slew
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  report_wns > /dev/null
+  set nets [over_limit_nets $block]
+  puts [format "Clock slew round %d: %d clock nets reach %.0f ps at a register pin" \
+          $round [dict size $nets] $::clock_slew_limit]
+  if {![dict size $nets]} break
+  dict for {name slew} $nets {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} { error "post_cts: clock net $name has no driver" }
+    set master [[$driver getMaster] getName]
+    if {$round == 1 && $master eq "BUFx12_ASAP7_75t_L"} {
+      replace_cell [get_cells [$driver getName]] BUFx16f_ASAP7_75t_L
+      puts [format "Clock slew: %s %s to BUFx16f (%.1f ps)" [$driver getName] $master $slew]
+      continue
+    }
+    # The driver moves to the centre of its loads
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$driver getLocation] ox oy
+    $driver setLocation [expr {$cx - [[$driver getMaster] getWidth] / 2}] $cy
+    puts [format "Clock slew: %s moved %.1f um to the centre of its %d loads (%.1f ps)" \
+            [$driver getName] [expr {(abs($cx - $ox) + abs($cy - $oy)) / double([$block getDbUnitsPerMicron])}] \
+            [llength $xs] $slew]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 
