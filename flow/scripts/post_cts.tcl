@@ -193,6 +193,32 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # ----------------------------------------------------------------------
+# Reset pins of the core reset synchronizer
+# ----------------------------------------------------------------------
+
+# In shift the tester drives core_rst_n at the mean clock arrival with no
+# hold margin, and the synchronizer's flops are clocked after the mean:
+# removal missed by 32 ps at SS and 28 ps at FF in run route-r2. The
+# functional constraints bound this pin without a hold relation, so the
+# repair below does not see it. Six BUFx2 ahead of the two reset pins
+# add about 60 ps at SS; the functional assertion path had 488 ps of
+# slack.
+set reset_pins [get_pins -quiet {u_core_reset.stage*/RESETN}]
+if {[llength $reset_pins] != 2} {
+  error "post_cts: [llength $reset_pins] core reset synchronizer pins, expected 2"
+}
+lassign [[$block findInst [get_full_name [get_cells -of_objects [lindex $reset_pins 0]]]] getLocation] rx ry
+set micron [$block getDbUnitsPerMicron]
+for {set k 0} {$k < 6} {incr k} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [lindex $reset_pins 0]] \
+    -load_pins $reset_pins -location [list [expr {$rx / double($micron)}] [expr {$ry / double($micron)}]] \
+    -buffer_name reset_delay -net_name reset_delay_net
+}
+puts "Core reset synchronizer: six delay buffers ahead of [llength $reset_pins] reset pins"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 
