@@ -264,7 +264,8 @@ E5     Read register of each macro pair             Macro read, 218 ps (240 with
 E6     Extract register                             5:1 word select and forwarding, 64-to-16 rotate, bypass
 E7     ``llr_out`` pin or skid register,            Dequantize, add, saturate to 6 bits, requantize to 4 bits
        requantized values
-E8     Window entries                               16-to-64 insert
+E8     Window entries                               16-to-64 insert: 16-lane rotate by the offset's low four
+                                                    bits, nibble enables rotated on E7
 ====== ============================================ ==========================================================
 
 A beat without contention is taken at ``llr_in`` on E0 and at
@@ -376,7 +377,13 @@ keeps its lane, and the two beats of an L split carry complementary
 masks, so no lane rotator is needed on the output path. The
 only rotators are the 64-to-16 extract before E6 and the 16-to-64 insert
 before E8, which sit after the macro read and are not on the same path
-as it.
+as it. The insert's 128 nibble enables are rotated to their window
+positions on E7 and registered with the stage's control, and its data
+takes only a 16-lane rotate by the low four bits of the window offset,
+repeated across the window: on every nibble that is written, the lane
+is the nibble's position mod 16 less those bits. With a full 512-bit
+rotate in the E8 cycle, the offset register fanned out to the whole
+insert and missed setup by 30.5 ps at SS (run route-r2).
 
 5.5 Tail run and input hold
 ---------------------------
