@@ -82,6 +82,13 @@ export MACRO_ROWS_HALO_Y   = 2
 export MACRO_PLACE_HALO    = 2 2
 
 export POST_TAPCELL_TCL    = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+# Global placement can leave a register over a macro of the row, up to
+# 60 um below its top edge, and the legalizer's default reach of 500
+# sites and 100 rows (27 um) then fails (DPL-0036 on
+# u_comb.u_window.fill_data[191], 10 um inside a soft-buffer macro).
+# The reach is given in um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
 
 # ----------------------------------------------------------------------
