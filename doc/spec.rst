@@ -596,6 +596,30 @@ and the utilization is 54.5% (run place-r1). The hold buffers of the
 macro inputs (section 10.2) come on top, and each 10% of added cell area
 raises the utilization by about 2 points.
 
+For the netlist proposed for RTL freeze (RTL of commit 0d9b68b,
+synthesized with the register arrays mapped word by word, run
+route-r4), the same rule gives a slightly smaller outline. The flow's
+floorplan step computes it from the area of the synthesized instances:
+
+================================== ============================= ==============
+Item                               Basis                         Value
+================================== ============================= ==============
+Soft-buffer and history macros     As above                      16,790 um2
+Standard cells                     Synthesized netlist           9,777 um2
+Synthesized area                   Cells and macros              26,567 um2
+Core area, target                  26,567 um2 / 0.52             51,090 um2
+Core width                         sqrt(1.6 x area), on the      285.88 um
+                                   0.054 um site grid
+Core height                        Width / 1.6 = 178.69 um, in   178.47 um
+                                   whole rows of 0.27 um (661)
+Core area, built                   285.88 x 178.47 um            51,020 um2
+Die                                Core and margins of 2.16 um   290.23 x 183.01 um
+                                   (2.38 um on the north side)
+================================== ============================= ==============
+
+The built core gives 52.07% at a width to height of 1.60. The die
+area is 0.0531 mm2.
+
 10.2 Macro row and channels
 ---------------------------
 

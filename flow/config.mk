@@ -103,6 +103,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 
+# Repair of slew at placement and global route aims 20% under the
+# Liberty limit: after detailed routing, five pins of run route-r2 were
+# up to 12% over it at SS (357 ps against 320, long single-fanout nets
+# whose routes came out longer than their global-route estimate).
+export SLEW_MARGIN            = 20
+
 # Hold repair margin (ps), used from clock tree synthesis on
 export HOLD_SLACK_MARGIN      = 20
 
