@@ -66,9 +66,28 @@ area of the final database. Routed figures are the sign-off command's.
      - 0
      - 0
      - 13,145
+   * - `route-r3 <route-r3.rst>`_
+     - f4375cd
+     - ``make signoff`` from a clean checkout: GDS and whole sign-off run
+       (SIGNOFF FAIL: a stale pending row and the record)
+     - -23.5 / met
+     - -509
+     - +8.7 (func), -56.1 (shift removal)
+     - 0
+     - 0
+     - 13,128
    * - `function-r1 <function-r1.rst>`_
      - a6adcb1, 7e354a9
      - Bench and mutants on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `function-r2 <function-r2.rst>`_
+     - 0d9b68b
+     - Bench, coverage and mutants on the changed insert
      - n/a
      - n/a
      - n/a

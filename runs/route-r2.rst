@@ -44,8 +44,11 @@ then found no register more than 30 ps early::
    Clock balance core_clk target 440.3 ps, 234 cells of 22 ps: 9383 registers, 408.6 to 474.9 ps, mean 430.2 ps
    Port registers core_clk round 1: 1300 registers, mean 432.9 ps, 0 early
 
-Repair after the tree left setup at -24.7 ps on 10 endpoints and added
-2,108 hold buffers, against 15,275 in run cts-r1.
+Repair after the tree left setup at -24.7 ps on 10 endpoints. Its log
+reports 2,108 hold buffers (RSZ-0032), but a later count of the
+instances named ``hold*`` finds 13,631 in the tree stage's database, so
+the tree rework did not cut the hold buffers as the log suggested. The
+final database holds 20,075.
 
 2. Global route
 ===============
