@@ -143,7 +143,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 # far from timing, before the detailed router starts. The detailed
 # router peaks at about 38 GB on this block, so two builds on one
 # machine take turns at it (a lock file in TMPDIR).
-DROUTE_LOCK ?= $(TMPDIR)/pssch-droute.lock
+DROUTE_LOCK ?= $(or $(TMPDIR),/tmp)/pssch-droute.lock
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(ORFS) do-5_1_grt
@@ -182,6 +182,15 @@ $(FLOW_REPORTS)/place_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/report
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
+
+# Setup repair on the routed database (Vt swaps and larger sizes),
+# then a detailed route of the touched nets. Not yet a stage of
+# make signoff: its detailed route has not run on this block.
+.PHONY: timing-eco
+timing-eco: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/timing_eco.tcl
+	flock $(DROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/timing_eco.tcl) \
+	  RUN_LOG_NAME_STEM=timing_eco ECO_INPUT_ODB=5_route.odb \
+	  ECO_OUTPUT_ODB=$(abspath $(FLOW_BUILD)/eco.odb)
 
 .PHONY: ci-place check-floorplan check-floorplan-cases scan-sim scan-sim-cases flow-times
 
