@@ -596,10 +596,10 @@ and the utilization is 54.5% (run place-r1). The hold buffers of the
 macro inputs (section 10.2) come on top, and each 10% of added cell area
 raises the utilization by about 2 points.
 
-For the netlist proposed for RTL freeze (RTL of commit 0d9b68b,
-synthesized with the register arrays mapped word by word, run
-route-r4), the same rule gives a slightly smaller outline. The flow's
-floorplan step computes it from the area of the synthesized instances:
+For the netlist of run route-r4 (RTL of commit 0d9b68b, synthesized
+with the register arrays mapped word by word), the same rule gives a
+slightly smaller outline. The flow's floorplan step computes it from
+the area of the synthesized instances, as the table below gives.
 
 ================================== ============================= ==============
 Item                               Basis                         Value
