@@ -76,6 +76,16 @@ area of the final database. Routed figures are the sign-off command's.
      - 0
      - 0
      - 13,128
+   * - `route-r4 <route-r4.rst>`_
+     - e5b9c6f
+     - ``make signoff`` from a clean checkout with the fixes of route-r2
+       (SIGNOFF FAIL: two stale pending rows and the record)
+     - -28.9 / met
+     - -611
+     - -0.96 (one input path)
+     - 0
+     - 0
+     - 13,135
    * - `function-r1 <function-r1.rst>`_
      - a6adcb1, 7e354a9
      - Bench and mutants on RTL

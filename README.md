@@ -9,13 +9,18 @@ in an eight-slot soft buffer ahead of the turbo decoder. It is one flat
 block on ASAP7 with two clocks (core_clk 1.1 GHz, fe_clk 491.52 MHz) and
 eight SRAM macros.
 
-![Routed design of run route-r2, flops coloured by unit, over the macro row](runs/route-r2/layout.png)
+![Routed design of run route-r4, flops coloured by unit, over the macro row](runs/route-r4/layout.png)
 
-The design is **not signed off**. Run route-r2 took the RTL of commit
-3220423 from synthesis through scan stitching, the clock trees, routing
-and GDS, and the whole sign-off run on it ended SIGNOFF OPEN (24 checks passed, rtl, slack, clocks and electrical open). Every check
-that it failed stands in `signoff/pending` with its figure. The
-kit-update ECO has not started.
+The design is **not signed off**. Run route-r4 was one `make signoff`
+from a clean checkout of commit e5b9c6f: synthesis, scan stitching, both clock trees, routing and GDS,
+the whole sign-off run in `func` and `shift`, and the project's own
+checks. Sign-off ended SIGNOFF FAIL: 23 checks passed, slack and
+electrical are open in `signoff/pending`, and rtl, clocks and record
+failed only because they now pass (two pending rows with nothing left
+to cover, removed since) and because the recorded figures moved
+(`runs/signoff.csv` renewed by `signoff run --record` on the same
+database). The RTL is not frozen: setup still misses by 28.9 ps at SS.
+The kit-update ECO has not started.
 
 ## Targets
 
@@ -23,44 +28,43 @@ Each measured figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | -30.5 ps on 43 endpoints after routing (+105.1 ps at TT, +143.4 ps at FF) | route-r2 |
-| fe_clk setup at SS | 2,034 ps, WNS >= 0 | met | route-r2 |
-| Hold at SS, TT and FF | >= 0 | -37.6 ps, only on `scan_in` paths | route-r2 |
-| Shift mode at 100 MHz | setup and hold >= 0 | setup met; hold -28.5 ps on `scan_in`, removal -32.2 ps on `core_rst_n` | route-r2 |
-| Port registers from the mean clock arrival | <= 45 ps at SS and FF | 27.3 ps | route-r2 |
-| Clock-pin slew at TT | <= 60 ps | 78.9 ps on 9 of 11,962 pins | route-r2 |
-| Routing | no overflow, no DRC | 0 overflow, 0 router and 0 judged DRC violations, 614 mm of wire | route-r2 |
-| M7 reserved tracks | every third track free | free (floorplan check) | route-r2 |
-| Static IR drop | <= 3% a rail | 0.50% (est., typical-only SRAM views) | route-r2 |
-| SLVT share | <= 32% | 7.4% of the placed cells | route-r2 |
-| 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | route-r2 (bench) |
-| Retransmission latency | <= 8 cycles | 8 | route-r2 (bench) |
-| Placed cells | about 50,000 | 78,293 at synthesis, 103,534 placed with the tree and hold buffers | route-r2 |
-| Starting utilization, outline | 52%, 1.6:1 | core 286.42 x 179.01 um; 58.7% after routing | route-r2 |
-| Scan | 8 chains within 5% | 1,494 to 1,495 flops (0.07%), shift simulation passes | route-r2 |
-| Coverage | 90% of lines and branches | 99.5% and 96.9% | route-r2 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | route-r2 |
+| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | -28.9 ps on 65 endpoints after routing (+160.6 ps at TT, +211.9 ps at FF) | route-r4 |
+| fe_clk setup at SS | 2,034 ps, WNS >= 0 | met | route-r4 |
+| Hold at SS, TT and FF | >= 0 | -0.96 ps at SS on one input path (`crc_tdata[3]`); +3.1 ps at TT, +0.8 ps at FF | route-r4 |
+| Shift mode at 100 MHz | setup and hold >= 0 | setup met; removal met; hold as in func | route-r4 |
+| Port registers from the mean clock arrival | <= 45 ps at SS and FF | 33.3 ps | route-r4 |
+| Clock-pin slew at TT | <= 60 ps | 51.6 ps | route-r4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 13 pins at SS over 320 ps (up to 341 ps) | route-r4 |
+| Routing | no overflow, no DRC | 0 overflow, 0 router and 0 judged DRC violations, 604 mm of wire | route-r4 |
+| M7 reserved tracks | every third track free | free (floorplan check) | route-r4 |
+| Static IR drop | <= 3% a rail | 0.50% (est., typical-only SRAM views) | route-r4 |
+| SLVT share | <= 32% | see runs/route-r4.rst | route-r4 |
+| RTL against the netlist | pass | pass | route-r4 |
+| 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | route-r4 (bench) |
+| Retransmission latency | <= 8 cycles | 8 | route-r4 (bench) |
+| Placed cells | about 50,000 | 77,263 at synthesis, 103,687 placed with the tree and 21,342 hold buffers | route-r4 |
+| Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 59.0% after routing | route-r4 |
+| Scan | 8 chains within 5% | 1,509 to 1,510 flops (0.07%), shift simulation passes | route-r4 |
+| Coverage | 90% of lines and branches | 99.5% and 96.9% | route-r4 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | function-r2 |
 | Kit-update ECO | all targets under new RC | not started | |
 
 ## Open
 
-The misses of the sign-off run are in `signoff/pending` and
-`runs/route-r2.rst`. In short:
+The misses of run route-r4 are in `signoff/pending` and
+`runs/route-r4.rst`. In short:
 
-- setup at SS misses by 30.5 ps in the combiner's window insert, input
-  queue and sequencer;
-- the `scan_in` and reset-synchronizer paths miss hold and removal by up
-  to 38 ps, because the flow repaired against constraints that did not
-  time them yet, and six `scan_in` pins have no input buffer;
-- nine clock pins are over the slew limit at TT;
-- the sign-off's RTL-to-netlist check fails, because the synthesized
-  netlist names the bits of unpacked arrays differently from the RTL
-  (the netlist equivalence and the bench on the final netlist pass).
+- setup at SS misses by 28.9 ps, in the window extract first, then the
+  tracker's stored distances and the input queue. The window insert,
+  which set the worst path of runs route-r2 and route-r3, now passes;
+- one input path misses hold by 0.96 ps at SS;
+- 13 pins at SS (34 at FF) are over the Liberty slew limit.
 
-The output-queue ready path (DR-27 in `doc/design_review.rst`) was
-changed in the RTL after run route-r2 and has not been through the
-flow yet. The RTL is not frozen, and the cell count stands about twice
-the plan's estimate (runs/place-r1.rst).
+A timing ECO on the routed database (`make timing-eco`: Vt swaps and
+larger sizes with extracted parasitics) took run route-r3's setup from
+-23.5 ps to +5.1 ps before its detailed route, which has not run yet.
+It is not a stage of `make signoff` until it has. The cell count stands
+about twice the plan's estimate, a fifth of it hold buffers.
 
 ## Layout of the repository
 
@@ -91,5 +95,6 @@ the ASAP7 platform in `$FLOW_HOME`, KLayout, and rumur from Debian for
 | `make model` | The Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each reruns only when its inputs' content changes |
 | `make signoff` | Every stage to GDS, the whole sign-off run, and the project's scan shift simulation, four-state check and floorplan check |
+| `make timing-eco` | Setup repair on the routed database (trial, outside `make signoff`) |
 
 The test command is `make test`, which `.ci/run` calls.
