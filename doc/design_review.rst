@@ -279,5 +279,6 @@ The findings are listed below with their fixes and coverage.
        that the stage still holds the eight credits (block specification,
        section 5.3).
      - Run route-r2 (fail, -19.2 ps, before the fix). Bench with random
-       back-pressure (pass, ``combine_latency`` 8). Timing of the fix
-       not run yet.
+       back-pressure (pass, ``combine_latency`` 8). Runs route-r3 and
+       route-r4 (pass, the worst path from ``llr_out_tready`` has
+       +106.8 ps at SS in route-r4).
