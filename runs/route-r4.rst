@@ -72,8 +72,10 @@ register, and the clock-pin slew is 51.6 ps. The record check failed
 because the worst hold figure moved. A second whole run with
 ``--record`` on the same database renewed ``runs/signoff.csv``, and the
 two pending rows were removed afterwards. The project's own checks
-passed: the four-state check and its case, and the scan shift
-simulation through 8 chains and 12,079 flops.
+passed: the four-state check and its case, the scan shift simulation
+through 8 chains and 12,079 flops and its broken-chain case, and the
+floorplan check (59.0%, SLVT 7.1% of the cells, the reserved M7 tracks
+free).
 
 The table below compares the figures with runs route-r2 and route-r3.
 

@@ -38,7 +38,7 @@ Each measured figure names the run that made it (records in `runs/`).
 | Routing | no overflow, no DRC | 0 overflow, 0 router and 0 judged DRC violations, 604 mm of wire | route-r4 |
 | M7 reserved tracks | every third track free | free (floorplan check) | route-r4 |
 | Static IR drop | <= 3% a rail | 0.50% (est., typical-only SRAM views) | route-r4 |
-| SLVT share | <= 32% | see runs/route-r4.rst | route-r4 |
+| SLVT share | <= 32% | 7.1% of the placed cells | route-r4 |
 | RTL against the netlist | pass | pass | route-r4 |
 | 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | route-r4 (bench) |
 | Retransmission latency | <= 8 cycles | 8 | route-r4 (bench) |
