@@ -12,15 +12,16 @@ eight SRAM macros.
 ![Routed design of run route-r4, flops coloured by unit, over the macro row](runs/route-r4/layout.png)
 
 The design is **not signed off**. Run route-r4 was one `make signoff`
-from a clean checkout of commit e5b9c6f: synthesis, scan stitching, both clock trees, routing and GDS,
-the whole sign-off run in `func` and `shift`, and the project's own
-checks. Sign-off ended SIGNOFF FAIL: 23 checks passed, slack and
-electrical are open in `signoff/pending`, and rtl, clocks and record
-failed only because they now pass (two pending rows with nothing left
-to cover, removed since) and because the recorded figures moved
-(`runs/signoff.csv` renewed by `signoff run --record` on the same
-database). The RTL is not frozen: setup still misses by 28.9 ps at SS.
-The kit-update ECO has not started.
+from a clean checkout of commit e5b9c6f: synthesis, scan stitching,
+both clock trees, routing and GDS, the whole sign-off run in `func` and
+`shift`, and the project's own checks. Sign-off ended SIGNOFF FAIL with
+23 checks passed and slack and electrical open in `signoff/pending`.
+The rtl and clocks checks failed only on their pending rows, which had
+nothing left to cover (both rows are removed since), and the record
+check failed because the figures moved (`runs/signoff.csv` was renewed
+by `signoff run --record` on the same database). The RTL is not
+frozen, since setup still misses by 28.9 ps at SS. The kit-update ECO
+has not started.
 
 ## Targets
 
