@@ -59,8 +59,11 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SETT
              $(addprefix $(FLOW_SCRIPTS)/,clock_query.tcl scan_stitch.tcl pre_cts.tcl \
                clock_balance.tcl post_cts.tcl)
 
-ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
-               $(FLOW_SCRIPTS)/route_gate.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
+             $(FLOW_SCRIPTS)/route_gate.tcl
+
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS) \
+               flow/constraints/pssch_func.sdc $(FLOW_SCRIPTS)/post_route.tcl
 
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS) \
                $(FLOW_SCRIPTS)/final_rc.tcl
@@ -90,8 +93,11 @@ $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/gplace.odb flow-force
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb flow-force
 	$(call write_checksums,$(CTS_INPUTS),$(CTS_FLAGS))
 
-$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/cts.odb flow-force
-	$(call write_checksums,$(ROUTE_INPUTS))
+$(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts.odb flow-force
+	$(call write_checksums,$(GRT_INPUTS))
+
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb flow-force
+	$(call write_checksums,$(ROUTE_INPUTS),$(ROUTE_FLAGS))
 
 $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow-force
 	$(call write_checksums,$(FINAL_INPUTS))
@@ -100,7 +106,7 @@ $(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow-force
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place cts route final
+.PHONY: synth floorplan gplace place cts grt route final
 
 synth:     $(FLOW_BUILD)/synth.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -108,6 +114,7 @@ gplace:    $(FLOW_BUILD)/gplace.odb
 place:     $(FLOW_BUILD)/place.odb $(FLOW_REPORTS)/place_timing.rpt
 cts:       $(FLOW_BUILD)/cts.odb $(FLOW_REPORTS)/cts_slow.rpt $(FLOW_REPORTS)/cts_fast.rpt \
            $(FLOW_REPORTS)/cts_typical.rpt
+grt:       $(FLOW_BUILD)/grt.odb
 route:     $(FLOW_BUILD)/route.odb $(FLOW_REPORTS)/route_slow.rpt $(FLOW_REPORTS)/route_fast.rpt
 final:     $(FLOW_BUILD)/final.odb
 
@@ -140,14 +147,24 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # Global route stops on overflow, and route_gate.tcl on a global route
-# far from timing, before the detailed router starts. The detailed
-# router peaks at about 38 GB on this block, so two builds on one
-# machine take turns at it (a lock file in TMPDIR).
+# far from timing, before the detailed router starts
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
+	$(ORFS) do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+# After its passes, the detailed router's session runs the ECO of
+# post_route.tcl: slew, setup and hold repair on extracted parasitics,
+# then a second pass over the touched nets. The slew limit (ps) is the
+# Liberty limit less 20. The detailed router peaks at about 38 GB on
+# this block, so two builds on one machine take turns at it (a lock
+# file in TMPDIR).
+ROUTE_FLAGS = POST_DETAIL_ROUTE_TCL=$(abspath $(FLOW_SCRIPTS)/post_route.tcl) \
+              ECO_SLEW_LIMIT=300 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+
 DROUTE_LOCK ?= $(or $(TMPDIR),/tmp)/pssch-droute.lock
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
-	$(ORFS) do-5_1_grt
-	flock $(DROUTE_LOCK) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	flock $(DROUTE_LOCK) $(ORFS) $(ROUTE_FLAGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.inputs
@@ -182,15 +199,6 @@ $(FLOW_REPORTS)/place_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/report
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-
-# Setup repair on the routed database (Vt swaps and larger sizes),
-# then a detailed route of the touched nets. Not yet a stage of
-# make signoff: its detailed route has not run on this block.
-.PHONY: timing-eco
-timing-eco: $(FLOW_BUILD)/route.odb $(FLOW_SCRIPTS)/timing_eco.tcl
-	flock $(DROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/timing_eco.tcl) \
-	  RUN_LOG_NAME_STEM=timing_eco ECO_INPUT_ODB=5_route.odb \
-	  ECO_OUTPUT_ODB=$(abspath $(FLOW_BUILD)/eco.odb)
 
 .PHONY: ci-place check-floorplan check-floorplan-cases scan-sim scan-sim-cases flow-times
 

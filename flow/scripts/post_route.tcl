@@ -1,0 +1,236 @@
+# ----------------------------------------------------------------------
+# post_route.tcl    Timing and slew ECO after detailed routing
+# ----------------------------------------------------------------------
+
+# Sourced by the flow's detailed-route step after its last pass, so the
+# router's second pass below routes only the nets that the ECO touched.
+# In a session of its own the router routes every net again, and on
+# this block it stopped on a scan-enable pin whose access point had
+# moved (DRT-1231).
+
+set block [ord::get_db_block]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+
+proc eco_report {label} {
+  puts "Route ECO, $label"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -violators
+}
+
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) $name]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# ----------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------
+
+# The platform has one set of extraction rules for both corners
+eco_extract 5_2_route_eco_start.spef
+eco_report "start, extracted"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------
+
+# Repair at global route leaves some long nets over the Liberty limit
+# once routed. Their drivers get the next drive strength of the same Vt,
+# and a net whose driver is already the largest is split: its farther
+# loads move to a copy of the driver at their centre. The limit is
+# tightened by 20 ps here to leave room for the new routes.
+set_max_transition [expr {$::env(ECO_SLEW_LIMIT)}] [current_design]
+
+proc slew_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "Route ECO: slew pin $pin not found"
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact $nets $net] < 0} { lappend nets $net }
+  }
+  return $nets
+}
+
+proc drive_strength {name} {
+  regexp {x(\d+)(p(\d+))?f?_ASAP7} $name -> whole - fraction
+  if {$fraction eq ""} { set fraction 0 }
+  return [expr {$whole + $fraction / 10.0}]
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc larger_master {name} {
+  if {![regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_(\w+)$} $name -> family vt]} { return "" }
+  set drive [drive_strength $name]
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [$master getName]
+      if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $other]} continue
+      if {[dont_use $other]} continue
+      set other_drive [drive_strength $other]
+      if {$other_drive > $drive && $other_drive < $best_drive} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+proc split_net {net index} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend loads [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $loads] < 4 || [llength [$net getBTerms]] > 0} { return 0 }
+
+  # Split along the longer side of the loads' box at the median
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [$driver getLocation] driver_x driver_y
+  set driver_pos [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set median [lindex $sorted $half $axis]
+  set far [expr {$driver_pos < $median ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
+
+  set copy [odb::dbInst_create $block [$driver getMaster] "slew_split_$index"]
+  set copy_net [odb::dbNet_create $block "slew_split_net_$index"]
+  foreach iterm [$driver getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isOutputSignal]} {
+      [$copy findITerm [$mterm getName]] connect $copy_net
+    } elseif {[$mterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts "Route ECO: [$net getName] split, [llength $far] of [llength $loads] loads to [$copy getName]"
+  return 1
+}
+
+set split_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  set nets [slew_nets]
+  puts "Route ECO: slew round $round, [llength $nets] nets"
+  if {[llength $nets] == 0} break
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "Route ECO: [$net getName] has no cell driver, left"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set larger [larger_master $master]
+    if {$larger ne ""} {
+      puts "Route ECO: [$inst getName] $master to $larger"
+      replace_cell [$inst getName] $larger
+    } elseif {[split_net $net $split_count]} {
+      incr split_count
+    }
+  }
+}
+global_connect
+eco_report "after slew repair, changed nets estimated"
+
+# ----------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------
+
+# Only Vt swaps and larger sizes for setup: rebuffering a routed net
+# needs a topology that the incremental global route cannot give
+# (RSZ-0074).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_report "after repair, changed nets estimated"
+
+# ----------------------------------------------------------------------
+# Legalization and routing
+# ----------------------------------------------------------------------
+
+# Only new cells and cells of a new width may move
+set movable 0
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr movable
+    continue
+  }
+  set old_master [[ord::get_db] findMaster [dict get $masters $name]]
+  if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
+    incr movable
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "Route ECO: $movable cells to legalize"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "Route ECO: $changed cells new or changed of [llength [$block getInsts]]"
+
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+eco_extract 5_2_route_eco_end.spef
+eco_report "end, extracted"
