@@ -134,3 +134,8 @@ The detailed route of the touched nets, fill and the final extraction
 have not run, and the script's lines after the global route were
 written after that trial. It is the next step for run route-r4's
 database.
+
+On route-r4's own database the script did not reach a routed result
+either, since a detailed route in a session of its own routes every
+net again (run route-r5, section 2). It was replaced by the route
+stage's ECO hook (commit b3744e8).
