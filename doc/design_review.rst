@@ -162,7 +162,8 @@ The findings are listed below with their fixes and coverage.
        synchronizer for assertion and release, and is held by the source
        until acknowledged (``cdc_reset``).
      - ``test=fe_reset`` (pass), ``test=core_reset_rows`` (pass), the
-       crossing structure check at sign-off (not run yet)
+       crossings check of sign-off (pass in runs route-r2
+       and route-r4)
    * - DR-16
      - After an fe reset alone, the measurement runs on its default
        configuration until the next register write.

@@ -48,9 +48,21 @@ cycle, and while it holds, the reset branch of the register takes
 priority; once it ends, no row is held, so ROW_CHECK returns to IDLE.
 ``out_ready`` is therefore never high without ``out_valid``, and the
 mutant is equivalent in every reachable state. That argument is by
-reading the two state machines; no proof was run on it, and the
-mutation check's own equivalence proof, which looks at one unit,
-did not settle it.
+reading the two state machines. The mutation check's own equivalence
+proof, which looks at one unit, did not settle it.
+
+A proof with SymbiYosys was tried afterwards and did not decide
+either, so the argument stays unproven and the mutant stays a listed
+survivor. On the whole top the prove run was stopped undecided after
+58 minutes. On a reduced model of the two state machines and the
+crossing, induction failed, because with both clocks free the model
+allows steps in which neither clock has an edge, and with the RTL read
+by slang no global clock could be declared to rule them out. The
+argument rests on the crossing reset lasting more than one
+``core_clk`` cycle at the history. Reasoning over the synchronizer
+stages gives that for any ``fe_clk`` under about eight times
+``core_clk``, which the specified clocks (491.52 MHz against 1.1 GHz)
+meet with room, but that bound was not proven either.
 
 3. Not run
 ==========
