@@ -15,7 +15,7 @@ help:
 	@echo "make test       CI checks: lock, design, bench, mutants, placement, floorplan, early sign-off"
 	@echo "make sim        local bench runs with Verilator"
 	@echo "make model      Murphi models of slot ownership and the write pipeline"
-	@echo "make synth | floorplan | gplace | place | cts | route | final    flow stages"
+	@echo "make synth | floorplan | gplace | place | cts | grt | route | final    flow stages"
 	@echo "make signoff    every stage to GDS, the whole sign-off run and the scan and floorplan checks"
 
 # ----------------------------------------------------------------------

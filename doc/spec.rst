@@ -833,6 +833,19 @@ in section 5.3. With that path changed, run place-r2 gives -4.3 ps on
 the tracker's expiry and share sums, the window extract and the
 parameter read, and ``fe_clk`` +548.7 ps. The core slack is still open.
 
+After routing, run route-r4 read -28.9 ps at SS in sign-off, first on
+the window extract (``u_comb.u_window.old_values``), then on the
+tracker's stored distances and the input queue, and 13 pins over the
+320 ps slew limit. The route stage therefore repairs on the flow's own
+extraction after the first detailed route, in the router's session.
+Slew is repaired against 300 ps, by the next drive strength of the
+same Vt or by splitting the net. Setup is repaired with a margin of
+10 ps by Vt swaps and larger sizes only, and hold with a margin of 5 ps
+by buffers. Only new and changed cells are legalized, and the router
+then routes what changed. In run route-r5 this changed 163 cells and
+gave +4.7 ps of setup and +6.0 ps of hold in the flow's view. Sign-off
+has not read that result yet.
+
 11.3 Latency and throughput
 ---------------------------
 

@@ -9,6 +9,10 @@ and no hold figure exists. Area is the standard-cell area without taps,
 from the placed database, and for the routed runs the sign-off's cell
 area of the final database. Routed figures are the sign-off command's.
 
+RTL freeze is proposed at commit 0d9b68b, the RTL of runs route-r4 and
+route-r5. Later runs change the flow only, unless a report, a review
+finding or a failing test calls for an RTL change.
+
 .. list-table::
    :header-rows: 1
 
@@ -86,6 +90,16 @@ area of the final database. Routed figures are the sign-off command's.
      - 0
      - 0
      - 13,135
+   * - `route-r5 <route-r5.rst>`_
+     - b3744e8
+     - Route stage with the route ECO; cut off during fill and sign-off
+       when its machine was replaced (no verdict, databases lost)
+     - +4.69 / not read (flow's own extraction, not sign-off's)
+     - 0 (flow's)
+     - +6.02 (flow's)
+     - not recorded (stages to global route those of route-r4)
+     - 0 (router, after the second pass)
+     - not measured
    * - `function-r1 <function-r1.rst>`_
      - a6adcb1, 7e354a9
      - Bench and mutants on RTL

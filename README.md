@@ -19,9 +19,22 @@ both clock trees, routing and GDS, the whole sign-off run in `func` and
 The rtl and clocks checks failed only on their pending rows, which had
 nothing left to cover (both rows are removed since), and the record
 check failed because the figures moved (`runs/signoff.csv` was renewed
-by `signoff run --record` on the same database). The RTL is not
-frozen, since setup still misses by 28.9 ps at SS. The kit-update ECO
-has not started.
+by `signoff run --record` on the same database).
+
+Since commit b3744e8 the route stage repairs slew, setup and hold on
+extracted parasitics inside the detailed router's session and routes
+the changed nets again. In run route-r5 that took the flow's own
+figures from -28.9 ps to +4.7 ps of setup and from -0.45 ps to +6.0 ps
+of hold with 163 cells changed, but the run was cut off before sign-off
+when its machine was replaced, so no sign-off figure of it exists.
+
+**RTL freeze is proposed at commit 0d9b68b.** The remaining misses are
+tens of picoseconds and a few slew pins, which the route stage
+addresses, and no report, review finding or failing test calls for an
+RTL change. From here an RTL change needs such a reason. The outline
+for the frozen netlist is a core of 285.88 x 178.47 um (52.07% at
+synthesis, 1.60:1) in a die of 290.23 x 183.01 um, 0.0531 mm2
+(specification, section 10.1). The kit-update ECO has not started.
 
 ## Targets
 
@@ -29,13 +42,13 @@ Each measured figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | -28.9 ps on 65 endpoints after routing (+160.6 ps at TT, +211.9 ps at FF) | route-r4 |
+| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | -28.9 ps on 65 endpoints after routing (+160.6 ps at TT, +211.9 ps at FF); +4.7 ps in the flow's own view after the route ECO, not signed off | route-r4; route-r5 |
 | fe_clk setup at SS | 2,034 ps, WNS >= 0 | met | route-r4 |
-| Hold at SS, TT and FF | >= 0 | -0.96 ps at SS on one input path (`crc_tdata[3]`); +3.1 ps at TT, +0.8 ps at FF | route-r4 |
+| Hold at SS, TT and FF | >= 0 | -0.96 ps at SS on one input path (`crc_tdata[3]`); +3.1 ps at TT, +0.8 ps at FF; +6.0 ps in the flow's own view after the route ECO, not signed off | route-r4; route-r5 |
 | Shift mode at 100 MHz | setup and hold >= 0 | setup met; removal met; hold as in func | route-r4 |
 | Port registers from the mean clock arrival | <= 45 ps at SS and FF | 33.3 ps | route-r4 |
 | Clock-pin slew at TT | <= 60 ps | 51.6 ps | route-r4 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 13 pins at SS over 320 ps (up to 341 ps) | route-r4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 13 pins at SS over 320 ps (up to 341 ps); none over 300 ps in the flow's own view after the route ECO, not signed off | route-r4; route-r5 |
 | Routing | no overflow, no DRC | 0 overflow, 0 router and 0 judged DRC violations, 604 mm of wire | route-r4 |
 | M7 reserved tracks | every third track free | free (floorplan check) | route-r4 |
 | Static IR drop | <= 3% a rail | 0.50% (est., typical-only SRAM views) | route-r4 |
@@ -60,12 +73,14 @@ The misses of run route-r4 are in `signoff/pending` and
   which set the worst path of runs route-r2 and route-r3, now passes;
 - one input path misses hold by 0.96 ps at SS;
 - 13 pins at SS (34 at FF) are over the Liberty slew limit.
+- the mutant `u_row_cdc.out_valid` stuck at 1 survives. It is
+  equivalent by reading the two state machines, but a proof of that
+  did not decide (`runs/function-r2.rst`).
 
-A timing ECO on the routed database (`make timing-eco`: Vt swaps and
-larger sizes with extracted parasitics) took run route-r3's setup from
--23.5 ps to +5.1 ps before its detailed route, which has not run yet.
-It is not a stage of `make signoff` until it has. The cell count stands
-about twice the plan's estimate, a fifth of it hold buffers.
+The route ECO of run route-r5 met all three in the flow's own view
+(section 3 of `runs/route-r5.rst`), but sign-off has not read its
+result. The cell count stands about twice the plan's estimate, a fifth
+of it hold buffers.
 
 ## Layout of the repository
 
@@ -94,8 +109,7 @@ the ASAP7 platform in `$FLOW_HOME`, KLayout, and rumur from Debian for
 | `make test` | The CI checks: lock, design and bench, mutants, coverage, the four-state check and its failing case, synthesis to global placement with its constraint, macro and supply checks, the floorplan check and its failing cases, and `signoff run --early` on the placed database |
 | `make sim` | The bench runs with Verilator, outside sign-off |
 | `make model` | The Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each reruns only when its inputs' content changes |
-| `make signoff` | Every stage to GDS, the whole sign-off run, and the project's scan shift simulation, four-state check and floorplan check |
-| `make timing-eco` | Setup repair on the routed database (trial, outside `make signoff`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages; each reruns only when its inputs' content changes |
+| `make signoff` | Every stage to GDS with the route ECO, the whole sign-off run, and the project's scan shift simulation, four-state check and floorplan check |
 
 The test command is `make test`, which `.ci/run` calls.
