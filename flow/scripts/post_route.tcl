@@ -172,6 +172,15 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "Route ECO: slew round $round, [llength $nets] nets"
   if {[llength $nets] == 0} break
   foreach net $nets {
+    # A clock net's slew is the tree's to mend: a larger or a split
+    # driver moves the latency of its registers against their
+    # neighbours' after hold was repaired (run route-r7 split a leaf of
+    # u_meas.stage1_clk here and lost 16 ps of hold). It is reported
+    # and left for sign-off's clock checks.
+    if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+      puts "Route ECO: [$net getName] is a clock net, left"
+      continue
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       puts "Route ECO: [$net getName] has no cell driver, left"
