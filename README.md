@@ -140,9 +140,12 @@ shown to route on this block.
 Seen and not yet acted on:
 
 - the placed databases hold two NAND2x1p5 cells, which the flow's
-  don't-use list bars (the synthesized netlist has none). The kit
-  update's audit counts them, and does not fail on them, because the
-  kit update does not ban them;
+  don't-use list bars (the synthesized netlist has none). In run
+  route-r7 both were already there after the floorplan stage's timing
+  repair, and the route ECO's sizing added two more (four in its final
+  netlist), so OpenROAD's resizer does not honour the list for this
+  cell when it sizes. The kit update's audit counts them, and does not
+  fail on them, because the kit update does not ban them;
 - the hand-off views (`make views`) have been made from route-r6's
   routed database (run views-r1), which lacks the router's patches, and
   not yet from an ECO database.
