@@ -154,6 +154,18 @@ finding or a failing test calls for an RTL change.
      - n/a
      - n/a
      - n/a
+   * - `eco-r2 <eco-r2.rst>`_
+     - f41c6b4
+     - ``make eco`` on route-r7's routed database, stopped by hand in the
+       router (a DRT-1231 retry restarted it after 2 hours): 381 cells
+       changed (0.45%), no banned cell
+     - -13.5 before, +2.1 after repair (flow's extraction, estimated
+       after)
+     - -151 before, 0 after
+     - +5.0 (FF, after)
+     - not finished
+     - not run
+     - not measured
    * - `views-r1 <views-r1.rst>`_
      - c821f23
      - ``make views-pssch`` on route-r6's final database: every view of the
