@@ -176,6 +176,16 @@ finding or a failing test calls for an RTL change.
      - n/a
      - n/a
      - n/a
+   * - `views-r2 <views-r2.rst>`_
+     - 92785da
+     - Frozen-level views of route-r7's final database (patches in, routing,
+       DRC and LVS clean): every view in 13 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `cts-r3 <cts-r3.rst>`_
      - 0c4e47d and trials
      - Global route with a 20 ps setup margin (taken), and with a launch
