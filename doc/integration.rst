@@ -371,20 +371,24 @@ per unit length of M1 to M7 by 10% and bars AOI333xp33, OAI333xp33,
 XOR2xp5 and XNOR2xp5 in every Vt. The frozen level contains none of the
 barred cells, so the ECO changes only what the extra capacitance calls
 for, in this order: larger drives and split nets for slew, faster Vt and
-larger drives for setup, and delay cells for hold. Changed nets are
-routed again and every other wire is kept.
+larger drives for setup, and delay cells for hold. Changed nets lose
+their wires. The detailed router, started on the whole block, then
+routes every net again from its guides, so the ECO's wires outside the
+changed nets are close to the frozen level's but not the same.
 
-The ECO's repair was tried on an earlier routed database (run eco-r1).
-The table below gives what it changed there, as an indication of scale.
+The ECO's repair was tried on two earlier routed databases (runs eco-r1
+and eco-r2). The table below gives what it changed there, as an
+indication of scale.
 
-=============================== ==========================
-Item                            Run eco-r1 (not routed)
-=============================== ==========================
-Setup at SS, new RC             -11.3 ps before, +10.0 ps after
-Pins over 300 ps, SS            23 before, 1 after
-Cells changed                   283 of 103,694 (0.27%)
-Vt swaps, larger drives, added  230, 50, 3
-=============================== ==========================
+=============================== ========================= ==========================
+Item                            Run eco-r1 (not routed)   Run eco-r2 (router stopped)
+=============================== ========================= ==========================
+Setup at SS, new RC             -11.3 ps before,          -13.5 ps before,
+                                +10.0 ps after            +2.1 ps after
+Slew pins over 300 ps, SS       23 before, 1 after        8 before, 0 after
+Cells changed                   283 of 103,694 (0.27%)    381 of 83,942 (0.45%)
+Vt swaps, larger drives, added  230, 50, 3                329, 41, 11
+=============================== ========================= ==========================
 
 The changes of each hand-off level against the frozen level are given
 by that level's run record.

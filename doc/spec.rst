@@ -1269,9 +1269,13 @@ replaces the banned cells (XOR2xp5 and XNOR2xp5 by their x1 cells,
 AOI333xp33 and OAI333xp33 by AO333x1 or OA333x1 and an inverter),
 extracts with the updated rules, and repairs slew, setup and hold under
 the new RC: Vt swaps and larger sizes first, buffers last. Unchanged
-cells are locked while the new and resized cells are legalized, the
-nets whose pins changed are routed again, and the frozen flow's final
-stage fills the rows and writes the GDS. At most 12% of the frozen
+cells are locked while the new and resized cells are legalized, and
+the nets whose pins changed lose their wires. The detailed router then
+runs on the whole block, as in the frozen route stage, and routes every
+net again from its guides (about two hours on 5 threads in run eco-r2).
+When it stops on a pin without an access point (DRT-1231), that net's
+wire is removed too and the router starts again. The frozen flow's
+final stage then fills the rows and writes the GDS. At most 12% of the frozen
 design's standard-cell instances may change, and the outline, pins,
 macros and power grid stay as they were.
 
