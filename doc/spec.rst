@@ -1272,7 +1272,8 @@ the new RC: Vt swaps and larger sizes first, buffers last. Unchanged
 cells are locked while the new and resized cells are legalized, and
 the nets whose pins changed lose their wires. The detailed router then
 runs on the whole block, as in the frozen route stage, and routes every
-net again from its guides (about two hours on 5 threads in run eco-r2).
+net again from its guides (in run eco-r2 its first attempt ran for two
+hours on 5 threads before it stopped).
 When it stops on a pin without an access point (DRT-1231), that net's
 wire is removed too and the router starts again. The frozen flow's
 final stage then fills the rows and writes the GDS. At most 12% of the frozen
