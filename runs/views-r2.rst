@@ -42,7 +42,22 @@ slew differs by corner, so no model took another corner's delays::
 These are 8 to 11 ps above run views-r1's, which was made from route-r6's
 database with another clock tree and without the router's patches.
 
-2. Not run
+2. ECO-level targets
+====================
+
+The ECO level's view targets were run on the same database, with
+``VIEW_NAME=pssch_eco`` and ``VIEW_ODB`` pointing at route-r7's final
+database, to try their use of the kit update's extraction rules and
+layer RC before an ECO database exists. They wrote every view in 11
+minutes. The same arc, extracted with the updated rules, reads::
+
+   slow     566.4 ps   (+14.0)
+   typical  419.3 ps   (+10.5)
+   fast     332.6 ps   (+8.4)
+
+These are not ECO-level views, because the database is the frozen one.
+
+3. Not run
 ==========
 
 The views were not read back into a top or compared with flat timing,
