@@ -58,11 +58,22 @@ at FF. The latch is placed beside its launching flop since commit
 
 The kit-update ECO is scripted (`make eco`, section 13 of the
 specification) and `make signoff` builds and signs off both levels. On
-route-r6's routed database the ECO's repair took setup at SS from
--11.3 ps under the new RC to +10.0 ps, changing 283 cells (0.27%), in
-the flow's own view and without routing (`runs/eco-r1.rst`). The routed
-ECO, its sign-off, the hand-off views of routed databases and release
-1.0 have not been run.
+route-r7's routed database the ECO's repair took setup at SS from
+-13.5 ps under the new RC to +2.1 ps (estimated), changing 381 cells
+(0.45%) with no banned cell (`runs/eco-r2.rst`). Its router routes the
+whole block again, as the route stage does: the first attempt ran for
+two hours on 5 threads, stopped on DRT-1231, and was started again by
+the retry. That run was stopped there, so no ECO database and no
+sign-off of the ECO level exist yet. The hand-off view targets wrote
+every frozen-level view from route-r7's clean routed database in 13
+minutes (`runs/views-r2.rst`). Release 1.0 has not been made.
+
+Run route-r8, a `make signoff` from a clean checkout of commit f41c6b4
+on 10 threads, has the lockup-latch placement and a route ECO that
+leaves clock nets to the tree. At global route it read -35.6 ps of
+setup on the input queue (the route ECO's share, as in route-r7), hold
+met at the flow's 5 ps margin with 138 hold buffers added there, and 1,331 hold buffers in all
+(1.6% of 83,966 cells). It had not finished when this was written.
 
 ## Targets
 
@@ -85,12 +96,12 @@ Each measured figure names the run that made it (records in `runs/`).
 | 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | route-r6 (bench) |
 | Retransmission latency | <= 8 cycles | 8 | route-r6 (bench) |
 | Whole cost of a 21,600-LLR retransmission with E below N, tail runs included | not limited | 1,682 cycles (two code blocks of K = 4,416) | function-r3 (bench) |
-| Placed cells | about 50,000 | 77,263 at synthesis, 103,694 placed with 21,342 hold buffers; 83,864 with 1,327 hold buffers at global route with the hold fixes | route-r6; cts-r2 |
+| Placed cells | about 50,000 | 77,263 at synthesis, 103,694 placed with 21,342 hold buffers; 83,966 with 1,331 hold buffers (1.6%) at global route with the hold fixes | route-r6; route-r8 (global route) |
 | Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 59.0% after routing | route-r6 |
 | Scan | 8 chains within 5% | 1,509 to 1,510 flops (0.07%), shift simulation passes | route-r4 (route-r6's did not finish) |
 | Coverage | 90% of lines and branches | 99.5% and 96.9% | route-r6 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route-r6 |
-| Kit-update ECO | all targets under new RC, at most 12% of cells changed | repair only: setup -11.3 to +10.0 ps at SS, 283 cells (0.27%), no banned cell; not routed or signed off | eco-r1 |
+| Kit-update ECO | all targets under new RC, at most 12% of cells changed | setup -13.5 to +2.1 ps at SS (estimated after repair), 381 cells (0.45%), no banned cell; router stopped, not signed off | eco-r2 |
 
 ## Placed cells by class
 
