@@ -106,17 +106,18 @@ Each measured figure names the run that made it (records in `runs/`).
 ## Placed cells by class
 
 The cells of the global-route database, counted by `make cell-census`,
-are given below for the flow of run route-r6 and for the flow with the
-hold fixes of run cts-r2. Routing adds only the route ECO's few cells.
+are given below for the flow of run route-r6, for the flow with the
+hold fixes of run cts-r2, and for run route-r8. Routing adds only the
+route ECO's few cells. The 7 tie cells are counted in the total only.
 
-| Class | route-r6 | cts-r2 |
-|---|---|---|
-| Logic | 59,582 | 59,583 |
-| Registers (with the lockup latch) | 12,084 | 12,084 |
-| Clock tree (buffers, gates, balance and port delays) | 3,600 | 3,492 |
-| Hold buffers | 21,342 (20.6%) | 1,327 (1.6%) |
-| Other repair buffers | 7,072 | 7,371 |
-| Standard cells | 103,687 | 83,864 |
+| Class | route-r6 | cts-r2 | route-r8 |
+|---|---|---|---|
+| Logic | 59,582 | 59,583 | 59,594 |
+| Registers (with the lockup latch) | 12,084 | 12,084 | 12,084 |
+| Clock tree (buffers, gates, balance and port delays) | 3,600 | 3,492 | 3,492 |
+| Hold buffers | 21,342 (20.6%) | 1,327 (1.6%) | 1,331 (1.6%) |
+| Other repair buffers | 7,072 | 7,371 | 7,458 |
+| Standard cells | 103,687 | 83,864 | 83,966 |
 
 ## Open
 
