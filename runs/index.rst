@@ -133,6 +133,18 @@ finding or a failing test calls for an RTL change.
      - 0
      - 0
      - 11,789
+   * - `route-r8 <route-r8.rst>`_
+     - f41c6b4
+     - ``make signoff`` from a clean checkout, stopped in the kit-update
+       ECO's router; frozen sign-off run by hand: routing, DRC, LVS, IR,
+       electrical and timing pass, slack and clocks fail only on their
+       stale pending rows
+     - met / met (routed sign-off)
+     - 0
+     - met (FF, TT, SS)
+     - 0
+     - 0
+     - not read
    * - `eco-r1 <eco-r1.rst>`_
      - c821f23
      - Kit-update ECO up to repair on route-r6's routed database (no
