@@ -73,7 +73,14 @@ on 10 threads, has the lockup-latch placement and a route ECO that
 leaves clock nets to the tree. At global route it read -35.6 ps of
 setup on the input queue (the route ECO's share, as in route-r7), hold
 met at the flow's 5 ps margin with 138 hold buffers added there, and 1,331 hold buffers in all
-(1.6% of 83,966 cells). It had not finished when this was written.
+(1.6% of 83,966 cells). The frozen stages reached GDS, and the run was
+stopped in the kit-update ECO's router, which could not finish in the
+same working day. A sign-off run of the frozen level by hand on that
+build passed routing, DRC, LVS, static IR drop, electrical, crossings,
+equivalence and the bench. Slack and clocks failed only on the pending
+rows of route-r7's lockup-latch misses, which have since been removed
+(`runs/route-r8.rst`). The frozen level is therefore not yet signed off
+by a single `make signoff`, and its record has not been renewed.
 
 ## Targets
 
@@ -125,7 +132,8 @@ The items that the last sign-off run failed stand in `signoff/pending`
 with their figures. In short:
 
 - the scan lockup latch's clock slew and one shift hold pair of run
-  route-r7, fixed in the stitching but not yet routed;
+  route-r7, fixed in commits 8463f01 and f41c6b4 and passed in run
+  route-r8's sign-off by hand;
 - `runs/signoff.csv` holds route-r4's figures, which the flow's changes
   move, so the record check fails until a passing run renews it;
 - setup at SS is met only through the route ECO, which repairs 28.9 ps
