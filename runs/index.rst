@@ -139,12 +139,12 @@ finding or a failing test calls for an RTL change.
        ECO's router; frozen sign-off run by hand: routing, DRC, LVS, IR,
        electrical and timing pass, slack and clocks fail only on their
        stale pending rows
-     - met / met (routed sign-off)
+     - +5.9 / met
      - 0
-     - met (FF, TT, SS)
+     - +2.6
      - 0
      - 0
-     - not read
+     - 11,800
    * - `eco-r1 <eco-r1.rst>`_
      - c821f23
      - Kit-update ECO up to repair on route-r6's routed database (no

@@ -35,8 +35,8 @@ Route ECO, router               0 violations, about 1 h 10 min
 2. Sign-off of the frozen level
 ===============================
 
-Every check that had ended when this record was written passed, but
-two. The tool's lines for them, and for routing and DRC::
+Every check passed but two, and the record stayed open. The tool's
+lines for the two, and for routing and DRC::
 
    FAIL  slack        45 of 46 items passed, 458 s
            fail pending/*: nothing fails under the pending row pssch:slack: remove the row
@@ -52,8 +52,28 @@ after this run. Routing, DRC, LVS, electrical, crossings, equivalence,
 gate simulation and the bench passed.
 
 Static IR drop passed with the supplies fed at the 558 M8 crossing
-points of each net. The figures line and the record check had not been
-read when this record was written.
+points of each net. The run ended::
+
+   OPEN  record       14 of 17 items passed, 0 s
+   figures: ... cell_area_um2=11800 wire_length_um=5.945e+05 power_mw=57.185
+            period_ns=0.909 setup_slack_ns=0.005925 hold_slack_ns=0.00255 ...
+   SIGNOFF FAIL pssch (not signed off): 25 passed; failed: slack, clocks; open: record
+
+The table below compares it with run route-r7.
+
+=========================== ============ ============
+Figure                      route-r7     route-r8
+=========================== ============ ============
+Setup slack, worst corner   +3.6 ps      +5.9 ps
+Hold slack, worst corner    -16.3 ps     +2.6 ps
+Lockup latch clock slew     176.2 ps     passes
+Cell area                   11,789 um2   11,800 um2
+Power                       57.1 mW      57.2 mW
+Routing and DRC markers     0 and 0      0 and 0
+=========================== ============ ============
+
+The record check stays open until ``--record`` follows a whole
+``make signoff``.
 
 3. Not run
 ==========
