@@ -88,14 +88,14 @@ Each measured figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | +4.7 ps after the route ECO (+160.2 ps at TT, +211.2 ps at FF); -28.9 ps on 65 endpoints before it | route-r6 |
+| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | +5.9 ps after the route ECO (worst corner, sign-off by hand); -24.0 ps at the route ECO's start | route-r8 |
 | fe_clk setup at SS | 2,034 ps, WNS >= 0 | met | route-r6 |
-| Hold at SS, TT and FF | >= 0 | +12.8, +9.9 and +5.7 ps | route-r6 |
+| Hold at SS, TT and FF | >= 0 | +2.6 ps (worst corner) | route-r8 |
 | Shift mode at 100 MHz | setup and hold >= 0 | setup +704.8 ps, removal +18.8 ps at FF, hold as in func | route-r6 |
 | Port registers from the mean clock arrival | <= 45 ps at SS and FF | 33.3 ps | route-r6 |
 | Clock-pin slew at TT | <= 60 ps | 51.6 ps | route-r6 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 297 ps at SS (limit 320) | route-r6 |
-| Routing | no overflow, no DRC | 0 overflow; 33,382 routing and 37,777 DRC markers from patches dropped by the route ECO's extraction (fixed in 0c4e47d, not yet through sign-off); 0 and 0 in route-r4 without the route ECO | route-r6; route-r4 |
+| Routing | no overflow, no DRC | 0 overflow, 0 routing and 0 DRC markers; LVS passes | route-r8 |
 | M7 reserved tracks | every third track free | free (floorplan check) | route-r4 |
 | Static IR drop | <= 3% a rail | 1.12% VDD, 1.06% VSS fed at the M8 crossings (est., typical-only SRAM views) | route-r6 database, `--only ir` at 598cb04 |
 | SLVT share | <= 32% | 7.1% of the placed cells | route-r4 |
