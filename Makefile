@@ -70,16 +70,29 @@ test: bench mutants coverage xcheck ci-place check-floorplan-cases early
 
 # Every stage to GDS, then the sign-off command and the project's own
 # checks on the result. All of them run, and any failure fails the target.
-signoff: final eco
+#
+# The kit-update ECO starts from the frozen routed database, so it runs
+# in the background beside the frozen level's sign-off and checks. The
+# frozen sign-off holds the router lock: the ECO's repair runs beside it,
+# and the ECO's router (35 GB) starts only once that sign-off has ended,
+# so that the two never share the machine's memory. The ECO's log is
+# build/eco/make.log.
+SIGNOFF_CORES ?= 8
+
+signoff: final
 	status=0; \
-	$(SIGNOFF) --out $(BUILD)/signoff/pssch || status=1; \
-	signoff run signoff/pssch_eco.toml --out $(BUILD)/signoff/pssch_eco || status=1; \
+	mkdir -p $(BUILD)/eco; \
+	( $(MAKE) --no-print-directory eco > $(BUILD)/eco/make.log 2>&1 ) & eco_pid=$$!; \
+	flock $(DROUTE_LOCK) $(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pssch || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) prove || status=1; \
 	$(MAKE) -f flow/flow.mk scan-sim || status=1; \
 	$(MAKE) -f flow/flow.mk scan-sim-cases || status=1; \
 	$(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$(BUILD)/flow/final.odb || status=1; \
 	$(MAKE) -f flow/flow.mk cell-census CHECK_ODB=$(BUILD)/flow/final.odb || status=1; \
+	if wait $$eco_pid; then echo "ECO stage: done (log $(BUILD)/eco/make.log)"; \
+	else status=1; echo "ECO stage: FAILED (log $(BUILD)/eco/make.log)"; tail -n 40 $(BUILD)/eco/make.log; fi; \
+	signoff run signoff/pssch_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pssch_eco || status=1; \
 	$(MAKE) -f eco/eco.mk eco-checks || status=1; \
 	$(MAKE) -f eco/eco.mk eco-check-cases || status=1; \
 	exit $$status
