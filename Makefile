@@ -72,11 +72,12 @@ test: bench mutants coverage xcheck ci-place check-floorplan-cases early
 # checks on the result. All of them run, and any failure fails the target.
 #
 # The kit-update ECO starts from the frozen routed database, so it runs
-# in the background beside the frozen level's sign-off and checks. The
-# frozen sign-off holds the router lock: the ECO's repair runs beside it,
-# and the ECO's router (35 GB) starts only once that sign-off has ended,
-# so that the two never share the machine's memory. The ECO's log is
-# build/eco/make.log.
+# in the background beside the frozen level's checks. The frozen
+# sign-off holds the router lock, which the ECO's OpenROAD session (its
+# repair and its 35 GB router) also takes, so the ECO starts once that
+# sign-off has ended and the two never share the machine's memory. The
+# project's own checks of the frozen level then run beside the ECO. The
+# ECO's log is build/eco/make.log.
 SIGNOFF_CORES ?= 8
 
 signoff: final

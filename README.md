@@ -203,6 +203,6 @@ the ASAP7 platform in `$FLOW_HOME`, KLayout, rumur from Debian for
 | `make cell-census` | Placed cells by class and hold buffers by the pins they feed (`CHECK_ODB` names the database) |
 | `make eco` | The kit update on build copies of the kit files, then the kit-update ECO on the frozen routed database, to GDS |
 | `make views` | Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode and the pin order |
-| `make signoff` | Both levels to GDS, the route ECO and the kit-update ECO included, both sign-off runs, and the project's scan shift simulation, four-state check, row crossing proofs, floorplan check, cell census and ECO checks. The kit-update ECO runs in the background beside the frozen level's sign-off and checks (log `build/eco/make.log`); its router waits for the frozen sign-off to end, so that one router's 35 GB is never shared. `SIGNOFF_CORES` (8) sets the sign-off runs' cores |
+| `make signoff` | Both levels to GDS, the route ECO and the kit-update ECO included, both sign-off runs, and the project's scan shift simulation, four-state check, row crossing proofs, floorplan check, cell census and ECO checks. The kit-update ECO runs in the background (log `build/eco/make.log`): it waits for the frozen level's sign-off to end, so that the router's 35 GB is never shared, and the frozen level's own checks then run beside it. `SIGNOFF_CORES` (8) sets the sign-off runs' cores |
 
 The test command is `make test`, which `.ci/run` calls.
