@@ -489,6 +489,31 @@ puts "ECO: [dict size $reroute] nets changed, $destroyed wires removed"
 
 global_route -end_incremental
 
+# With routed nets left in the database the router runs incrementally,
+# and it analyses pin access only for the cells of the unrouted nets. In
+# run route-r9's ECO it then stopped three times in a row on DRT-1231,
+# each time on the scan input of a flop whose net the ECO had not
+# touched, and each retry started it from the beginning. Every signal
+# wire is therefore removed and the router routes the whole block on the
+# frozen guides, which the database keeps for every routed net (85,005
+# of 85,009 signal nets of route-r9; the other four have no routing),
+# and on the new guides that global route has just given the changed
+# nets. Supply and special nets keep their shapes.
+set unguided {}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+  odb::dbWire_destroy $wire
+  incr cleared
+}
+if {[llength $unguided] > 0} {
+  error "ECO: [llength $unguided] routed nets have no guide, such as [lindex $unguided 0]"
+}
+puts "ECO: all $cleared remaining signal wires removed, to be routed again on their guides"
+
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
