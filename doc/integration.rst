@@ -371,10 +371,11 @@ per unit length of M1 to M7 by 10% and bars AOI333xp33, OAI333xp33,
 XOR2xp5 and XNOR2xp5 in every Vt. The frozen level contains none of the
 barred cells, so the ECO changes only what the extra capacitance calls
 for, in this order: larger drives and split nets for slew, faster Vt and
-larger drives for setup, and delay cells for hold. Changed nets lose
-their wires. The detailed router, started on the whole block, then
-routes every net again from its guides, so the ECO's wires outside the
-changed nets are close to the frozen level's but not the same.
+larger drives for setup, and delay cells for hold. Changed nets get new
+guides; every signal wire is then removed, and the detailed router
+routes the whole block again on the frozen level's guides and the new
+ones, so the ECO's wires follow the frozen level's routes but are not
+the same wires.
 
 The ECO's repair was tried on two earlier routed databases (runs eco-r1
 and eco-r2). The table below gives what it changed there, as an

@@ -1270,13 +1270,17 @@ AOI333xp33 and OAI333xp33 by AO333x1 or OA333x1 and an inverter),
 extracts with the updated rules, and repairs slew, setup and hold under
 the new RC: Vt swaps and larger sizes first, buffers last. Unchanged
 cells are locked while the new and resized cells are legalized, and
-the nets whose pins changed lose their wires. The detailed router then
-runs on the whole block, as in the frozen route stage, and routes every
-net again from its guides (in run eco-r2 its first attempt ran for two
-hours on 5 threads before it stopped).
-When it stops on a pin without an access point (DRT-1231), that net's
-wire is removed too and the router starts again. The frozen flow's
-final stage then fills the rows and writes the GDS. At most 12% of the frozen
+the nets whose pins changed get new guides from an incremental global
+route. Every signal wire is then removed, and the detailed router
+routes the whole block again on the frozen guides and the new ones, as
+in the frozen route stage. Routing only the changed nets was tried
+first: with routed nets in the database the router analyses pin access
+only for the cells of the unrouted nets, and in run eco-r3 it stopped
+three times in a row on a pin without an access point (DRT-1231), each
+time on the scan input of a flop that the ECO had not touched. If the
+router still stops on DRT-1231, that net's wire is removed and the
+router starts again. The frozen flow's final stage then fills the rows
+and writes the GDS. At most 12% of the frozen
 design's standard-cell instances may change, and the outline, pins,
 macros and power grid stay as they were.
 
