@@ -145,6 +145,29 @@ finding or a failing test calls for an RTL change.
      - 0
      - 0
      - 11,800
+   * - `route-r9 <route-r9.rst>`_
+     - a840d69, 100e2d1
+     - ``make signoff`` from a clean checkout on an empty machine: every
+       frozen stage in 2 h 16 min; the make's frozen sign-off SIGNOFF OPEN
+       (record only); with the pending row removed, ``--record`` run on the
+       same build: SIGNOFF PASS pssch
+     - +5.9 / met
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 11,800
+   * - `eco-r3 <eco-r3.rst>`_
+     - 100e2d1, 24cedd0
+     - Kit-update ECO of route-r9: setup -8.3 to +6.6 ps (SS, estimated),
+       168 cells (0.20%); incremental router stopped three times on
+       DRT-1231; started again routing the whole block on its guides
+     - -8.3 before, +6.6 after (estimated)
+     - -45.7 before, 0 after
+     - +5.0 (FF, after)
+     - not finished
+     - not run
+     - not measured
    * - `eco-r1 <eco-r1.rst>`_
      - c821f23
      - Kit-update ECO up to repair on route-r6's routed database (no

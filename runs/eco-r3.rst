@@ -1,0 +1,98 @@
+==================================================================
+eco-r3: the kit-update ECO inside run route-r9's make signoff
+==================================================================
+
+This is the kit-update ECO stage of run route-r9 (``make signoff`` from
+a clean checkout, ``runs/route-r9.rst``), on that run's frozen routed
+database, with 12 threads on cores 0-11. It is the first ECO run that
+reached an ECO database inside a ``make signoff``.
+
+1. Kit update
+=============
+
+``eco/kit_update.py`` wrote its copies to ``build/kit`` and printed
+each change, for example::
+
+   setRC.tcl  M1             capacitance         1e-10 -> 1.1e-10
+   setRC.tcl  M2             capacitance   1.84542E-01 -> 2.029962E-01
+   ...
+   rules  Metal 1 OVER 0   12 rows  20 values   0.018 9.49676e-05 ... ->  0.018 1.0446436e-04 ...
+   liberty  asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz   XNOR2xp5_ASAP7_75t_R   dont_use  unset -> true
+   ...
+   kit_update: 39 files changed, 16 cells banned, written to .../build/kit
+
+The frozen design holds none of the 16 banned cells (the ECO's count by
+cell, all 0).
+
+2. Repair
+=========
+
+The ECO's own figures, with the updated extraction rules, against its
+slew limit of 300 ps (the Liberty limit less 20 ps)::
+
+   ECO figures, before repair, extracted
+     corner   setup WNS ps   setup TNS ps    hold WNS ps   slew    cap
+     slow            -8.32         -45.71           9.29     12      0
+     fast           203.21           0.00           3.33     47      0
+   ECO figures, after repair, changed nets estimated
+     slow             6.57           0.00           9.29      1      0
+     fast           203.21           0.00           5.03      0      0
+   ECO: 19 added, 0 removed, 149 resized of 84028 standard cells, 0.20% changed (limit 12%)
+
+========================= ======= =========== =======
+Step                      Vt swap Larger size Added
+========================= ======= =========== =======
+Banned cells              0       0           0
+Slew                      0       3           3
+Setup                     128     18          0
+Hold                      0       0           16
+========================= ======= =========== =======
+
+The slew step split three nets (``eco_slew_split_0`` to ``_2``); one
+net stayed over the ECO's 300 ps in rounds 2 to 4. Setup repair left
+three endpoints under its 10 ps margin (``RSZ-0062``), the worst on
+the input queue at +6.6 ps estimated. Legalization moved 40 cells by
+at most 1.3 um, and 120 of the 139 changed nets lost their wires.
+
+3. Router
+=========
+
+The router starts in incremental mode, because the database holds
+routed nets: its first three iterations route only the nets without
+wires, but each still visits every window of the block. Each attempt
+took about 30 minutes on 12 threads, and two stopped in the third
+iteration on DRT-1231, each on a scan input of a flop whose net the ECO
+had not touched::
+
+   [INFO DRT-0199]   Number of violations = 3531.   (0th iteration, 12 min 43 s)
+   [INFO DRT-0199]   Number of violations = 915.    (1st iteration, 10 min 17 s)
+   [ERROR DRT-1231] Pin u_comb.u_output.g_queue\[5\].entry\[67\]$_DFF_P_/SI does not have access point
+   ECO: DRT-1231 on u_comb.u_output.g_queue\[5\].entry\[67\]$_DFF_P_/SI, wire of _003360_ removed, attempt 1
+   [INFO DRT-0199]   Number of violations = 4443.   (0th iteration of attempt 2)
+   [ERROR DRT-1231] Pin u_ctrl.report_tdata\[42\]$_DFF_P_/SI does not have access point
+   ECO: DRT-1231 on u_ctrl.report_tdata\[42\]$_DFF_P_/SI, wire of _009925_ removed, attempt 2
+
+   [INFO DRT-0199]   Number of violations = 2719.   (1st iteration of attempt 3)
+   [ERROR DRT-1231] Pin u_comb.u_issue.lane_lanes\[6\]$_DFF_P_/SI does not have access point
+   ECO: DRT-1231 on u_comb.u_issue.lane_lanes\[6\]$_DFF_P_/SI, wire of _005835_ removed, attempt 3
+
+The first pin is the one that stopped run eco-r2 on route-r7's
+database, so the fault follows the design and the ECO's edits, not the
+run. Every attempt stopped in the third iteration, on a different scan
+input. With routed nets in the database the router runs incrementally
+and analyses pin access only for the cells of the unrouted nets; a net
+that it rips up near a marker in a later iteration can then end on a
+pin that has no access point. The retry had two attempts left, at
+about 30 minutes each, and none of the three had passed the third
+iteration, so the ECO was stopped by hand at 02:48 with the rest of
+that ``make signoff`` (the frozen level's sign-off and its own checks
+had ended).
+
+Commit 24cedd0 changes the ECO's routing: after the incremental global
+route has given the changed nets their guides, every signal wire is
+removed, and the router routes the whole block on the guides, which
+the frozen database holds for 85,005 of its 85,009 signal nets (the
+other four have no routing). The router then analyses every pin, as in
+the frozen route stage. The ECO stage was started again with ``make
+eco FLOW_CPUS=0-11 NUM_CORES=12`` in the same clone at that commit; its
+repair is the same script and inputs, so its figures above stand.

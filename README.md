@@ -9,21 +9,33 @@ in an eight-slot soft buffer ahead of the turbo decoder. It is one flat
 block on ASAP7 with two clocks (core_clk 1.1 GHz, fe_clk 491.52 MHz) and
 eight SRAM macros.
 
-![Routed design of run route-r6, flops coloured by unit, over the macro row](runs/route-r6/layout.png)
+![Routed design of run route-r9, standard cells coloured by unit, over the macro row](runs/route-r9/layout.png)
 
-The design is **not signed off**. Run route-r6 was one `make signoff`
-from a clean checkout of commit 01c606f, with the route ECO that repairs
-slew, setup and hold on extracted parasitics inside the detailed
-router's session. Sign-off read setup, hold, recovery and removal met in
-`func` and `shift` at SS, TT and FF (+4.7 ps of setup at SS), and no
-pin over the slew or capacitance limit. It ended SIGNOFF FAIL on
-routing, DRC and LVS: the route ECO ran `extract_parasitics` in the
-router's session, which drops the router's patches, and the database
-was written after it (33,382 routing and 37,777 DRC markers, mostly
-minimum area and via enclosure on M2). Since commit 0c4e47d both ECOs
-extract a saved copy in a session of their own, so the router's
-database keeps its patches (`runs/route-r6.rst`). No sign-off run has
-read a database made with that fix yet.
+**The frozen level `pssch` is signed off: SIGNOFF PASS** in run
+route-r9 (`runs/route-r9.rst`). That run was one `make signoff` from a
+clean checkout of commit a840d69 on a machine with an empty build
+folder: every frozen stage, synthesis to GDS, in 2 hours 16 minutes on
+12 threads. Its make was resumed at commit 100e2d1, which changes only
+the `signoff` recipe and the README, so every stage checksum held. The
+make's own sign-off of the frozen level passed every check but the
+record, which stood on its pending row (the figures of `runs/signoff.csv`
+were route-r4's). With that row removed, the sign-off was run again on
+the same build with `--record`, and ended `SIGNOFF PASS pssch: 27
+passed` (not applicable: lock in a clean clone, frozen, antenna,
+rebuilt, levels, faults, and record in a run that writes it). The scan
+shift simulation of 8 chains and 12,079 flops, the four-state check,
+the row crossing proofs, the floorplan check and the failing case of
+each passed in the same make. `signoff/pending` is empty.
+
+**The kit-update ECO level `pssch_eco` is not yet signed off, and
+release 1.0 has not been made.** In run route-r9's make the ECO's
+repair met setup and hold under the new RC by its own estimate (setup
+-8.3 to +6.6 ps at SS, 168 cells or 0.20% changed, no banned cell), but
+its incremental router stopped three times on DRT-1231 on untouched
+scan inputs (`runs/eco-r3.rst`). Since commit 24cedd0 the ECO removes
+every signal wire after its global route and routes the whole block on
+its guides. That ECO stage was started again at that commit on the same
+build; its result is not part of this commit.
 
 **The RTL is frozen at commit 0d9b68b.** From here an RTL change needs
 a reason from a report, a review finding or a failing test. The outline
@@ -36,51 +48,13 @@ clock tree leaf by leaf, repairs hold with a margin of 5 ps in place of
 20 ps, may use the kit's delay cells for hold, and starts each SRAM
 clock higher in the tree. At global route that took the hold buffers
 from 21,342 (20.6% of the cells) to 1,327 (1.6%) with setup unchanged
-(run cts-r2). Route-r6 predates these fixes, so its cell counts and
-hold buffers are those of the earlier flow.
+(run cts-r2), and to 1,391 (1.7%) in run route-r9's final database.
 
 Sign-off now judges static IR drop with the supplies fed only where
 the top's M8 straps cross the block's M7 pins (six strap rows 29.75 um
-apart, `signoff/pssch_sources.toml`). On route-r6's database that gave
-1.12% (VDD) against 0.50% when the pins were fed over their whole
-length.
-
-Run route-r7 was a `make signoff` from a clean checkout of commit
-0c4e47d, with the hold fixes and the patch fix (`runs/route-r7.rst`).
-Its kit-update ECO stopped at the router on a fault fixed since, so the
-frozen level was signed off by hand on the same build. Routing, DRC and
-LVS passed with 0 markers, and setup was +3.6 ps at SS on 83,942 cells.
-It failed on one cause: the scan lockup latch, stitched after the tree,
-stood 216 um from its clock leaf (176 ps of clock-pin slew at TT), and
-the route ECO split that leaf, which cost one shift pair 16.3 ps of hold
-at FF. The latch is placed beside its launching flop since commit
-8463f01. That was checked at the tree, but not yet routed.
-
-The kit-update ECO is scripted (`make eco`, section 13 of the
-specification) and `make signoff` builds and signs off both levels. On
-route-r7's routed database the ECO's repair took setup at SS from
--13.5 ps under the new RC to +2.1 ps (estimated), changing 381 cells
-(0.45%) with no banned cell (`runs/eco-r2.rst`). Its router routes the
-whole block again, as the route stage does: the first attempt ran for
-two hours on 5 threads, stopped on DRT-1231, and was started again by
-the retry. That run was stopped there, so no ECO database and no
-sign-off of the ECO level exist yet. The hand-off view targets wrote
-every frozen-level view from route-r7's clean routed database in 13
-minutes (`runs/views-r2.rst`). Release 1.0 has not been made.
-
-Run route-r8, a `make signoff` from a clean checkout of commit f41c6b4
-on 10 threads, has the lockup-latch placement and a route ECO that
-leaves clock nets to the tree. At global route it read -35.6 ps of
-setup on the input queue (the route ECO's share, as in route-r7), hold
-met at the flow's 5 ps margin with 138 hold buffers added there, and 1,331 hold buffers in all
-(1.6% of 83,966 cells). The frozen stages reached GDS, and the run was
-stopped in the kit-update ECO's router, which could not finish in the
-same working day. A sign-off run of the frozen level by hand on that
-build passed routing, DRC, LVS, static IR drop, electrical, crossings,
-equivalence and the bench. Slack and clocks failed only on the pending
-rows of route-r7's lockup-latch misses, which have since been removed
-(`runs/route-r8.rst`). The frozen level is therefore not yet signed off
-by a single `make signoff`, and its record has not been renewed.
+apart, `signoff/pssch_sources.toml`): 1.10% in run route-r9. On
+route-r6's database the same feed gave 1.12% (VDD) against 0.50% when
+the pins were fed over their whole length.
 
 ## Targets
 
@@ -88,87 +62,88 @@ Each measured figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | +5.9 ps after the route ECO (worst corner, sign-off by hand); -24.0 ps at the route ECO's start | route-r8 |
-| fe_clk setup at SS | 2,034 ps, WNS >= 0 | met | route-r6 |
-| Hold at SS, TT and FF | >= 0 | +2.6 ps (worst corner) | route-r8 |
-| Shift mode at 100 MHz | setup and hold >= 0 | setup +704.8 ps, removal +18.8 ps at FF, hold as in func | route-r6 |
-| Port registers from the mean clock arrival | <= 45 ps at SS and FF | 33.3 ps | route-r6 |
-| Clock-pin slew at TT | <= 60 ps | 51.6 ps | route-r6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 297 ps at SS (limit 320) | route-r6 |
-| Routing | no overflow, no DRC | 0 overflow, 0 routing and 0 DRC markers; LVS passes | route-r8 |
-| M7 reserved tracks | every third track free | free (floorplan check) | route-r4 |
-| Static IR drop | <= 3% a rail | 1.12% VDD, 1.06% VSS fed at the M8 crossings (est., typical-only SRAM views) | route-r6 database, `--only ir` at 598cb04 |
-| SLVT share | <= 32% | 7.1% of the placed cells | route-r4 |
-| RTL against the netlist | pass | pass | route-r6 |
-| 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | route-r6 (bench) |
-| Retransmission latency | <= 8 cycles | 8 | route-r6 (bench) |
-| Whole cost of a 21,600-LLR retransmission with E below N, tail runs included | not limited | 1,682 cycles (two code blocks of K = 4,416) | function-r3 (bench) |
-| Placed cells | about 50,000 | 77,263 at synthesis, 103,694 placed with 21,342 hold buffers; 83,966 with 1,331 hold buffers (1.6%) at global route with the hold fixes | route-r6; route-r8 (global route) |
-| Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 59.0% after routing | route-r6 |
-| Scan | 8 chains within 5% | 1,509 to 1,510 flops (0.07%), shift simulation passes | route-r4 (route-r6's did not finish) |
-| Coverage | 90% of lines and branches | 99.5% and 96.9% | route-r6 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route-r6 |
-| Kit-update ECO | all targets under new RC, at most 12% of cells changed | setup -13.5 to +2.1 ps at SS (estimated after repair), 381 cells (0.45%), no banned cell; router stopped, not signed off | eco-r2 |
+| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | +5.9 ps after the route ECO (worst corner); -24.0 ps at the route ECO's start | route-r9 |
+| fe_clk setup at SS | 2,034 ps, WNS >= 0 | met (slack check passes in both modes at every corner) | route-r9 |
+| Hold at SS, TT and FF | >= 0 | +2.6 ps at SS, +4.4 ps at FF, +7.8 ps at TT | route-r9 |
+| Shift mode at 100 MHz | setup and hold >= 0 | setup +703.3 ps at SS, hold as in func | route-r9 |
+| Port registers from the mean clock arrival | <= 45 ps at SS and FF | 33.0 ps | route-r9 |
+| Clock-pin slew at TT | <= 60 ps | 41.1 ps | route-r9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (electrical check passes) | route-r9 |
+| Routing | no overflow, no DRC | 0 routing and 0 DRC markers; LVS passes | route-r9 |
+| M7 reserved tracks | every third track free | free (floorplan check) | route-r9 |
+| Static IR drop | <= 3% a rail | 1.10% (7.7 mV) fed at the M8 crossings (est., typical-only SRAM views) | route-r9 |
+| SLVT share | <= 32% | 9.5% of the placed cells (floorplan check) | route-r9 |
+| RTL against the netlist | pass | pass | route-r9 |
+| 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | route-r9 (bench) |
+| Retransmission latency | <= 8 cycles | 8 | route-r9 (bench) |
+| Whole cost of a 21,600-LLR retransmission with E below N, tail runs included | not limited | 1,682 cycles (two code blocks of K = 4,416) | route-r9 (bench) |
+| Placed cells | about 50,000 | 77,263 at synthesis; 84,028 placed, of which 1,391 hold buffers (1.7%) | route-r9 |
+| Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 56.4% after routing | route-r9 |
+| Scan | 8 chains within 5% | 1,509 to 1,510 flops (0.07%), shift simulation passes | route-r9 |
+| Coverage | 90% of lines and branches | 99.5% and 96.9% | route-r9 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route-r9 |
+| Power (no limit; IR drop assumes 3 mW a 256x256 and 2 mW a 256x128 macro) | not limited | 57.2 mW on the workload at 909 ps, of which the SRAM macros 44.7 mW | route-r9 |
+| Kit-update ECO | all targets under new RC, at most 12% of cells changed | repair: setup -8.3 to +6.6 ps at SS (estimated), 168 cells (0.20%), no banned cell; not yet routed to an ECO database, not signed off | eco-r3 |
 
 ## Placed cells by class
 
-The cells of the global-route database, counted by `make cell-census`,
-are given below for the flow of run route-r6, for the flow with the
-hold fixes of run cts-r2, and for run route-r8. Routing adds only the
-route ECO's few cells. The 7 tie cells are counted in the total only.
+The cells counted by `make cell-census` are given below for the
+global-route database of run route-r6, for the flow with the hold fixes
+of run cts-r2 (global route), and for run route-r9's final database.
+The 7 tie cells are counted in the total only.
 
-| Class | route-r6 | cts-r2 | route-r8 |
+| Class | route-r6 (global route) | cts-r2 (global route) | route-r9 (final) |
 |---|---|---|---|
-| Logic | 59,582 | 59,583 | 59,594 |
+| Logic | 59,582 | 59,583 | 59,596 |
 | Registers (with the lockup latch) | 12,084 | 12,084 | 12,084 |
 | Clock tree (buffers, gates, balance and port delays) | 3,600 | 3,492 | 3,492 |
-| Hold buffers | 21,342 (20.6%) | 1,327 (1.6%) | 1,331 (1.6%) |
+| Hold buffers | 21,342 (20.6%) | 1,327 (1.6%) | 1,391 (1.7%) |
 | Other repair buffers | 7,072 | 7,371 | 7,458 |
-| Standard cells | 103,687 | 83,864 | 83,966 |
+| Standard cells | 103,687 | 83,864 | 84,028 |
 
 ## Open
 
-The items that the last sign-off run failed stand in `signoff/pending`
-with their figures. In short:
+`signoff/pending` is empty: the frozen level passes every check. What
+is not done, or done only in part:
 
-- the scan lockup latch's clock slew and one shift hold pair of run
-  route-r7, fixed in commits 8463f01 and f41c6b4 and passed in run
-  route-r8's sign-off by hand;
-- `runs/signoff.csv` holds route-r4's figures, which the flow's changes
-  move, so the record check fails until a passing run renews it;
-- setup at SS is met only through the route ECO, which repairs 28.9 ps
-  after routing. The paths lose most of that at the clock tree (about
-  34 ps of skew and OCV between the window's select registers and
-  their captures, half of the launch branch being balance delay cells)
-  and a further 21 ps on the window's long select nets between the
-  global-route estimate and extraction. Global route now repairs setup
-  with a 20 ps margin, which brought the window paths to +19.6 ps or
-  better there (run cts-r3); no routed run of it exists yet. A launch
-  credit in the branch balancing gave no gain at global route and was
-  not taken. The input queue misses by logic depth and is left to the
-  route ECO;
-- the mutant `u_row_cdc.out_valid` stuck at 1 still counts as a
-  survivor in sign-off (29 of 30 caught, above the bar of 26). It is
-  proven equivalent by k-induction on the crossing, the history and the
-  resets in functional mode (`make prove`, `runs/function-r4.rst`).
-
-The hold fixes of run cts-r2 bring the cells to 83,864, still about 1.7
-times the plan's estimate of 50,000, and have not been through sign-off.
-The delay cells they use (HB1xp67 to HB4xp67) are therefore not yet
-shown to route on this block.
+- the kit-update ECO level: no ECO database has yet come out of the
+  ECO's router, so its sign-off, its own checks (banned-cell audit,
+  changed share, macros and grid against the frozen database) and its
+  views have not run on an ECO database. Release 1.0 waits for them;
+- the hand-off views (`make views`) have not been made from run
+  route-r9's database; the last frozen-level views are those of run
+  views-r2 (route-r7's database);
+- setup at SS is still met only through the route ECO: after the first
+  detailed route of run route-r9, extraction read -24.0 ps (TNS -88.0,
+  25 endpoints), the worst on the input queue, which misses by logic
+  depth; the window's extract into `u_comb.u_window.old_values` is also
+  among them. The route ECO took it to +5.9 ps (sign-off). The earlier
+  finding stands: the window paths lose most of their time at the clock
+  tree (about 34 ps of skew and OCV) and about 21 ps between the
+  global-route estimate and extraction on their long select nets;
+- two mutants survive in sign-off's draw, above its bars (29 of 30 and
+  19 of 20): `u_ctrl.tick_settling` stuck at 1, which delays SCI packets
+  only while the history or the tracker is busy and which no test can
+  tell apart while the interface specification states no SCI port rate
+  (run function-r1); and `u_row_cdc.out_valid` stuck at 1, proven
+  equivalent by k-induction on the crossing, the history and the resets
+  in functional mode (`make prove`, run function-r4);
+- the placed cells are 84,028, about 1.7 times the plan's estimate of
+  50,000 (77,263 at synthesis);
+- a whole `make signoff` from an empty build takes about 2 h 16 min for
+  the frozen stages on 12 threads and about 20 minutes for each
+  sign-off run. The kit-update ECO's router, which now routes the whole
+  block, has not yet been timed; the frozen detailed route took 52
+  minutes on 12 threads.
 
 Seen and not yet acted on:
 
-- the placed databases hold two NAND2x1p5 cells, which the flow's
-  don't-use list bars (the synthesized netlist has none). In run
-  route-r7 both were already there after the floorplan stage's timing
-  repair, and the route ECO's sizing added two more (four in its final
-  netlist), so OpenROAD's resizer does not honour the list for this
-  cell when it sizes. The kit update's audit counts them, and does not
-  fail on them, because the kit update does not ban them;
-- the hand-off views (`make views`) have been made from route-r6's
-  routed database (run views-r1), which lacks the router's patches, and
-  not yet from an ECO database.
+- the placed databases hold NAND2x1p5 cells, which the flow's don't-use
+  list bars (the synthesized netlist has none). In run route-r7 two were
+  already there after the floorplan stage's timing repair, and the route
+  ECO's sizing added two more, so OpenROAD's resizer does not honour the
+  list for this cell when it sizes. The kit update's audit counts them,
+  and does not fail on them, because the kit update does not ban them.
 
 ## Layout of the repository
 
