@@ -96,3 +96,54 @@ other four have no routing). The router then analyses every pin, as in
 the frozen route stage. The ECO stage was started again with ``make
 eco FLOW_CPUS=0-11 NUM_CORES=12`` in the same clone at that commit; its
 repair is the same script and inputs, so its figures above stand.
+
+4. Second start: the whole block routed on its guides
+=====================================================
+
+The second start (commit 24cedd0, same clone and build) waited for the
+router lock until the frozen level's ``--record`` run ended, then
+repeated the repair with the same result (19 added, 149 resized,
+0.20%), removed the wires of the 139 changed nets, gave them guides,
+and removed the 84,491 remaining signal wires::
+
+   ECO: all 84491 remaining signal wires removed, to be routed again on their guides
+
+The router analysed every pin and routed the block in 49 minutes 49
+seconds on 12 threads (37.6 GB peak), with no DRT-1231, and converged
+to 0 violations; antenna checks found none. Fill, the final report and
+the GDS followed, and ``build/eco/eco.odb`` was written at 04:08. The
+ECO's own figures on the routed result, extracted with the updated
+rules, were::
+
+   ECO figures, after the ECO, extracted
+     corner   setup WNS ps   setup TNS ps    hold WNS ps   slew    cap
+     slow           -27.93        -499.50           8.71     32      0
+     fast           202.57           0.00           3.26     32      0
+
+Routing the whole block again undid what the frozen level's route ECO
+had repaired on its own wires: the frozen database read -24.0 ps and
+slew up to 361 ps after its first detailed route, and +5.9 ps after its
+route ECO. A new route of the same guides brings back parasitics of the
+same kind, now with 10% more capacitance, and the ECO's repair before
+the route was judged on the frozen wires. So the ECO database misses
+setup at SS by about 28 ps and has 32 pins over the ECO's 300 ps slew
+limit at each corner; hold is met at the ECO's 5 ps margin at SS only
+(+3.3 ps at FF, under the margin but not negative).
+
+5. What the ECO needs next (not run)
+====================================
+
+The frozen flow meets the same loss with its route ECO, which runs in
+the detailed router's own session: there the router knows every pin's
+access and routes only the nets that the repair changed, with no
+DRT-1231 (run route-r9: -24.0 to +5.9 ps, 147 cells, router 0
+violations in about 30 minutes). The ECO needs the same second round
+after its full route, in the same session: extraction of a saved copy,
+slew, setup and hold repair, legalization of the changed cells, and a
+detailed route of the changed nets. Sourcing ``post_route.tcl`` as it
+stands would not serve, because its net splits are named
+``slew_split_N`` from 0 and the frozen database already holds
+``slew_split_0`` and ``slew_split_1``; the round has to be written in
+``eco/eco.tcl`` with the ECO's own names. A run of the whole ECO stage
+then takes about 7 minutes of repair, 50 minutes of full route, and
+about 30 minutes for the second round, on 12 threads.
