@@ -375,7 +375,9 @@ larger drives for setup, and delay cells for hold. Changed nets get new
 guides; every signal wire is then removed, and the detailed router
 routes the whole block again on the frozen level's guides and the new
 ones, so the ECO's wires follow the frozen level's routes but are not
-the same wires.
+the same wires. A second repair on the extracted result, with a route
+of the nets that it changes, follows in the router's session, as in
+the frozen level's route ECO.
 
 The ECO's repair was tried on two earlier routed databases (runs eco-r1
 and eco-r2). The table below gives what it changed there, as an

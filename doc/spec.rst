@@ -1279,8 +1279,13 @@ only for the cells of the unrouted nets, and in run eco-r3 it stopped
 three times in a row on a pin without an access point (DRT-1231), each
 time on the scan input of a flop that the ECO had not touched. If the
 router still stops on DRT-1231, that net's wire is removed and the
-router starts again. The frozen flow's final stage then fills the rows
-and writes the GDS. At most 12% of the frozen
+router starts again. A new route of the whole block brings back the
+parasitics of a first route (run eco-r3: -27.9 ps of setup at SS and 32
+slew pins over the ECO's limit), so a second round follows in the
+router's session, as in the frozen route ECO: extraction, slew, setup
+and hold repair, legalization of the changed cells, and a detailed
+route of the changed nets only. The frozen flow's final stage then
+fills the rows and writes the GDS. At most 12% of the frozen
 design's standard-cell instances may change, and the outline, pins,
 macros and power grid stay as they were.
 
