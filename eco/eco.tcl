@@ -339,15 +339,36 @@ proc split_net {net index} {
   set median [lindex $sorted $half $axis]
   set far [expr {$driver_pos < $median ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
 
-  # The frozen route ECO already used slew_split_*
-  set copy [odb::dbInst_create $block [$driver getMaster] "eco_slew_split_$index"]
-  set copy_net [odb::dbNet_create $block "eco_slew_split_net_$index"]
-  foreach iterm [$driver getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$iterm isOutputSignal]} {
-      [$copy findITerm [$mterm getName]] connect $copy_net
-    } elseif {[$mterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+  # A buffer or inverter is copied. A copy of a register or of a logic
+  # gate would add logic (run eco-r3 copied two scan flops, which the
+  # frozen logic and clock-tree checks rejected), so such a driver keeps
+  # its net and the far loads get a buffer of its Vt on that net. The
+  # frozen route ECO already used slew_split_*.
+  set driver_master [$driver getMaster]
+  set driver_name [$driver_master getName]
+  if {[$driver_master isSequential] || ![regexp {^(BUF|INV|HB)} $driver_name]} {
+    if {![regexp {_ASAP7_75t_(\w+)$} $driver_name -> vt]} {
+      error "ECO: no Vt in the name of $driver_name"
+    }
+    set buffer_name "BUFx4_ASAP7_75t_$vt"
+    set buffer_master [[ord::get_db] findMaster $buffer_name]
+    if {$buffer_master eq "NULL" || [barred $buffer_name]} {
+      error "ECO: $buffer_name is not available to split [$net getName]"
+    }
+    set copy [odb::dbInst_create $block $buffer_master "eco_slew_buffer_$index"]
+    set copy_net [odb::dbNet_create $block "eco_slew_buffer_net_$index"]
+    [$copy findITerm A] connect $net
+    [$copy findITerm Y] connect $copy_net
+  } else {
+    set copy [odb::dbInst_create $block $driver_master "eco_slew_split_$index"]
+    set copy_net [odb::dbNet_create $block "eco_slew_split_net_$index"]
+    foreach iterm [$driver getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm [$mterm getName]] connect $copy_net
+      } elseif {[$mterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+      }
     }
   }
   set sum_x 0
