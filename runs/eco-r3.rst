@@ -130,8 +130,8 @@ setup at SS by about 28 ps and has 32 pins over the ECO's 300 ps slew
 limit at each corner; hold is met at the ECO's 5 ps margin at SS only
 (+3.3 ps at FF, under the margin but not negative).
 
-5. What the ECO needs next (not run)
-====================================
+5. What the ECO needs next
+==========================
 
 The frozen flow meets the same loss with its route ECO, which runs in
 the detailed router's own session: there the router knows every pin's
@@ -143,7 +143,8 @@ slew, setup and hold repair, legalization of the changed cells, and a
 detailed route of the changed nets. Sourcing ``post_route.tcl`` as it
 stands would not serve, because its net splits are named
 ``slew_split_N`` from 0 and the frozen database already holds
-``slew_split_0`` and ``slew_split_1``; the round has to be written in
-``eco/eco.tcl`` with the ECO's own names. A run of the whole ECO stage
-then takes about 7 minutes of repair, 50 minutes of full route, and
-about 30 minutes for the second round, on 12 threads.
+``slew_split_0`` and ``slew_split_1``; the round is written in
+``eco/eco.tcl`` with the ECO's own names (commit 3392f80). A run of the
+whole ECO stage then takes about 7 minutes of repair, 50 minutes of
+full route, and about 30 minutes for the second round, on 12 threads.
+That run is eco-r4, started on the same build at 04:09.

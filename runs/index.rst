@@ -161,12 +161,13 @@ finding or a failing test calls for an RTL change.
      - 100e2d1, 24cedd0
      - Kit-update ECO of route-r9: setup -8.3 to +6.6 ps (SS, estimated),
        168 cells (0.20%); incremental router stopped three times on
-       DRT-1231; started again routing the whole block on its guides
-     - -8.3 before, +6.6 after (estimated)
-     - -45.7 before, 0 after
-     - +5.0 (FF, after)
-     - not finished
-     - not run
+       DRT-1231; the whole block routed on its guides: 0 violations, but
+       -27.9 ps and 32 slew pins (ECO's extraction)
+     - -8.3 before repair, -27.9 after the full route
+     - -45.7 before, -499.5 after the full route
+     - +3.3 (FF, after the full route)
+     - 0 (router)
+     - see sign-off below
      - not measured
    * - `eco-r1 <eco-r1.rst>`_
      - c821f23

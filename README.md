@@ -32,10 +32,14 @@ release 1.0 has not been made.** In run route-r9's make the ECO's
 repair met setup and hold under the new RC by its own estimate (setup
 -8.3 to +6.6 ps at SS, 168 cells or 0.20% changed, no banned cell), but
 its incremental router stopped three times on DRT-1231 on untouched
-scan inputs (`runs/eco-r3.rst`). Since commit 24cedd0 the ECO removes
-every signal wire after its global route and routes the whole block on
-its guides. That ECO stage was started again at that commit on the same
-build; its result is not part of this commit.
+scan inputs (`runs/eco-r3.rst`). Routing the whole block on its guides
+(commit 24cedd0) then gave an ECO database in 50 minutes with no
+routing violation, but its own extraction read -27.9 ps of setup at SS
+and 32 slew pins over the ECO's limit: a new route undoes what the
+frozen route ECO repaired on its own wires. Commit 3392f80 adds a
+second repair round after that route, in the router's session, as the
+frozen flow's route ECO does; its first run (eco-r4) had not ended when
+this was written.
 
 **The RTL is frozen at commit 0d9b68b.** From here an RTL change needs
 a reason from a report, a review finding or a failing test. The outline
@@ -83,7 +87,7 @@ Each measured figure names the run that made it (records in `runs/`).
 | Coverage | 90% of lines and branches | 99.5% and 96.9% | route-r9 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route-r9 |
 | Power (no limit; IR drop assumes 3 mW a 256x256 and 2 mW a 256x128 macro) | not limited | 57.2 mW on the workload at 909 ps, of which the SRAM macros 44.7 mW | route-r9 |
-| Kit-update ECO | all targets under new RC, at most 12% of cells changed | repair: setup -8.3 to +6.6 ps at SS (estimated), 168 cells (0.20%), no banned cell; not yet routed to an ECO database, not signed off | eco-r3 |
+| Kit-update ECO | all targets under new RC, at most 12% of cells changed | repair: setup -8.3 to +6.6 ps at SS (estimated), 168 cells (0.20%), no banned cell; after a full route of the block -27.9 ps at SS and 32 slew pins (ECO's extraction); not signed off | eco-r3 |
 
 ## Placed cells by class
 
@@ -106,13 +110,13 @@ The 7 tie cells are counted in the total only.
 `signoff/pending` is empty: the frozen level passes every check. What
 is not done, or done only in part:
 
-- the kit-update ECO level: no ECO database has yet come out of the
-  ECO's router, so its sign-off, its own checks (banned-cell audit,
-  changed share, macros and grid against the frozen database) and its
-  views have not run on an ECO database. Release 1.0 waits for them;
-- the hand-off views (`make views`) have not been made from run
-  route-r9's database; the last frozen-level views are those of run
-  views-r2 (route-r7's database);
+- the kit-update ECO level: its only routed database (run eco-r3)
+  misses setup at SS by about 28 ps and slew on 32 pins after a full
+  route; the second repair round that should mend it (commit 3392f80)
+  has not yet completed a run. The ECO level's views and release 1.0
+  wait for it;
+- the frozen level's views were made from run route-r9's signed-off
+  database (`make views-pssch`, run views-r3); the ECO level's were not;
 - setup at SS is still met only through the route ECO: after the first
   detailed route of run route-r9, extraction read -24.0 ps (TNS -88.0,
   25 endpoints), the worst on the input queue, which misses by logic
@@ -132,9 +136,9 @@ is not done, or done only in part:
   50,000 (77,263 at synthesis);
 - a whole `make signoff` from an empty build takes about 2 h 16 min for
   the frozen stages on 12 threads and about 20 minutes for each
-  sign-off run. The kit-update ECO's router, which now routes the whole
-  block, has not yet been timed; the frozen detailed route took 52
-  minutes on 12 threads.
+  sign-off run. The kit-update ECO's full route of the block took 50
+  minutes on 12 threads (run eco-r3), about as long as the frozen
+  detailed route (52 minutes).
 
 Seen and not yet acted on:
 
