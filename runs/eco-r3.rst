@@ -147,4 +147,55 @@ stands would not serve, because its net splits are named
 ``eco/eco.tcl`` with the ECO's own names (commit 3392f80). A run of the
 whole ECO stage then takes about 7 minutes of repair, 50 minutes of
 full route, and about 30 minutes for the second round, on 12 threads.
-That run is eco-r4, started on the same build at 04:09.
+A first start of it at 04:09 was stopped at 04:20, when the sign-off
+below showed the flop copies; run eco-r4 (section 7) has both fixes.
+
+6. Sign-off of the ECO database
+===============================
+
+``signoff run signoff/pssch_eco.toml -j 7 --out build/signoff/pssch_eco``
+on the ECO database of section 4 ended::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst eco_slew_split_1/SI 0.3423 ns (at most 0.32), place13196/A 0.3241 ns (at most 0.32)
+   FAIL  slack        44 of 45 items passed
+           fail setup/func/SS: -0.027925 ns (at least 0), u_comb.u_window.g_pair[0].write_entry[1]$_DFFE_PP_/QN
+           to u_comb.u_sbuf0.u_macro/wd_in[88]; 52 of 25904 endpoints miss, by 0.4995 ns in all
+   FAIL  frozen       4 of 6 items passed
+           fail logic: 21 changes: eco_slew_split_1 (added), eco_slew_split_2 (added), ...
+           fail clock_tree: 2 changes: eco_slew_split_1 (added), eco_slew_split_2 (added)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 81.31 ps (at most 60), eco_slew_split_1/CLK; 1 of 12086 pins over
+   ERROR record       runs/signoff.csv has no row for pssch_eco: run once with --record, and commit it
+   SIGNOFF FAIL pssch_eco (not signed off): 24 passed; failed: frozen, slack, clocks, electrical, record;
+   not applicable: lock, antenna, rebuilt, levels, faults
+
+Routing, DRC, LVS, static IR drop (1.10%), equivalence, the bench, the
+gate simulations, crossings, mutants, corners, constraints and
+exceptions passed. Hold was met (+3.3 ps worst). Two faults show:
+
+* setup at SS and the slew misses are those of the full route
+  (section 4), which the second round of commit 3392f80 is to repair;
+* the ECO's slew repair had split two slow nets driven by scan flops by
+  copying the flops (``eco_slew_split_1`` and ``_2``). That added
+  registers and clock sinks, which the frozen logic and clock-tree
+  items reject, and the copy's clock pin and scan input broke the slew
+  limits. Commit 09e9749 buffers the far loads of such a net instead,
+  and copies only buffers and inverters.
+
+The project's own checks on this database, run by hand: the don't-use
+audit passed on both netlists (no banned instance in ``final.v`` nor in
+``eco.v``; 1,404 ``*xp*`` and 2 ``*x1p*`` instances counted, all
+allowed), and the changed share passed (168 of 84,028, 0.20%). The
+layout check of macros and grid against the frozen database was not
+run: it loads both databases, and the ECO's router of run eco-r4 held
+37 GB of the machine's memory at the time.
+
+7. Run eco-r4
+=============
+
+The ECO stage at commit 09e9749 (both fixes) was started on the same
+build at 04:20. Its repair split the two flop-driven nets with buffers
+(``eco_slew_buffer_1`` and ``_2``), and its full route was running when
+this record was written; its second round, sign-off and checks are not
+in this record.

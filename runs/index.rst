@@ -167,8 +167,8 @@ finding or a failing test calls for an RTL change.
      - -45.7 before, -499.5 after the full route
      - +3.3 (FF, after the full route)
      - 0 (router)
-     - see sign-off below
-     - not measured
+     - 0 (sign-off); SIGNOFF FAIL on slack, electrical, frozen, clocks
+     - 11,803
    * - `eco-r1 <eco-r1.rst>`_
      - c821f23
      - Kit-update ECO up to repair on route-r6's routed database (no

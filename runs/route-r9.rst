@@ -140,3 +140,18 @@ check compares nothing in a run that writes the file; the next run of
 the frozen level without ``--record`` compares against these figures.
 The ``lock`` check was not applicable in the clean clone, which has no
 locked copy beside it to compare with.
+
+5. Sign-off against the renewed record
+======================================
+
+With ``runs/signoff.csv`` and the empty ``signoff/pending`` committed
+(commit 2cdaa56), the frozen level's sign-off was run once more on the
+same build without ``--record`` (``signoff run signoff/pssch.toml -j 7
+--out build/signoff/pssch_compare``), beside the ECO level's sign-off.
+It compared the figures with the record and ended::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pssch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ``--release`` bars were not applied at this level, because release
+1.0 covers both levels and the ECO level has not passed.

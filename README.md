@@ -21,8 +21,9 @@ make's own sign-off of the frozen level passed every check but the
 record, which stood on its pending row (the figures of `runs/signoff.csv`
 were route-r4's). With that row removed, the sign-off was run again on
 the same build with `--record`, and ended `SIGNOFF PASS pssch: 27
-passed` (not applicable: lock in a clean clone, frozen, antenna,
-rebuilt, levels, faults, and record in a run that writes it). The scan
+passed`. Run once more against the renewed record, it ended `SIGNOFF
+PASS pssch: 28 passed` (record 18 of 18; not applicable: lock in a
+clean clone, frozen, antenna, rebuilt, levels, faults). The scan
 shift simulation of 8 chains and 12,079 flops, the four-state check,
 the row crossing proofs, the floorplan check and the failing case of
 each passed in the same make. `signoff/pending` is empty.
@@ -34,12 +35,14 @@ repair met setup and hold under the new RC by its own estimate (setup
 its incremental router stopped three times on DRT-1231 on untouched
 scan inputs (`runs/eco-r3.rst`). Routing the whole block on its guides
 (commit 24cedd0) then gave an ECO database in 50 minutes with no
-routing violation, but its own extraction read -27.9 ps of setup at SS
-and 32 slew pins over the ECO's limit: a new route undoes what the
-frozen route ECO repaired on its own wires. Commit 3392f80 adds a
-second repair round after that route, in the router's session, as the
-frozen flow's route ECO does; its first run (eco-r4) had not ended when
-this was written.
+routing or DRC violation and LVS passing, but its sign-off failed:
+setup -27.9 ps at SS and 4 slew pins over, because a new route undoes
+what the frozen route ECO repaired on its own wires; and the frozen
+logic and clock-tree items, because the ECO's slew repair had copied two
+scan flops. Commit 3392f80 adds a second repair round after the route,
+in the router's session, as the frozen flow's route ECO does, and
+commit 09e9749 buffers a slow net of a flop instead of copying the
+flop. The run with both (eco-r4) had not ended when this was written.
 
 **The RTL is frozen at commit 0d9b68b.** From here an RTL change needs
 a reason from a report, a review finding or a failing test. The outline
@@ -87,7 +90,7 @@ Each measured figure names the run that made it (records in `runs/`).
 | Coverage | 90% of lines and branches | 99.5% and 96.9% | route-r9 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route-r9 |
 | Power (no limit; IR drop assumes 3 mW a 256x256 and 2 mW a 256x128 macro) | not limited | 57.2 mW on the workload at 909 ps, of which the SRAM macros 44.7 mW | route-r9 |
-| Kit-update ECO | all targets under new RC, at most 12% of cells changed | repair: setup -8.3 to +6.6 ps at SS (estimated), 168 cells (0.20%), no banned cell; after a full route of the block -27.9 ps at SS and 32 slew pins (ECO's extraction); not signed off | eco-r3 |
+| Kit-update ECO | all targets under new RC, at most 12% of cells changed | repair: setup -8.3 to +6.6 ps at SS (estimated), 168 cells (0.20%), no banned cell; after a full route of the block SIGNOFF FAIL: setup -27.9 ps at SS, 4 slew pins, two copied flops; routing, DRC, LVS, IR pass | eco-r3 |
 
 ## Placed cells by class
 
@@ -111,10 +114,11 @@ The 7 tie cells are counted in the total only.
 is not done, or done only in part:
 
 - the kit-update ECO level: its only routed database (run eco-r3)
-  misses setup at SS by about 28 ps and slew on 32 pins after a full
-  route; the second repair round that should mend it (commit 3392f80)
-  has not yet completed a run. The ECO level's views and release 1.0
-  wait for it;
+  fails sign-off on setup at SS (-27.9 ps), slew (4 pins), and the
+  frozen logic and clock tree (two copied flops); the fixes (commits
+  3392f80 and 09e9749) have not yet completed a run. The layout check of
+  macros and grid against the frozen database has not run on an ECO
+  database. The ECO level's views and release 1.0 wait for these;
 - the frozen level's views were made from run route-r9's signed-off
   database (`make views-pssch`, run views-r3); the ECO level's were not;
 - setup at SS is still met only through the route ECO: after the first
