@@ -195,7 +195,29 @@ run: it loads both databases, and the ECO's router of run eco-r4 held
 =============
 
 The ECO stage at commit 09e9749 (both fixes) was started on the same
-build at 04:20. Its repair split the two flop-driven nets with buffers
-(``eco_slew_buffer_1`` and ``_2``), and its full route was running when
-this record was written; its second round, sign-off and checks are not
-in this record.
+build at 04:20. Its router was held (SIGSTOP) from 04:28 to 04:40, while
+two sign-off runs used the machine's memory. Its repair split the two
+flop-driven nets with buffers (``eco_slew_buffer_1`` and ``_2``). The
+full route reached 0 violations with no DRT-1231, and the second round
+then read and repaired::
+
+   ECO figures, after the first route, extracted
+     corner   setup WNS ps   setup TNS ps    hold WNS ps   slew    cap
+     slow            -7.74         -19.66           9.60      2      0
+     fast           201.86           0.00           3.55     16      0
+   ECO: routed, slew               0 Vt swaps     2 resized     0 added     0 removed
+   ECO: routed, setup             72 Vt swaps     9 resized     0 added     0 removed
+   ECO: routed, hold               0 Vt swaps     0 resized    16 added     0 removed
+   ECO figures, after the second repair, changed nets estimated
+     slow             3.67           0.00           9.60      0      0
+     fast           201.86           0.00           5.01      0      0
+   ECO: routed round, 72 nets changed, 0 wires removed
+
+Without the copied flops the full route read -7.7 ps rather than
+-27.9 ps; the worst path of run eco-r3's sign-off ran through a copied
+flop's loads. The round removed no wire: the 72 changed nets are those
+of the new hold buffers and of resized cells, and the router of this
+session takes them from the database's changes, as in the frozen route
+ECO. The router of the second round was running at 05:42, when this
+record was written; the ECO database, its sign-off and its checks are
+not in this record.
