@@ -216,8 +216,9 @@ then read and repaired::
 Without the copied flops the full route read -7.7 ps rather than
 -27.9 ps; the worst path of run eco-r3's sign-off ran through a copied
 flop's loads. The round removed no wire: the 72 changed nets are those
-of the new hold buffers and of resized cells, and the router of this
-session takes them from the database's changes, as in the frozen route
-ECO. The router of the second round was running at 05:42, when this
+of the new hold buffers and of resized cells, whose wires the script
+did not find in this session; whether the router reroutes them from the
+database's changes, as the frozen route ECO's router does, shows only
+in the result. The router of the second round was running at 05:42, when this
 record was written; the ECO database, its sign-off and its checks are
 not in this record.
