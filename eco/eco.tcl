@@ -553,119 +553,161 @@ set_propagated_clock [all_clocks]
 route_changed_nets $route_args ECO
 
 # ----------------------------------------------------------------------
-# Second round on the routed block, in the router's session
+# Repair rounds on the routed block, in the router's session
 # ----------------------------------------------------------------------
 
 # Routed again from its guides, the block has the parasitics of a first
 # route, not those that the frozen route ECO repaired: in run eco-r3 the
 # ECO database read -27.9 ps of setup at SS and 32 pins over the slew
 # limit at each corner after this route. As in the frozen flow's route
-# ECO, a second repair on extracted parasitics follows in this session,
-# where the router knows every pin's access and routes only the nets
-# that the repair changes. The frozen flow's post_route.tcl is not
-# sourced: its net splits are named slew_split_N from 0, which the
-# frozen database already holds.
-set routed_odb [file join $::env(RESULTS_DIR) 5_eco_routed.odb]
-write_db $routed_odb
-extract $routed_odb 5_eco_routed.spef
-file delete $routed_odb
-report_figures "after the first route, extracted"
+# ECO, a repair on extracted parasitics follows in this session, where
+# the router knows every pin's access and routes only the nets that the
+# repair changes. Each round extracts the routed block first and stops
+# the loop when setup and hold are met at both corners with no pin over
+# the slew or capacitance limit; otherwise it repairs and routes the
+# changed nets, up to ECO_ROUTED_ROUNDS rounds. A new route of the
+# changed nets moves their parasitics again, which is why one round may
+# not be enough. The frozen flow's post_route.tcl is not sourced: its
+# net splits are named slew_split_N from 0, which the frozen database
+# already holds.
 
-set round_cells  [cell_masters]
-set round_places [cell_places]
-set round_pins   [net_pins]
-
-global_route -start_incremental
-
-for {set round 1} {$round <= 4} {incr round} {
-  set nets [slew_nets]
-  puts "ECO: routed slew round $round, [llength $nets] nets"
-  if {[llength $nets] == 0} break
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      puts "ECO: [$net getName] has no cell driver, left"
-      continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set larger [larger_master $master]
-    if {$larger ne ""} {
-      puts "ECO: [$inst getName] $master to $larger"
-      $inst swapMaster [$db findMaster $larger]
-    } elseif {[split_net $net $slew_split_count]} {
-      incr slew_split_count
+# Changed nets since a snapshot: new or changed pins, and the nets of
+# cells that moved or took a master with other pin shapes
+proc changed_nets {old_cells old_places old_pins} {
+  if {![info exists ::eco_pin_shapes]} { set ::eco_pin_shapes [dict create] }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set reroute [dict create]
+  dict for {name pins} [net_pins] {
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $pins} {
+      dict set reroute $name 1
     }
   }
-}
-global_connect
-set cells [report_changes "routed, slew" $round_cells]
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup"
-set cells [report_changes "routed, setup" $cells]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-global_connect
-set cells [report_changes "routed, hold" $cells]
-report_figures "after the second repair, changed nets estimated"
-
-# Only cells that are new or of a new width since the first route move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $round_cells $name]} continue
-  set old [$db findMaster [dict get $round_cells $name]]
-  if {[$old getWidth] != [[$inst getMaster] getWidth]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Wires of the nets that the second repair changed, by the same rule as
-# in the first round
-set reroute [dict create]
-dict for {name pins} [net_pins] {
-  if {![dict exists $round_pins $name] || [dict get $round_pins $name] ne $pins} {
-    dict set reroute $name 1
-  }
-}
-set places [cell_places]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $round_cells $name]} continue
-  set master [$inst getMaster]
-  set old_name [dict get $round_cells $name]
-  set moved [expr {[dict get $places $name] ne [dict get $round_places $name]}]
-  if {!$moved && $old_name eq [$master getName]} continue
-  if {!$moved} {
-    foreach master_name [list $old_name [$master getName]] {
-      if {![dict exists $shapes $master_name]} {
-        dict set shapes $master_name [pin_shapes [$db findMaster $master_name]]
+  set places [cell_places]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_cells $name]} continue
+    set master [$inst getMaster]
+    set old_name [dict get $old_cells $name]
+    set moved [expr {[dict get $places $name] ne [dict get $old_places $name]}]
+    if {!$moved && $old_name eq [$master getName]} continue
+    if {!$moved} {
+      foreach master_name [list $old_name [$master getName]] {
+        if {![dict exists $::eco_pin_shapes $master_name]} {
+          dict set ::eco_pin_shapes $master_name [pin_shapes [$db findMaster $master_name]]
+        }
+      }
+      if {[dict get $::eco_pin_shapes $old_name] eq [dict get $::eco_pin_shapes [$master getName]]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] 1
       }
     }
-    if {[dict get $shapes $old_name] eq [dict get $shapes [$master getName]]} continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] 1
+  return $reroute
+}
+
+# Met when setup and hold are met at both corners and no pin is over
+# the slew or capacitance limit of this script
+proc routed_met {} {
+  foreach corner {slow fast} {
+    if {[sta::worst_slack -max -corner $corner] < 0} { return 0 }
+    if {[sta::worst_slack -min -corner $corner] < 0} { return 0 }
+    if {[violators $corner -max_slew] > 0} { return 0 }
+    if {[violators $corner -max_capacitance] > 0} { return 0 }
+  }
+  return 1
+}
+
+set routed_rounds 3
+if {[info exists ::env(ECO_ROUTED_ROUNDS)]} { set routed_rounds $::env(ECO_ROUTED_ROUNDS) }
+set routed_odb [file join $::env(RESULTS_DIR) 5_eco_routed.odb]
+
+for {set pass 1} {1} {incr pass} {
+  write_db $routed_odb
+  extract $routed_odb 5_eco_routed_$pass.spef
+  file delete $routed_odb
+  report_figures "after route $pass, extracted"
+  if {[routed_met]} {
+    puts "ECO: route $pass meets setup, hold, slew and capacitance, no further round"
+    break
+  }
+  if {$pass > $routed_rounds} {
+    puts "ECO: route $pass still misses after $routed_rounds routed rounds, left to sign-off"
+    break
+  }
+
+  set round_cells  [cell_masters]
+  set round_places [cell_places]
+  set round_pins   [net_pins]
+
+  global_route -start_incremental
+
+  for {set round 1} {$round <= 4} {incr round} {
+    set nets [slew_nets]
+    puts "ECO: routed round $pass, slew round $round, [llength $nets] nets"
+    if {[llength $nets] == 0} break
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts "ECO: [$net getName] has no cell driver, left"
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set larger [larger_master $master]
+      if {$larger ne ""} {
+        puts "ECO: [$inst getName] $master to $larger"
+        $inst swapMaster [$db findMaster $larger]
+      } elseif {[split_net $net $slew_split_count]} {
+        incr slew_split_count
+      }
     }
   }
-}
-set destroyed 0
-foreach name [dict keys $reroute] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO: routed round, [dict size $reroute] nets changed, $destroyed wires removed"
+  global_connect
+  set cells [report_changes "routed $pass, slew" $round_cells]
 
-global_route -end_incremental
-route_changed_nets $route_args ECO
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup"
+  set cells [report_changes "routed $pass, setup" $cells]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  global_connect
+  set cells [report_changes "routed $pass, hold" $cells]
+  report_figures "after routed repair $pass, changed nets estimated"
+
+  # Only cells that are new or of a new width since this round began move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $round_cells $name]} continue
+    set old [$db findMaster [dict get $round_cells $name]]
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # The resizer's own edits already detach the wires of the nets whose
+  # pins it changes, so the count of removed wires can be below the
+  # count of changed nets
+  set reroute [changed_nets $round_cells $round_places $round_pins]
+  set destroyed 0
+  foreach name [dict keys $reroute] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: routed round $pass, [dict size $reroute] nets changed, $destroyed wires removed"
+
+  global_route -end_incremental
+  route_changed_nets $route_args ECO
+}
 
 # Antenna repair as in the flow's own route stage
 for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
