@@ -4,9 +4,12 @@
 
 # Included by the project Makefile, or run alone from the project root:
 #   make -f flow/views.mk views-pssch VIEW_ODB=copy/of/final.odb
+# Each level's database has its rule in flow.mk or eco.mk, so that
+# views build from a clean checkout.
 
 ifeq ($(firstword $(MAKEFILE_LIST)),flow/views.mk)
 include flow/flow.mk
+include eco/eco.mk
 endif
 
 # ----------------------------------------------------------------------
