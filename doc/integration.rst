@@ -358,7 +358,21 @@ port delays refer to the clock pin of a register inside the block,
 chosen at SS on the extracted parasitics, so they serve for timing the
 block itself and not for timing the top against the model.
 
-Neither level is signed off, and no view has been handed over yet.
+Both levels pass sign-off in run release-r1, and their views were
+built from that run's databases (``make views``). The two levels' LEF
+abstracts and pin lists are equal. The clock-to-output arc of
+``report_tdata[0]`` at the smallest load and slew (first value of
+``cell_rise``) is given below for each level. The ECO level is slower
+because of the extra wire capacitance, so the top must time it with the
+ECO level's own models.
+
+======== ================ ================
+Model    Frozen level     ECO level
+======== ================ ================
+slow     555.3 ps         576.1 ps
+typical  410.9 ps         426.7 ps
+fast     325.9 ps         338.6 ps
+======== ================ ================
 
 
 9. Kit-update ECO
@@ -375,23 +389,26 @@ larger drives for setup, and delay cells for hold. Changed nets get new
 guides; every signal wire is then removed, and the detailed router
 routes the whole block again on the frozen level's guides and the new
 ones, so the ECO's wires follow the frozen level's routes but are not
-the same wires. A second repair on the extracted result, with a route
-of the nets that it changes, follows in the router's session, as in
-the frozen level's route ECO.
+the same wires. A repair on the extracted result, with a route of the
+nets that it changes, follows in the router's session, as in the frozen
+level's route ECO, and is repeated, up to three rounds, while the
+extracted result still misses a check.
 
-The ECO's repair was tried on two earlier routed databases (runs eco-r1
-and eco-r2). The table below gives what it changed there, as an
-indication of scale.
+The changes of the signed-off ECO level (run release-r1) are given
+below. Setup is the ECO's own extraction at SS and the slew count is
+against 300 ps, the Liberty limit less 20 ps. Sign-off of the ECO level
+reads +3.5 ps at SS and 0 pins over the slew limit.
 
-=============================== ========================= ==========================
-Item                            Run eco-r1 (not routed)   Run eco-r2 (router stopped)
-=============================== ========================= ==========================
-Setup at SS, new RC             -11.3 ps before,          -13.5 ps before,
-                                +10.0 ps after            +2.1 ps after
-Slew pins over 300 ps, SS       23 before, 1 after        8 before, 0 after
-Cells changed                   283 of 103,694 (0.27%)    381 of 83,942 (0.45%)
-Vt swaps, larger drives, added  230, 50, 3                329, 41, 11
-=============================== ========================= ==========================
-
-The changes of each hand-off level against the frozen level are given
-by that level's run record.
+=============================== ==========================================
+Item                            Run release-r1
+=============================== ==========================================
+Setup at SS, new RC             -8.3 ps on the frozen database, -7.7 ps
+                                after the full route, +3.5 ps at the end
+Slew pins over 300 ps, SS / FF  12 / 47 on the frozen database, 0 / 0
+                                at the end
+Hold at FF                      +3.3 ps on the frozen database, +4.7 ps
+                                at the end
+Cells changed                   264 of 84,028 (0.31%)
+Vt swaps, larger drives, added  197, 32, 35 (32 of them hold buffers)
+Removed, banned                 0, 0
+=============================== ==========================================

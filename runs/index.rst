@@ -259,3 +259,14 @@ finding or a failing test calls for an RTL change.
      - n/a
      - n/a
      - n/a
+   * - `release-r1 <release-r1.rst>`_
+     - ec7b41c to 0a9173a
+     - ``make signoff`` from a clean checkout: both levels to GDS, the
+       kit-update ECO, both sign-off runs (SIGNOFF PASS pssch; SIGNOFF
+       OPEN pssch_eco on its record row, then PASS with --record)
+     - +5.9 (frozen), +3.5 (ECO) / met
+     - 0
+     - +2.6 (frozen, SS), +4.7 (ECO, FF)
+     - 0
+     - 0
+     - 11,800 (frozen), 11,805 (ECO)

@@ -9,40 +9,40 @@ in an eight-slot soft buffer ahead of the turbo decoder. It is one flat
 block on ASAP7 with two clocks (core_clk 1.1 GHz, fe_clk 491.52 MHz) and
 eight SRAM macros.
 
-![Routed design of run route-r9, standard cells coloured by unit, over the macro row](runs/route-r9/layout.png)
+![ECO database of run release-r1, standard cells coloured by unit, over the macro row](runs/release-r1/layout.png)
 
-**The frozen level `pssch` is signed off: SIGNOFF PASS** in run
-route-r9 (`runs/route-r9.rst`). That run was one `make signoff` from a
-clean checkout of commit a840d69 on a machine with an empty build
-folder: every frozen stage, synthesis to GDS, in 2 hours 16 minutes on
-12 threads. Its make was resumed at commit 100e2d1, which changes only
-the `signoff` recipe and the README, so every stage checksum held. The
-make's own sign-off of the frozen level passed every check but the
-record, which stood on its pending row (the figures of `runs/signoff.csv`
-were route-r4's). With that row removed, the sign-off was run again on
-the same build with `--record`, and ended `SIGNOFF PASS pssch: 27
-passed`. Run once more against the renewed record, it ended `SIGNOFF
-PASS pssch: 28 passed` (record 18 of 18; not applicable: lock in a
-clean clone, frozen, antenna, rebuilt, levels, faults). The scan
-shift simulation of 8 chains and 12,079 flops, the four-state check,
-the row crossing proofs, the floorplan check and the failing case of
-each passed in the same make. `signoff/pending` is empty.
+**Both levels pass sign-off from one `make signoff` of a clean
+checkout (run release-r1, `runs/release-r1.rst`).** The make ran on a
+new machine with an empty build folder, from commit ec7b41c brought to
+0a9173a before its ECO stage started (the commits between touch no
+frozen stage's input). It built the frozen level `pssch` to GDS in
+2 hours 16 minutes on 12 threads, and the kit-update ECO level
+`pssch_eco` from the frozen routed database in 1 hour 34 minutes.
 
-**The kit-update ECO level `pssch_eco` is not yet signed off, and
-release 1.0 has not been made.** In run route-r9's make the ECO's
-repair met setup and hold under the new RC by its own estimate (setup
--8.3 to +6.6 ps at SS, 168 cells or 0.20% changed, no banned cell), but
-its incremental router stopped three times on DRT-1231 on untouched
-scan inputs (`runs/eco-r3.rst`). Routing the whole block on its guides
-(commit 24cedd0) then gave an ECO database in 50 minutes with no
-routing or DRC violation and LVS passing, but its sign-off failed:
-setup -27.9 ps at SS and 4 slew pins over, because a new route undoes
-what the frozen route ECO repaired on its own wires; and the frozen
-logic and clock-tree items, because the ECO's slew repair had copied two
-scan flops. Commit 3392f80 adds a second repair round after the route,
-in the router's session, as the frozen flow's route ECO does, and
-commit 09e9749 buffers a slow net of a flop instead of copying the
-flop. The run with both (eco-r4) had not ended when this was written.
+- The frozen level's sign-off in that make: `SIGNOFF PASS pssch: 28
+  passed`.
+- The ECO level's sign-off in that make: `SIGNOFF OPEN pssch_eco: 28
+  passed; open: record`. The record was on its pending row, since
+  `runs/signoff.csv` held no figures of a level that had never run.
+  With that row removed, `signoff run --record` on the same build
+  ended `SIGNOFF PASS pssch_eco: 29 passed` and wrote the level's rows
+  of `runs/signoff.csv`.
+- The project's own checks in that make passed, but one. The
+  scan broken-chain case failed because a second make, started by hand
+  in the same build with another thread count, rebuilt the early stages
+  beside it. Run again alone on the same build, it passed
+  (`runs/release-r1.rst`, section 1). The make signoff therefore
+  exited with an error.
+
+**Release 1.0** is the commit that adds run release-r1's record, with
+the databases of that run. `signoff run signoff/pssch.toml --release`
+on that build ended `SIGNOFF PASS pssch: 29 passed` (lock included).
+The ECO level's release run is given in `runs/release-r1.rst`,
+section 5. The hand-off views of both levels were built from the same
+databases with `make views-pssch` and `make views-pssch_eco` (the two
+parts of `make views`, `NUM_CORES=12`). Not signed off, or not run:
+nothing of sign-off is open; the make's own exit status failed on the
+one scan case named above.
 
 **The RTL is frozen at commit 0d9b68b.** From here an RTL change needs
 a reason from a report, a review finding or a failing test. The outline
@@ -65,41 +65,46 @@ the pins were fed over their whole length.
 
 ## Targets
 
-Each measured figure names the run that made it (records in `runs/`).
+Each measured figure is sign-off's, from run release-r1 (`runs/release-r1.rst`),
+unless the row names another run. The ECO level is judged under the
+kit update's RC and extraction rules.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Frozen `pssch` | ECO `pssch_eco` |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | +5.9 ps after the route ECO (worst corner); -24.0 ps at the route ECO's start | route-r9 |
-| fe_clk setup at SS | 2,034 ps, WNS >= 0 | met (slack check passes in both modes at every corner) | route-r9 |
-| Hold at SS, TT and FF | >= 0 | +2.6 ps at SS, +4.4 ps at FF, +7.8 ps at TT | route-r9 |
-| Shift mode at 100 MHz | setup and hold >= 0 | setup +703.3 ps at SS, hold as in func | route-r9 |
-| Port registers from the mean clock arrival | <= 45 ps at SS and FF | 33.0 ps | route-r9 |
-| Clock-pin slew at TT | <= 60 ps | 41.1 ps | route-r9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (electrical check passes) | route-r9 |
-| Routing | no overflow, no DRC | 0 routing and 0 DRC markers; LVS passes | route-r9 |
-| M7 reserved tracks | every third track free | free (floorplan check) | route-r9 |
-| Static IR drop | <= 3% a rail | 1.10% (7.7 mV) fed at the M8 crossings (est., typical-only SRAM views) | route-r9 |
-| SLVT share | <= 32% | 9.5% of the placed cells (floorplan check) | route-r9 |
-| RTL against the netlist | pass | pass | route-r9 |
-| 21,600-LLR retransmission | <= 1,400 cycles | 1,360 | route-r9 (bench) |
-| Retransmission latency | <= 8 cycles | 8 | route-r9 (bench) |
-| Whole cost of a 21,600-LLR retransmission with E below N, tail runs included | not limited | 1,682 cycles (two code blocks of K = 4,416) | route-r9 (bench) |
-| Placed cells | about 50,000 | 77,263 at synthesis; 84,028 placed, of which 1,391 hold buffers (1.7%) | route-r9 |
-| Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 56.4% after routing | route-r9 |
-| Scan | 8 chains within 5% | 1,509 to 1,510 flops (0.07%), shift simulation passes | route-r9 |
-| Coverage | 90% of lines and branches | 99.5% and 96.9% | route-r9 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route-r9 |
-| Power (no limit; IR drop assumes 3 mW a 256x256 and 2 mW a 256x128 macro) | not limited | 57.2 mW on the workload at 909 ps, of which the SRAM macros 44.7 mW | route-r9 |
-| Kit-update ECO | all targets under new RC, at most 12% of cells changed | repair: setup -8.3 to +6.6 ps at SS (estimated), 168 cells (0.20%), no banned cell; after a full route of the block SIGNOFF FAIL: setup -27.9 ps at SS, 4 slew pins, two copied flops; routing, DRC, LVS, IR pass | eco-r3 |
+| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | +5.9 ps (after the route ECO; -24.0 ps at its start) | +3.5 ps (-8.3 ps on the frozen database under the new RC) |
+| fe_clk setup at SS | 2,034 ps, WNS >= 0 | met (slack check passes in both modes at every corner) | met |
+| Hold at SS, TT and FF | >= 0 | +2.6, +7.8, +4.4 ps | +6.7, +9.8, +4.7 ps |
+| Shift mode at 100 MHz | setup and hold >= 0 | setup +703.3 ps at SS, hold as in func | setup +700.3 ps at SS, hold as in func |
+| Port registers from the mean clock arrival | <= 45 ps at SS and FF | 33.0 ps | 32.3 ps |
+| Clock-pin slew at TT | <= 60 ps | 41.1 ps | 41.7 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | 0 pins over |
+| Routing | no overflow, no DRC | 0 routing and 0 DRC markers; LVS passes | 0 and 0; LVS passes |
+| M7 reserved tracks | every third track free | free (floorplan check) | free (floorplan check run by hand on the ECO database) |
+| Static IR drop | <= 3% a rail | 1.10% (7.7 mV) fed at the M8 crossings (est., typical-only SRAM views) | 1.10% (7.7 mV), est. |
+| SLVT share | <= 32% | 9.5% of the placed cells (floorplan check) | 9.8% (floorplan check run by hand on the ECO database; 198 of the 229 resized cells went to SLVT) |
+| RTL against the netlist | pass | pass | pass |
+| 21,600-LLR retransmission | <= 1,400 cycles | 1,360 (bench) | 1,360 (bench) |
+| Retransmission latency | <= 8 cycles | 8 (bench) | 8 (bench) |
+| Whole cost of a 21,600-LLR retransmission with E below N, tail runs included | not limited | 1,682 cycles (two code blocks of K = 4,416) | 1,682 cycles |
+| Placed cells | about 50,000 | 77,263 at synthesis; 84,028 placed, of which 1,391 hold buffers (1.7%) | 84,063 |
+| Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 56.4% after routing | outline unchanged (frozen check); 56.4% |
+| Scan | 8 chains within 5% | 1,509 to 1,510 flops (0.07%), shift simulation passes | chains unchanged (frozen logic and clock tree pass); not simulated on the ECO netlist |
+| Coverage | 90% of lines and branches | 99.5% and 96.9% | 99.5% and 96.9% |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Power (no limit; IR drop assumes 3 mW a 256x256 and 2 mW a 256x128 macro) | not limited | 57.2 mW on the workload at 909 ps, of which the SRAM macros 44.7 mW | 57.4 mW, of which the SRAM macros 44.7 mW |
+| Kit update: banned cells | none remain | none (audit of the frozen netlist) | none (audit of the ECO netlist) |
+| Kit update: changed cells | <= 12% of the frozen standard cells | n/a | 264 of 84,028 (0.31%): 197 Vt swaps, 32 resized, 35 added, 0 removed |
+| Kit update: outline, pins, macros, power grid | unchanged | n/a | unchanged (sign-off's frozen items; the project's layout check of 8 macros and 112,950 supply shapes) |
 
 ## Placed cells by class
 
 The cells counted by `make cell-census` are given below for the
 global-route database of run route-r6, for the flow with the hold fixes
-of run cts-r2 (global route), and for run route-r9's final database.
-The 7 tie cells are counted in the total only.
+of run cts-r2 (global route), and for the final database of runs
+route-r9 and release-r1, which are equal. The 7 tie cells are counted
+in the total only.
 
-| Class | route-r6 (global route) | cts-r2 (global route) | route-r9 (final) |
+| Class | route-r6 (global route) | cts-r2 (global route) | route-r9, release-r1 (final) |
 |---|---|---|---|
 | Logic | 59,582 | 59,583 | 59,596 |
 | Registers (with the lockup latch) | 12,084 | 12,084 | 12,084 |
@@ -110,39 +115,40 @@ The 7 tie cells are counted in the total only.
 
 ## Open
 
-`signoff/pending` is empty: the frozen level passes every check. What
-is not done, or done only in part:
+`signoff/pending` is empty. What is not done, or done only in part:
 
-- the kit-update ECO level: its only routed database (run eco-r3)
-  fails sign-off on setup at SS (-27.9 ps), slew (4 pins), and the
-  frozen logic and clock tree (two copied flops); the fixes (commits
-  3392f80 and 09e9749) have not yet completed a run. The layout check of
-  macros and grid against the frozen database has not run on an ECO
-  database. The ECO level's views and release 1.0 wait for these;
-- the frozen level's views were made from run route-r9's signed-off
-  database (`make views-pssch`, run views-r3); the ECO level's were not;
-- setup at SS is still met only through the route ECO: after the first
-  detailed route of run route-r9, extraction read -24.0 ps (TNS -88.0,
-  25 endpoints), the worst on the input queue, which misses by logic
-  depth; the window's extract into `u_comb.u_window.old_values` is also
-  among them. The route ECO took it to +5.9 ps (sign-off). The earlier
-  finding stands: the window paths lose most of their time at the clock
-  tree (about 34 ps of skew and OCV) and about 21 ps between the
-  global-route estimate and extraction on their long select nets;
+- the make signoff of run release-r1 exited with an error, on the scan
+  broken-chain case only, for the cause given above. Its sign-off runs
+  and every other check passed in it;
+- the ECO level's setup margin is small: +3.5 ps at SS. Routing the
+  whole block again on its guides brings back a first route's
+  parasitics (-7.7 ps), and one routed repair round then met every
+  check. The ECO loops over such rounds, up to three, while its own
+  extraction still misses;
+- the frozen level's setup at SS is still met only through the route
+  ECO: after the first detailed route, extraction read -24.0 ps (TNS
+  -88.0, 25 endpoints), the worst on the input queue, which misses by
+  logic depth; the window's extract into `u_comb.u_window.old_values`
+  is also among them. The route ECO took it to +5.9 ps (sign-off). The
+  window paths lose most of their time at the clock tree (about 34 ps
+  of skew and OCV) and about 21 ps between the global-route estimate and
+  extraction on their long select nets;
 - two mutants survive in sign-off's draw, above its bars (29 of 30 and
-  19 of 20): `u_ctrl.tick_settling` stuck at 1, which delays SCI packets
-  only while the history or the tracker is busy and which no test can
-  tell apart while the interface specification states no SCI port rate
-  (run function-r1); and `u_row_cdc.out_valid` stuck at 1, proven
-  equivalent by k-induction on the crossing, the history and the resets
-  in functional mode (`make prove`, run function-r4);
+  19 of 20) at both levels: `u_ctrl.tick_settling` stuck at 1, which
+  delays SCI packets only while the history or the tracker is busy and
+  which no test can tell apart while the interface specification states
+  no SCI port rate (run function-r1); and `u_row_cdc.out_valid` stuck
+  at 1, proven equivalent by k-induction on the crossing, the history
+  and the resets in functional mode (`make prove`, run function-r4);
 - the placed cells are 84,028, about 1.7 times the plan's estimate of
   50,000 (77,263 at synthesis);
-- a whole `make signoff` from an empty build takes about 2 h 16 min for
-  the frozen stages on 12 threads and about 20 minutes for each
-  sign-off run. The kit-update ECO's full route of the block took 50
-  minutes on 12 threads (run eco-r3), about as long as the frozen
-  detailed route (52 minutes).
+- the scan shift simulation, the four-state check and the cell census
+  run on the frozen netlist only. The ECO netlist's chains are held by
+  sign-off's frozen logic and clock-tree items, not simulated;
+- a whole `make signoff` from an empty build takes about 4 hours 40
+  minutes on 12 threads: 2 h 16 min for the frozen stages, 21 min for
+  the frozen sign-off, 1 h 34 min for the ECO (its full route 50 min,
+  its routed round's route 23 min) and 25 min for the ECO sign-off.
 
 Seen and not yet acted on:
 
@@ -185,7 +191,12 @@ the ASAP7 platform in `$FLOW_HOME`, KLayout, rumur from Debian for
 | `make ir-sources` | Writes the IR-drop feed points of both sign-off levels (`signoff/pssch_sources.toml`) |
 | `make cell-census` | Placed cells by class and hold buffers by the pins they feed (`CHECK_ODB` names the database) |
 | `make eco` | The kit update on build copies of the kit files, then the kit-update ECO on the frozen routed database, to GDS |
-| `make views` | Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode and the pin order |
+| `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode and the pin order. From a clean checkout it first builds both levels' databases |
 | `make signoff` | Both levels to GDS, the route ECO and the kit-update ECO included, both sign-off runs, and the project's scan shift simulation, four-state check, row crossing proofs, floorplan check, cell census and ECO checks. The kit-update ECO runs in the background (log `build/eco/make.log`): it waits for the frozen level's sign-off to end, so that the router's 35 GB is never shared, and the frozen level's own checks then run beside it. `SIGNOFF_CORES` (8) sets the sign-off runs' cores |
+
+The thread count is part of every flow stage's checksum. A later make
+on the same build (`make views`, a check) must be given the build's
+`NUM_CORES` (12 for every recorded run), or it rebuilds the stages.
+`FLOW_CPUS` only pins the cores and may differ.
 
 The test command is `make test`, which `.ci/run` calls.
