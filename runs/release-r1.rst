@@ -207,5 +207,9 @@ this build:
 
 The record run wrote the ECO level's 16 rows of ``runs/signoff.csv``.
 Lock passed in both, since the checkout has the locked limits beside
-it. The ECO level's ``--release`` run against the new record is given
-in the README.
+it. Then, against the new record:
+
+``signoff run signoff/pssch_eco.toml --release``::
+
+   SIGNOFF PASS pssch_eco: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults

@@ -37,8 +37,9 @@ frozen stage's input). It built the frozen level `pssch` to GDS in
 **Release 1.0** is the commit that adds run release-r1's record, with
 the databases of that run. `signoff run signoff/pssch.toml --release`
 on that build ended `SIGNOFF PASS pssch: 29 passed` (lock included).
-The ECO level's release run is given in `runs/release-r1.rst`,
-section 5. The hand-off views of both levels were built from the same
+`signoff run signoff/pssch_eco.toml --release` on the same build,
+against the new record, ended `SIGNOFF PASS pssch_eco: 30 passed`
+(lock, frozen items and record included). The hand-off views of both levels were built from the same
 databases with `make views-pssch` and `make views-pssch_eco` (the two
 parts of `make views`, `NUM_CORES=12`). Not signed off, or not run:
 nothing of sign-off is open; the make's own exit status failed on the
