@@ -293,39 +293,43 @@ module comb #(
 
   // Both macros of a pair share one write-data bus
   sbuf_ram u_sbuf0 (
-    .clk        (core_clk),
-    .enable     (mem_enable[0]),
-    .write      (mem_write[0]),
-    .address    (mem_address[7:0]),
-    .write_data (mem_write_data[255:0]),
-    .read_data  (mem_read_data[255:0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (mem_enable[0]),
+    .write       (mem_write[0]),
+    .address     (mem_address[7:0]),
+    .write_data  (mem_write_data[255:0]),
+    .read_data   (mem_read_data[255:0])
   );
 
   sbuf_ram u_sbuf1 (
-    .clk        (core_clk),
-    .enable     (mem_enable[1]),
-    .write      (mem_write[1]),
-    .address    (mem_address[15:8]),
-    .write_data (mem_write_data[255:0]),
-    .read_data  (mem_read_data[511:256])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (mem_enable[1]),
+    .write       (mem_write[1]),
+    .address     (mem_address[15:8]),
+    .write_data  (mem_write_data[255:0]),
+    .read_data   (mem_read_data[511:256])
   );
 
   sbuf_ram u_sbuf2 (
-    .clk        (core_clk),
-    .enable     (mem_enable[2]),
-    .write      (mem_write[2]),
-    .address    (mem_address[23:16]),
-    .write_data (mem_write_data[511:256]),
-    .read_data  (mem_read_data[767:512])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (mem_enable[2]),
+    .write       (mem_write[2]),
+    .address     (mem_address[23:16]),
+    .write_data  (mem_write_data[511:256]),
+    .read_data   (mem_read_data[767:512])
   );
 
   sbuf_ram u_sbuf3 (
-    .clk        (core_clk),
-    .enable     (mem_enable[3]),
-    .write      (mem_write[3]),
-    .address    (mem_address[31:24]),
-    .write_data (mem_write_data[511:256]),
-    .read_data  (mem_read_data[1023:768])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (mem_enable[3]),
+    .write       (mem_write[3]),
+    .address     (mem_address[31:24]),
+    .write_data  (mem_write_data[511:256]),
+    .read_data   (mem_read_data[1023:768])
   );
 
   // ----------------------------------------------------------------------

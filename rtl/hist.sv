@@ -405,39 +405,43 @@ module hist (
   end
 
   hist_ram u_bank0 (
-    .clk        (core_clk),
-    .enable     (bank_enable[0]),
-    .write      (bank_write),
-    .address    (bank_address),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[0]),
+    .write       (bank_write),
+    .address     (bank_address),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data[0])
   );
 
   hist_ram u_bank1 (
-    .clk        (core_clk),
-    .enable     (bank_enable[1]),
-    .write      (bank_write),
-    .address    (bank_address),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[1]),
+    .write       (bank_write),
+    .address     (bank_address),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data[1])
   );
 
   hist_ram u_bank2 (
-    .clk        (core_clk),
-    .enable     (bank_enable[2]),
-    .write      (bank_write),
-    .address    (bank_address),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[2])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[2]),
+    .write       (bank_write),
+    .address     (bank_address),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data[2])
   );
 
   hist_ram u_bank3 (
-    .clk        (core_clk),
-    .enable     (bank_enable[3]),
-    .write      (bank_write),
-    .address    (bank_address),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[3])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[3]),
+    .write       (bank_write),
+    .address     (bank_address),
+    .write_data  (bank_write_data),
+    .read_data   (bank_read_data[3])
   );
 
   // ----------------------------------------------------------------------

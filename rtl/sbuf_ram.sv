@@ -4,6 +4,7 @@
 
 module sbuf_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -11,8 +12,18 @@ module sbuf_ram (
   output logic [255:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro model charges its clock pin on every edge, enabled or not
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
