@@ -19,6 +19,7 @@ help:
 	@echo "make synth | floorplan | gplace | place | cts | grt | route | final    flow stages"
 	@echo "make eco        kit-update ECO on the frozen routed database, to GDS"
 	@echo "make views      hand-off views of both levels"
+	@echo "make unit-cells cells of each unit, from a synthesis that keeps the hierarchy"
 	@echo "make signoff    both levels to GDS, both sign-off runs and the project's own checks"
 
 # ----------------------------------------------------------------------
@@ -52,6 +53,11 @@ xcheck:
 -include flow/flow.mk
 -include eco/eco.mk
 -include flow/views.mk
+
+# Cells and flops of each unit, from a synthesis that keeps the hierarchy
+.PHONY: unit-cells
+unit-cells:
+	FLOW_CPUS=$(FLOW_CPUS) NUM_CORES=$(NUM_CORES) scripts/unit_cells.sh $(BUILD)/unit_cells
 
 # IR-drop feed points of both sign-off levels (a committed file)
 .PHONY: ir-sources

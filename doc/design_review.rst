@@ -96,12 +96,15 @@ The findings are listed below with their fixes and coverage.
      - With 8 register stages, the second half of a beat at 8 lanes
        leaves after 9 cycles, against a limit of 8.
      - Medium
-     - 7 stages, with the output register taking the saturated sums of
-       stage 6. The combiner as built has 8 register edges and is built
-       for 16 lanes only (block specification, sections 2.1 and 5.2).
-     - ``test=workload``, ``combine_latency`` 8 at 16 lanes (pass). The
-       LANES = 8 check was not run, because ``LANES`` is fixed at 16 and
-       the case no longer arises.
+     - The fix planned 7 stages, with the output register taking the
+       saturated sums of stage 6. The combiner as built has 8 register
+       edges and a latency of exactly 8 cycles at 16 lanes, and
+       ``LANES`` stays at 16 to meet the latency limit. The lane datapath
+       is 25.7% of the cells, and the planned size is corrected to the
+       16-lane count (block specification, sections 2.1 and 5.2).
+     - ``test=workload``, ``combine_latency`` 8 at 16 lanes (pass). Run
+       synth-h1 for the cells of each unit and of the lane datapath. No
+       8-lane combiner was built or run.
    * - DR-10
      - 1,046 nets leave the channel between a soft-buffer pair. At 65% of the
        vertical tracks the row needs 282 um of a 266 um core.

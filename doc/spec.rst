@@ -54,36 +54,42 @@ signed-off database, with a second sign-off level, ``pssch_eco`` (section
 2. Units
 ========
 
-The block contains the units below. Flat synthesis does not keep the
-combinational cells of each unit, so the size of a unit is given by its
-flops at the first synthesis (run place-r1). The wrappers' flops are
-counted in the unit that holds them.
+The block contains the units below. Their cells and flops come from a
+synthesis that keeps every module of the hierarchy (run synth-h1). A
+unit's count includes the wrappers and clock gates below its instance.
 
-====================== ==================== ========= ===================================================== ========================= =======
-Unit                   Module               Clock     Function                                              Macros                    Flops
-====================== ==================== ========= ===================================================== ========================= =======
-Combiner               ``comb``             core_clk  Soft-buffer write, repetition wrap, combining, output 4 x fakeram7_256x256      5,394
-SCI tracker            ``sci_track``        core_clk  Pairing, slot table, expiry and release               none                      3,323
-Measurement            ``meas``             fe_clk    Per-RE power, per-subchannel sums, dB codes, row      none                      2,367
-History                ``hist``             core_clk  1,000-row history, running CBR, row requests          4 x fakeram_256x128       387
-Row crossing           ``row_cdc``          both      Row transfer from fe_clk to core_clk                  none                      294
-Control                ``ctrl``             core_clk  Packet parser, register file, report arbiter          none                      254
-Configuration crossing ``cfg_cdc``          both      Configuration transfer from core_clk to fe_clk        none                      107
-Crossing reset         ``cdc_reset``        both      Reset of both crossing halves                         none                      18
-Reset synchronizers    ``reset_sync`` (2)   both      Release of each domain reset                          none                      4
-Wrappers               ``sbuf_ram``,        both      Macros, ICG cells, synchronizers                      as above                  in units
+====================== ==================== ========= ===================================================== ========================= ======== ========
+Unit                   Module               Clock     Function                                              Macros                    Cells    Flops
+====================== ==================== ========= ===================================================== ========================= ======== ========
+Combiner               ``comb``             core_clk  Soft-buffer write, repetition wrap, combining, output 4 x fakeram7_256x256      36,307   5,336
+Measurement            ``meas``             fe_clk    Per-RE power, per-subchannel sums, dB codes, row      none                      24,497   2,367
+SCI tracker            ``sci_track``        core_clk  Pairing, slot table, expiry and release               none                      13,294   3,323
+History                ``hist``             core_clk  1,000-row history, running CBR, row requests          4 x fakeram_256x128       3,752    387
+Control                ``ctrl``             core_clk  Packet parser, register file, report arbiter          none                      1,103    254
+Row crossing           ``row_cdc``          both      Row transfer from fe_clk to core_clk                  none                      605      294
+Configuration crossing ``cfg_cdc``          both      Configuration transfer from core_clk to fe_clk        none                      227      107
+Crossing reset         ``cdc_reset``        both      Reset of both crossing halves                         none                      68       18
+Reset synchronizers    ``reset_sync`` (2)   both      Release of each domain reset                          none                      12       4
+Top level              ``pssch``            none      Tie cell and buffers of ``scan_out``                  none                      9        0
+Wrappers               ``sbuf_ram``,        both      Macros, ICG cells, synchronizers                      as above                  in units in units
                        ``hist_ram``,
                        ``clock_gate``,
                        ``sync_2ff``
-====================== ==================== ========= ===================================================== ========================= =======
+====================== ==================== ========= ===================================================== ========================= ======== ========
 
-The first synthesis gave 80,338 cells, among them 12,151 flops and 121
-clock gates, and 10,083 um2 of standard cells (run place-r1). The cell
-count stands about 60% above the 50,000 cells of the plan. The excess is
-set by the function and not by the lane count. The largest items are the
-tracker's code-block parameter table (32 entries of 68 bits) with its
-32:1 read select, and the combiner's four-entry window and output
-queue (section 5.3).
+The synthesis gives 79,874 standard cells, among them 12,090 flops and
+130 clock gates, with 10,265 um2 of standard-cell area (run synth-h1).
+The flow's flat synthesis of the same RTL gives 77,536 cells and 12,083
+flops, because it optimizes across module boundaries. Placement and
+routing then add buffers, hold cells and repair cells, and the signed-off
+database of run release-r1 has 84,028 cells. The block stands about 60%
+above the 50,000 cells of the plan, and section 2.1 gives the corrected
+size. The combiner and the measurement unit hold three quarters of the
+cells. The largest structures are the combiner's four-entry window with
+its word selects, extract and insert (18,790 cells, section 5.3), the
+sixteen 12-bit squares that the measurement unit makes each cycle, and
+the tracker's code-block parameter table (32 entries of 68 bits) with
+its 32:1 read select.
 
 The combiner is the hardest unit and was written after the model of its
 write pipeline (section 12.2). The SCI tracker is the only unit that is
@@ -98,14 +104,57 @@ lanes. Its value is given below.
 =========== ======== =============================================================
 Parameter   Value    Reason
 =========== ======== =============================================================
-``LANES``   16       The locked goal of 1,400 cycles needs 16 LLRs a cycle
+``LANES``   16       The latency limit of 8 cycles, which 8 lanes would exceed
 =========== ======== =============================================================
 
-A 21,600-LLR retransmission takes about 1,350 cycles at 16 lanes and
-would take about 2,700 cycles at 8, which leaves the locked goal open.
-The combiner is built for 16 lanes only, and ``LANES`` = 8 does not build
-a working combiner. The parameter is kept on the top module, and the
-ports are 16 LLRs wide.
+The lane count may be set from 8 to 16 after trial synthesis, with the
+throughput scaling to match, so the throughput goal of 1,400 cycles,
+which is stated for 16 lanes, does not fix the value. The latency limit
+does. The ports are 16 LLRs wide at every lane count. The combiner has 8
+register edges from ``llr_in`` to ``llr_out`` at 16 lanes (section 5.2),
+so a beat without contention leaves after exactly the limit of 8 cycles.
+At 8 lanes the second half of each beat would be summed one cycle after
+the first, and would leave after 9 cycles. Meeting the limit at 8 lanes
+would take a combiner with one register edge fewer, for example one that
+moves the ownership check, the parameter read and the start distances of
+E1 into the sequencer's cycle (E2). The RTL is therefore built for 16
+lanes only, and the parameter is kept on the top module.
+
+Only the lane datapath scales with ``LANES``. It is the 64-to-16 extract
+and the 16-to-64 insert in ``comb_window`` and the adders in
+``comb_lanes``. The combiner's cells by instance, with the share of each
+in the combiner, are listed below (run synth-h1).
+
+============================ ==================== ======== ======= ========
+Instance                     Module               Cells    Flops   Share
+============================ ==================== ======== ======= ========
+``u_window``                 ``comb_window``      18,790   1,452   51.8%
+``u_sequencer``              ``comb_sequencer``   5,517    788     15.2%
+``u_output``                 ``comb_output``      4,025    1,177   11.1%
+``u_issue``                  ``comb_issue``       3,376    1,036   9.3%
+``u_input``                  ``comb_input``       2,825    787     7.8%
+``u_lanes``                  ``comb_lanes``       1,768    96      4.9%
+``u_sbuf0`` to ``u_sbuf3``   ``sbuf_ram``         4        0       0.0%
+Cells of ``comb`` itself     ``comb``             2        0       0.0%
+Combiner                                          36,307   5,336   100%
+============================ ==================== ======== ======= ========
+
+The lane datapath (``u_window`` and ``u_lanes``) has 20,558 cells, which
+is 56.6% of the combiner and 25.7% of the block. That is an upper bound,
+because ``comb_window`` also holds the four window entries and the read
+capture (1,280 of its 1,452 flops) with their word selects, and these do
+not scale with the lanes. An 8-lane combiner would therefore save less
+than half of the lane datapath, under 10,300 cells, and would leave the
+block near 70,000 cells.
+
+The planned size of the block is corrected from about 50,000 cells to
+the size of the 16-lane design. That is about 80,000 synthesized cells
+(79,874 with the hierarchy kept and 77,536 flat, run synth-h1) and about
+84,000 after placement and routing (84,028 in run release-r1). The
+excess over the plan comes from the function and not from the lane
+count. The measurement unit has 24,497 cells against the plan's estimate
+of 12,000, the tracker 13,294 against 5,000 and the combiner 36,307
+against 20,000, while control has 1,103 against 6,000.
 
 
 3. Clocks, resets and modes

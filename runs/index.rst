@@ -270,3 +270,13 @@ finding or a failing test calls for an RTL change.
      - 0
      - 0
      - 11,800 (frozen), 11,805 (ECO)
+   * - `synth-h1 <synth-h1.rst>`_
+     - 9e3d98d
+     - Synthesis with the hierarchy kept, cells of each unit: 79,874
+       standard cells (77,536 flat), lane datapath 20,558 (25.7%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not placed (10,265 at synthesis)
