@@ -22,12 +22,20 @@ BANNED = [f"{base}_ASAP7_75t_{flavour}" for base in BANNED_BASES for flavour in 
 
 KIT_CELL = re.compile(r"\b\w+_ASAP7_75t_\w+\b")
 
+# The flow's list keeps these from synthesis and repair, but the final
+# netlists hold them on purpose. Scan flops are swapped in by
+# scan_swap.tcl and clock gates are instantiated by the RTL's
+# clock_gate wrapper, so they are counted and not failed. The hold
+# buffers HB1xp67 to HB4xp67 need no exception, because they are not on
+# the list of the clock tree on, which eco.mk passes.
+PLACED_BY_FLOW = ("SDF*", "ICG*")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Count banned and don't-use cells in a netlist.")
     parser.add_argument("netlist", help="flat Verilog netlist")
     parser.add_argument("--flow-dont-use", default="",
-                        help="the flow's DONT_USE_CELLS patterns, counted but not failed")
+                        help="the flow's DONT_USE_CELLS patterns of its last stages")
     parser.add_argument("--kit-list", help="dont_use.mk of the kit update, to compare with the ban")
     args = parser.parse_args()
 
@@ -63,14 +71,31 @@ def main():
                 failures.append(f"{args.kit_list} does not list the ban: "
                                 f"missing {missing or 'none'}, extra {extra or 'none'}")
 
-    # The flow bars these from synthesis and repair. Scan flops and clock
-    # gates among them are placed on purpose by the flow's own scripts.
+    # Every other cell on the list fails. A cell of the kit ban is on the
+    # list too, and has failed above already.
     patterns = args.flow_dont_use.split()
     if patterns:
+        barred = Counter()
+        placed = Counter()
+        for cell, count in counts.items():
+            if not any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns):
+                continue
+            if any(fnmatch.fnmatchcase(cell, pattern) for pattern in PLACED_BY_FLOW):
+                placed[cell] = count
+            else:
+                barred[cell] = count
         print()
-        print("Barred by the flow's don't-use list (counted only)")
-        for pattern in patterns:
-            matched = sum(count for cell, count in counts.items() if fnmatch.fnmatchcase(cell, pattern))
+        print(f"Barred by the flow's don't-use list ({len(patterns)} patterns)")
+        for cell, count in sorted(barred.items()):
+            print(f"  {cell:<28} {count:>7}")
+            if cell not in BANNED:
+                failures.append(f"{cell}: {count} instance{'s' * (count > 1)} "
+                                f"(first {first[cell]}), on the flow's don't-use list")
+        if not barred:
+            print(f"  {'none':<28} {0:>7}")
+        print("Placed by the flow's own scripts (counted only)")
+        for pattern in PLACED_BY_FLOW:
+            matched = sum(count for cell, count in placed.items() if fnmatch.fnmatchcase(cell, pattern))
             print(f"  {pattern:<28} {matched:>7}")
 
     print()
@@ -79,7 +104,7 @@ def main():
             print(f"FAIL {failure}")
         print(f"Don't-use audit: {len(failures)} failures")
         return 1
-    print("Don't-use audit: pass, no banned instance")
+    print("Don't-use audit: pass, no banned or barred instance")
     return 0
 
 

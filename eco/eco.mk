@@ -123,7 +123,11 @@ eco-repair: $(ECO_BUILD)/eco.inputs
 
 .PHONY: eco-checks eco-check-cases
 
-AUDIT = python3 eco/audit_banned.py --flow-dont-use '$(FLOW_DONT_USE)' \
+# Both netlists are held to the don't-use list of the clock tree on,
+# which the ECO uses as well. It differs from the list of synthesis and
+# placement only by the hold buffers HB1xp67 to HB4xp67, which hold
+# repair may add from the tree on.
+AUDIT = python3 eco/audit_banned.py --flow-dont-use '$(HOLD_DONT_USE)' \
           --kit-list $(KIT_BUILD)/dont_use.mk
 
 LAYOUT_CHECK = taskset -c $(ECO_CPUS) $(OPENROAD) -no_init -no_splash -exit \
@@ -145,6 +149,8 @@ eco-checks: $(ECO_BUILD)/eco.odb $(FLOW_BUILD)/final.odb $(KIT_BUILD)/manifest.t
 # case with edit.tcl edits a copy of the frozen database for the layout
 # check, one with edit.sh a copy of the frozen netlist for the audit,
 # and one with report.json gives the share check a sign-off report.
+# kit_update_cases.sh then runs the kit update on bad kits and the audit
+# on small netlists of its own.
 ECO_CASE_ODB     ?= $(FLOW_BUILD)/final.odb
 ECO_CASE_NETLIST ?= $(FLOW_BUILD)/final.v
 
@@ -175,3 +181,4 @@ eco-check-cases: $(ECO_CASE_ODB) $(KIT_BUILD)/manifest.txt
 	  fi; \
 	  echo "PASS $$name"; \
 	done
+	@AUDIT_DONT_USE='$(HOLD_DONT_USE)' taskset -c $(KIT_CPUS) eco/kit_update_cases.sh

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# kit_update_cases.sh    Kit update on bad and installed kits
+# kit_update_cases.sh    Kit update and don't-use audit on bad inputs
 # ----------------------------------------------------------------------
 
 set -euo pipefail
@@ -119,6 +119,66 @@ if cmp -s "$work/first.sha" <(cd "$out" && find . -type f -exec sha256sum {} + |
     pass "second run gives the same files"
 else
     fail "second run differs"
+fi
+
+# ----------------------------------------------------------------------
+# Don't-use audit
+# ----------------------------------------------------------------------
+
+# A small netlist with one NAND2x1p5 must fail the audit against the
+# flow's list (AUDIT_DONT_USE, set by eco.mk). The same netlist with a
+# NAND2x2 must pass, beside a scan flop, a clock gate and a hold buffer.
+audit=$(dirname "$0")/audit_banned.py
+
+audit_netlist() {
+    cat > "$1" <<EOF
+module audit_case (a, b, clk, enable, scan_en, y, q);
+  input a;
+  input b;
+  input clk;
+  input enable;
+  input scan_en;
+  output y;
+  output q;
+  wire nand_out;
+  wire hold_out;
+  wire gated_clk;
+  $2 u_nand (.A(a), .B(b), .Y(nand_out));
+  HB1xp67_ASAP7_75t_R u_hold (.A(nand_out), .Y(hold_out));
+  ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_R u_flop (.CLK(gated_clk), .D(hold_out), .SE(scan_en), .SI(a), .QN(q));
+  assign y = nand_out;
+endmodule
+EOF
+}
+
+run_audit() {
+    python3 "$audit" "$work/$1.v" --flow-dont-use "$AUDIT_DONT_USE" \
+        --kit-list "$out/dont_use.mk" > "$work/$1.log" 2>&1
+}
+
+if [[ -z ${AUDIT_DONT_USE:-} ]]; then
+    fail "audit: AUDIT_DONT_USE is not set, so the cases cannot run"
+else
+    audit_netlist "$work/audit_barred.v" NAND2x1p5_ASAP7_75t_R
+    status=0
+    run_audit audit_barred || status=$?
+    if [[ $status -ne 0 ]] && grep -qF "FAIL NAND2x1p5_ASAP7_75t_R: 1 instance" "$work/audit_barred.log"; then
+        pass "audit, NAND2x1p5: exit $status, $(grep '^FAIL' "$work/audit_barred.log")"
+    else
+        fail "audit, NAND2x1p5: exit $status, expected 'FAIL NAND2x1p5_ASAP7_75t_R: 1 instance'"
+        cat "$work/audit_barred.log"
+    fi
+
+    audit_netlist "$work/audit_clean.v" NAND2x2_ASAP7_75t_R
+    status=0
+    run_audit audit_clean || status=$?
+    if [[ $status -eq 0 ]]; then
+        pass "audit, NAND2x2 with scan flop, clock gate and hold buffer: $(tail -1 "$work/audit_clean.log")"
+    else
+        fail "audit, NAND2x2 with scan flop, clock gate and hold buffer: exit $status"
+        cat "$work/audit_clean.log"
+    fi
 fi
 
 echo "$failures failed"

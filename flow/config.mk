@@ -63,6 +63,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 # Floorplan
 # ----------------------------------------------------------------------
 
+# The stage's setup repair sets no don't-use list of its own, so the
+# hook sets it first
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/dont_use.tcl
+
 # Core from the synthesized area (standard cells and macros) at 52%,
 # width to height 1.6:1. The margin is eight rows (8 x 0.27 um) for the
 # pin escapes.

@@ -64,7 +64,7 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SETTINGS) \
 
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
                    $(FLOW_SETTINGS) flow/pin_order.cfg \
-                   $(addprefix $(FLOW_SCRIPTS)/,tracks.tcl pins.tcl macro_row.tcl \
+                   $(addprefix $(FLOW_SCRIPTS)/,dont_use.tcl tracks.tcl pins.tcl macro_row.tcl \
                      macros.tcl scan_swap.tcl pdn.tcl)
 
 GPLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \

@@ -204,6 +204,10 @@ eco_report "after slew repair, changed nets estimated"
 # Setup and hold
 # ----------------------------------------------------------------------
 
+# The detailed-route step sets no don't-use list, so without this line
+# the setup repair below can size a NAND2x1 or NOR2x1 up to x1p5
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Only Vt swaps and larger sizes for setup: rebuffering a routed net
 # needs a topology that the incremental global route cannot give
 # (RSZ-0074).
