@@ -24,14 +24,15 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # ----------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------
 
-# Each SRAM clock pin (25 fF) gets a BUFx12 of its own, fed from the
-# net that feeds the leaf buffer of the nearest ungated register. The
-# SRAM is then clocked at leaf level with the registers around it, and
-# no leaf carries a macro pin. The buffer starts 1 um beyond the 2 um
-# macro halo, on the pin side.
+# The clock gate of each SRAM is fed from the net that feeds the leaf
+# buffer of the nearest ungated register, and drives the SRAM clock pin
+# (25 fF) on a net of its own. The SRAM is then clocked at leaf level
+# with the registers around it, one gate delay later than they are,
+# and no leaf carries a macro pin. The gate is placed 1 um beyond the
+# 2 um macro halo, on the pin side.
 proc leaf_for {x y clock} {
   set best ""
   set best_distance 1e30
@@ -53,8 +54,13 @@ proc leaf_for {x y clock} {
   return $best
 }
 
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
+proc sram_gate {inst} {
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "post_cts: no clock gate drives [$inst getName]"
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
@@ -62,23 +68,19 @@ foreach inst [$block getInsts] {
   set leaf [leaf_for [$box xMin] [$box yMin] [dict get $::sram_clock_nets [$inst getName]]]
   if {$leaf eq ""} { error "post_cts: no leaf buffer near [$inst getName]" }
 
-  set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_$index"]
-  set net    [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  set gate [sram_gate $inst]
+  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  [$pin getNet] setSigType CLOCK
   set macro_box [$inst getBBox]
   set clearance [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
   if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
-    set x [expr {[$macro_box xMin] - $clearance - [$clock_buffer getWidth]}]
+    set x [expr {[$macro_box xMin] - $clearance - [[$gate getMaster] getWidth]}]
   } else {
     set x [expr {[$macro_box xMax] + $clearance}]
   }
-  $buffer setLocation $x [$box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "SRAM clock: [$inst getName] on sram_clock_$index, beside [$leaf getName]"
-  incr index
+  $gate setLocation $x [$box yMin]
+  $gate setPlacementStatus PLACED
+  puts "SRAM clock: [$inst getName] gated by [$gate getName], beside [$leaf getName]"
 }
 detailed_placement
 
@@ -91,11 +93,12 @@ estimate_parasitics -placement
 # An SRAM needs 50 ps of hold on its inputs, and beside a balanced leaf
 # its clock came 40 to 75 ps after the registers that drive them (run
 # cts-r2), so every input needed a chain of hold buffers. The clock
-# buffer of each SRAM moves up the tree, one net at a time, until it
+# gate of each SRAM moves up the tree, one net at a time, until it
 # starts early enough for the worst input to hold with 10 ps to spare at
-# FF. The advance is capped so that the setup slack into the SRAM keeps
-# 40 ps at SS. The read data then gain what the inputs give up. An
-# advance at SS gave 0.6 of it at FF on this tree (run cts-r2).
+# FF. The advance is capped so that the setup slack into the SRAM and
+# into its gate's enable keeps 40 ps at SS. The read data then gain
+# what the inputs give up. An advance at SS gave 0.6 of it at FF on this
+# tree (run cts-r2).
 proc tree_net_above {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -113,6 +116,7 @@ proc pin_arrival {iterm} {
 
 proc sram_slack {inst type corner} {
   set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && lib_pin_name != clk"]
+  lappend inputs [get_pins "[[sram_gate $inst] getName]/ENA"]
   set worst 1e9
   foreach path [find_timing_paths -path_delay $type -corner $corner -to $inputs -group_path_count 1] {
     set worst [get_property $path slack]
@@ -122,11 +126,7 @@ proc sram_slack {inst type corner} {
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set net [[$inst findITerm clk] getNet]
-  set buffer ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-  }
+  set gate [sram_gate $inst]
   report_wns > /dev/null
   set hold  [sram_slack $inst min fast]
   set setup [sram_slack $inst max slow]
@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  set input [$buffer findITerm A]
+  set input [$gate findITerm CLK]
   set start [pin_arrival $input]
   set chosen [$input getNet]
   set candidate [tree_net_above $chosen]
