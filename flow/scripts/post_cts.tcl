@@ -33,6 +33,11 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # with the registers around it, one gate delay later than they are,
 # and no leaf carries a macro pin. The gate is placed 1 um beyond the
 # 2 um macro halo, on the pin side.
+#
+# The wrapper's ICGx2 gave 149 ps of slew at the SRAM pin and 118 ps of
+# delay at SS. An ICGx5 of the same function gives 54 ps and 60 ps, with
+# the same 2 fF clock input.
+set ::sram_gate_cell ICGx5_ASAP7_75t_L
 proc leaf_for {x y clock} {
   set best ""
   set best_distance 1e30
@@ -69,6 +74,7 @@ foreach inst [$block getInsts] {
   if {$leaf eq ""} { error "post_cts: no leaf buffer near [$inst getName]" }
 
   set gate [sram_gate $inst]
+  replace_cell [get_cells [$gate getName]] $::sram_gate_cell
   [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
   [$pin getNet] setSigType CLOCK
   set macro_box [$inst getBBox]
