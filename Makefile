@@ -86,6 +86,9 @@ test: bench mutants coverage xcheck ci-place check-floorplan-cases early
 # ECO's log is build/eco/make.log.
 SIGNOFF_CORES ?= 8
 
+# The scan shift simulation of the ECO level's netlist
+ECO_NETLIST_ARGS = SCAN_NETLIST=$(BUILD)/eco/eco.v SCAN_WORK=$(BUILD)/eco
+
 signoff: final
 	status=0; \
 	mkdir -p $(BUILD)/eco; \
@@ -102,4 +105,6 @@ signoff: final
 	signoff run signoff/pssch_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pssch_eco || status=1; \
 	$(MAKE) -f eco/eco.mk eco-checks || status=1; \
 	$(MAKE) -f eco/eco.mk eco-check-cases || status=1; \
+	$(MAKE) -f flow/flow.mk scan-sim $(ECO_NETLIST_ARGS) || status=1; \
+	$(MAKE) -f flow/flow.mk scan-sim-cases $(ECO_NETLIST_ARGS) || status=1; \
 	exit $$status

@@ -269,18 +269,23 @@ check-floorplan-cases: $(FLOW_BUILD)/gplace.odb
 	  echo "PASS $$name"; \
 	done
 
-# Shift through every chain of the final netlist
+# Shift through every chain of the final netlist. The ECO level's
+# netlist is simulated with SCAN_NETLIST=build/eco/eco.v and
+# SCAN_WORK=build/eco.
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_WORK    ?= $(FLOW_BUILD)
+
 scan-sim: $(FLOW_BUILD)/final.odb
-	scripts/scan_shift_sim.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_sim
+	scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_WORK)/scan_sim
 
 # Each case edits a copy of the final netlist and must fail the
 # simulation with the line in its expected.txt
 scan-sim-cases: $(FLOW_BUILD)/final.odb
 	@for case in tests/cases/scan_*; do \
 	  name=$$(basename $$case); \
-	  out=$(FLOW_BUILD)/cases/$$name; \
+	  out=$(SCAN_WORK)/cases/$$name; \
 	  mkdir -p $$out; \
-	  $$case/edit.sh $(FLOW_BUILD)/final.v $$out/edited.v || { echo "FAIL $$name: edit did not run"; exit 1; }; \
+	  $$case/edit.sh $(SCAN_NETLIST) $$out/edited.v || { echo "FAIL $$name: edit did not run"; exit 1; }; \
 	  if scripts/scan_shift_sim.sh $$out/edited.v $$out/sim > $$out/sim.log 2>&1; then \
 	    echo "FAIL $$name: the simulation passed"; exit 1; \
 	  fi; \
