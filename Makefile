@@ -20,6 +20,7 @@ help:
 	@echo "make eco        kit-update ECO on the frozen routed database, to GDS"
 	@echo "make views      hand-off views of both levels"
 	@echo "make unit-cells cells of each unit, from a synthesis that keeps the hierarchy"
+	@echo "make gate-activity  enable duty of every clock gate in the workload run"
 	@echo "make signoff    both levels to GDS, both sign-off runs and the project's own checks"
 
 # ----------------------------------------------------------------------
@@ -53,6 +54,11 @@ xcheck:
 -include flow/flow.mk
 -include eco/eco.mk
 -include flow/views.mk
+
+# Enable duty of every clock gate in the bench's workload run
+.PHONY: gate-activity
+gate-activity:
+	scripts/gate_activity.sh workload 1 $(BUILD)/gate_activity
 
 # Cells and flops of each unit, from a synthesis that keeps the hierarchy
 .PHONY: unit-cells
