@@ -225,7 +225,37 @@ shift path has no uncommon clock path and needs no hold buffer (section
 
 Registers that load under an enable (wide data registers, tables and
 accumulators) sit behind a ``clock_gate`` in groups of 8 or more flops.
-Single flags such as ``tvalid`` and ``tready`` are not gated.
+Each SRAM macro is clocked through a clock gate of its own in its
+wrapper, enabled in the cycle of each access by the macro's own chip
+enable, so a macro that is not accessed draws no clock-pin power
+(section 4).
+
+The synthesis of this RTL has 130 clock gates, and 11,748 of its 12,083
+flops sit behind one, 97.2% (run cts-r4). The 335 ungated flops are
+listed by kind below, with the reason that each stays on the
+free-running clock.
+
+========================================= ======= ==============================================================
+Registers                                 Flops   Reason
+========================================= ======= ==============================================================
+Per-slot fields of the tracker            118     Bits of 8-slot vectors (``busy``, ``streams``, ``pending``,
+                                                  ``paired`` and others), each bit loaded by its own slot event
+Valid, ready and handshake flags          74      Single flags that must update in every cycle
+State machines, counters and indices      56      Change in most cycles while their unit is busy
+Selects, credits and small queue fields   49      Under 8 flops a group, so a gate costs more than it saves
+Synchronizer stages and crossing toggles  26      A gate would add skew ahead of a crossing's first stage
+Reset synchronizers and reset holds       12      Must see every edge while reset is applied
+========================================= ======= ==============================================================
+
+The pin registers of ``llr_in`` sit behind a gate enabled by
+``llr_in_tready`` alone. In the workload they load in 99.4% of cycles
+and take a beat in 56.7% (run power-a1). Enabling the gate with
+``llr_in_tvalid`` too would put a port path on the gate's enable, and
+that path is checked at the gate's clock pin, about 150 ps ahead of the
+registers, within the input budget of section 11.1. The registers hold
+their data while ``llr_in_tvalid`` is low, as the interface
+specification requires of the sender, so the idle loads cost clock-pin
+power only.
 
 
 4. Memories
@@ -241,7 +271,10 @@ Instances                                   Macro                Size (um)      
 ``u_hist/u_bank0`` to ``u_hist/u_bank3``    fakeram_256x128      16.72 x 84.00    2            History, 250 rows each
 =========================================== ==================== ================ ============ ===========================
 
-The macros are single-port. Read data appears 218 ps after the clock edge
+The macros are single-port. Each is clocked through its own clock gate,
+which passes the clock edge only in a cycle in which the macro's chip
+enable is high. A macro's read data therefore hold between accesses.
+Read data appears 218 ps after the clock edge
 of the read and is captured in the next cycle. Address, data and enables
 need 50 ps of setup and of hold. These figures come from the kit's typical
 view, and the figures below that rest on them are estimates. A write
@@ -860,15 +893,20 @@ it has no path from the pins.
 
 The north ports are the tightest, because the control processor sits
 farther away. ``sci_tready`` has 197 ps, so it is driven straight from a
-register. 122 ICGs clock 11,623 of the 11,962 registers, and
+register. 130 ICGs clock 11,748 of the 12,083 registers (run cts-r4), and
 the branch behind a gate is up to four buffer levels long. The core tree
 is built by the stock tree builder with the clock wire on M5 and without
 its insertion-delay balancing. Each branch then gets a chain of delay
 cells at its input, as long as the earliest register below allows, so
 that the delay stands above the clock gates where it can and their
 enables keep their time. Port registers still more than 30 ps early get
-a delay cell on their leaf net. The macros' clock pins join the
-register tree after that, and port skew is checked at both corners
+a delay cell on their leaf net. The macros' clock gates join the
+register tree after that, each beside the leaf of the nearest ungated
+register, and each is sized up to ICGx5 so that the SRAM clock pin
+(25 fF) sees 54 ps of slew at SS where the wrapper's ICGx2 gave 149 ps
+(run cts-r4). A gate then moves up the tree until its SRAM's inputs hold
+at FF, as far as the setup slack into the SRAM and into the gate's own
+enable allows (section 11.5), and port skew is checked at both corners
 (27.3 ps in run route-r2).
 
 11.2 Stage timing
@@ -986,10 +1024,14 @@ The causes and fixes are given below (run cts-r2).
   margin was 20 ps and gave most of those paths a buffer, so it is 5 ps.
 * Each SRAM clock hung beside a balanced leaf and came 40 to 75 ps
   after the registers that drive the SRAM's inputs, against the macro's
-  50 ps hold requirement. Each SRAM clock buffer now starts higher in the
-  tree, as far as the setup slack into the SRAM allows, so that its
-  worst input holds by 10 ps at FF. The SRAM's read data gain the same
-  time.
+  50 ps hold requirement. Each SRAM clock gate (a clock buffer before
+  release 1.1) now starts higher in the tree, as far as the setup slack
+  into the SRAM allows, so that its worst input holds by 10 ps at FF.
+  The SRAM's read data gain the same time. Behind its gate an SRAM
+  clock arrives one gate delay later than before, so the gates of
+  ``u_sbuf0`` and ``u_sbuf1`` reach the setup cap 12 to 17 ps short of
+  that hold target at FF (run cts-r4), and hold repair buffers those
+  inputs.
 * The repair could use only BUFx2, because the flow barred every
   fractional-drive cell. From the tree on it may also use the kit's
   delay cells HB1xp67 to HB4xp67, whose pins are M1 bars like BUFx2's.

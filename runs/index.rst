@@ -280,3 +280,13 @@ finding or a failing test calls for an RTL change.
      - n/a
      - n/a
      - not placed (10,265 at synthesis)
+   * - `cts-r4 <cts-r4.rst>`_
+     - c797675, 746244e and a trial
+     - SRAM clock gates in the tree (ICGx5, 54 ps at the SRAM pins);
+       stopped by the route gate at global route on the input queue
+     - -34.4 (tree), -52.4 (global route) / met
+     - -185 (tree), -544 (global route)
+     - +5.0 (tree, FF)
+     - 0 (global route)
+     - not routed
+     - not measured
