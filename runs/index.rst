@@ -290,3 +290,13 @@ finding or a failing test calls for an RTL change.
      - 0 (global route)
      - not routed
      - not measured
+   * - `power-a1 <power-a1.rst>`_
+     - 1823a90 (database), 9e3d98d (gate activity)
+     - Workload power of release 1.0 by part and by macro, and the
+       enable duty of every clock gate in the workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57.18 mW workload power (44.72 mW in the macros)
