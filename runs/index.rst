@@ -299,4 +299,4 @@ finding or a failing test calls for an RTL change.
      - n/a
      - n/a
      - n/a
-     - 57.18 mW workload power (44.72 mW in the macros)
+     - n/a (workload power 57.18 mW, 44.72 mW in the macros)
