@@ -47,7 +47,7 @@ ECO_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          WORK_HOME=$(abspath $(ECO_BUILD)) \
          NUM_CORES=$(ECO_THREADS) \
          VERILOG_FILES="$(abspath $(FLOW_RTL))" \
-         DONT_USE_CELLS="$(HOLD_DONT_USE) $(KIT_DONT_USE_CELLS)" \
+         DONT_USE_CELLS="$(REPAIR_DONT_USE) $(KIT_DONT_USE_CELLS)" \
          MAKE_TRACKS=$(abspath $(FLOW_SCRIPTS)/tracks.tcl) \
          LAYER_PARASITICS_FILE=$(abspath $(KIT_BUILD)/setRC.tcl) \
          RCX_RULES=$(abspath $(KIT_BUILD)/rcx_patterns.rules) \

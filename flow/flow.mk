@@ -38,6 +38,14 @@ FLOW_XP_CELLS = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 \
 
 HOLD_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) SDF* ICG* DFFHQx4*
 
+# Repair from the tree on may also size the scan flops, which scan_swap.tcl
+# has put in the place of every flop by then. With them barred, the
+# input queue's launch flop stayed SDFHx1 (57 ps to its output, into a
+# five-buffer fanout tree), and the repair after the tree ended at
+# -34.4 ps at SS. With them allowed, one repair pass on the same
+# database reached -19.3 ps (run cts-r5).
+REPAIR_DONT_USE = $(filter-out SDF*,$(HOLD_DONT_USE))
+
 ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(abspath flow/config.mk) \
          WORK_HOME=$(abspath $(FLOW_BUILD)) \
@@ -160,7 +168,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 # tree, above the gates where it can. Only this stage reads the flags,
 # so they stand here and not in config.mk.
 CTS_FLAGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-              -buf_list BUFx12_ASAP7_75t_L" DONT_USE_CELLS="$(HOLD_DONT_USE)"
+              -buf_list BUFx12_ASAP7_75t_L" DONT_USE_CELLS="$(REPAIR_DONT_USE)"
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	$(ORFS) $(CTS_FLAGS) do-4_1_cts do-4_cts
@@ -175,7 +183,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 # passed here failed after routing. With the margin the 64 window
 # endpoints came out at +19.8 ps or better in the estimate, against 57
 # of them under 20 ps without it (run cts-r3).
-GRT_FLAGS = DONT_USE_CELLS="$(HOLD_DONT_USE)" SETUP_SLACK_MARGIN=20
+GRT_FLAGS = DONT_USE_CELLS="$(REPAIR_DONT_USE)" SETUP_SLACK_MARGIN=20
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
 	$(ORFS) $(GRT_FLAGS) do-5_1_grt
@@ -189,7 +197,7 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
 # file in TMPDIR).
 ROUTE_FLAGS = POST_DETAIL_ROUTE_TCL=$(abspath $(FLOW_SCRIPTS)/post_route.tcl) \
               ECO_SLEW_LIMIT=300 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
-              DONT_USE_CELLS="$(HOLD_DONT_USE)"
+              DONT_USE_CELLS="$(REPAIR_DONT_USE)"
 
 DROUTE_LOCK ?= $(or $(TMPDIR),/tmp)/pssch-droute.lock
 
