@@ -92,7 +92,7 @@ test: bench mutants coverage xcheck ci-place check-floorplan-cases early
 # ECO's log is build/eco/make.log.
 SIGNOFF_CORES ?= 8
 
-# The scan shift simulation of the ECO level's netlist
+# The scan shift simulation and four-state run of the ECO level's netlist
 ECO_NETLIST_ARGS = SCAN_NETLIST=$(BUILD)/eco/eco.v SCAN_WORK=$(BUILD)/eco
 
 signoff: final
@@ -104,6 +104,8 @@ signoff: final
 	$(MAKE) prove || status=1; \
 	$(MAKE) -f flow/flow.mk scan-sim || status=1; \
 	$(MAKE) -f flow/flow.mk scan-sim-cases || status=1; \
+	$(MAKE) -f flow/flow.mk xcheck-netlist || status=1; \
+	$(MAKE) -f flow/flow.mk xcheck-netlist-cases || status=1; \
 	$(MAKE) -f flow/flow.mk check-floorplan CHECK_ODB=$(BUILD)/flow/final.odb || status=1; \
 	$(MAKE) -f flow/flow.mk cell-census CHECK_ODB=$(BUILD)/flow/final.odb || status=1; \
 	if wait $$eco_pid; then echo "ECO stage: done (log $(BUILD)/eco/make.log)"; \
@@ -113,4 +115,6 @@ signoff: final
 	$(MAKE) -f eco/eco.mk eco-check-cases || status=1; \
 	$(MAKE) -f flow/flow.mk scan-sim $(ECO_NETLIST_ARGS) || status=1; \
 	$(MAKE) -f flow/flow.mk scan-sim-cases $(ECO_NETLIST_ARGS) || status=1; \
+	$(MAKE) -f flow/flow.mk xcheck-netlist $(ECO_NETLIST_ARGS) || status=1; \
+	$(MAKE) -f flow/flow.mk xcheck-netlist-cases $(ECO_NETLIST_ARGS) || status=1; \
 	exit $$status

@@ -238,7 +238,8 @@ $(FLOW_REPORTS)/place_timing.rpt: $(FLOW_BUILD)/place.odb $(FLOW_SCRIPTS)/report
 # Checks
 # ----------------------------------------------------------------------
 
-.PHONY: ci-place check-floorplan check-floorplan-cases scan-sim scan-sim-cases cell-census flow-times
+.PHONY: ci-place check-floorplan check-floorplan-cases scan-sim scan-sim-cases cell-census flow-times \
+        xcheck-netlist xcheck-netlist-cases
 
 # CI: synthesis, floorplan and global placement, then the constraint,
 # macro and supply checks and the floorplan check
@@ -302,6 +303,14 @@ scan-sim-cases: $(FLOW_BUILD)/final.odb
 	  fi; \
 	  echo "PASS $$name"; \
 	done
+
+# Four-state run on the final netlist, and its failing case. The ECO
+# level's netlist is run with SCAN_NETLIST and SCAN_WORK as above.
+xcheck-netlist: $(FLOW_BUILD)/final.odb
+	scripts/xcheck.sh --netlist $(SCAN_NETLIST) $(SCAN_WORK)/xcheck
+
+xcheck-netlist-cases: $(FLOW_BUILD)/final.odb
+	scripts/xcheck_cases.sh --netlist $(SCAN_NETLIST) $(SCAN_WORK)/xcheck-cases
 
 # Placed cells by class, and hold buffers by the pins they feed
 cell-census:

@@ -20,59 +20,12 @@ mkdir -p "$work"
 # Cell models
 # ----------------------------------------------------------------------
 
-# Combinational cells come from their Liberty functions, the SRAMs as
-# empty shells, since shift never selects their data.
-libraries=""
-for vt in LVT RVT SLVT; do
-  for group in AO OA SIMPLE INVBUF; do
-    libraries="$libraries $(ls $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib* | head -1)"
-  done
-done
-yosys -q -l "$work/models.log" -p "
-  $(for library in $libraries; do echo "read_liberty -ignore_miss_func $library;"; done)
-  write_verilog -noattr $work/cells.v
-  design -reset
+scripts/cell_models.sh "$netlist" "$work"
+
+# The SRAMs are empty shells, since shift never selects their data
+yosys -q -p "
   read_liberty -lib $lib_dir/fakeram7_256x256.lib $lib_dir/fakeram_256x128.lib
   write_verilog -noattr -blackboxes $work/macros.v"
-
-# Sequential cells are written here with a 1 ps clock-to-output delay,
-# so that flops behind a deeper branch of the zero-delay clock tree
-# still capture the old data.
-{
-  echo '`timescale 1ps/1ps'
-  for cell in $(grep -oE '^\s*(SDF[HL]|DFFASRHQN|DLL|ICG|TAPCELL|FILLER|DECAP)\w+' "$netlist" | sort -u); do
-    case $cell in
-      TAPCELL*|FILLER*|DECAP*)
-        echo "module $cell ();"
-        echo "endmodule" ;;
-      SDFH*)
-        echo "module $cell (input CLK, D, SE, SI, output reg QN);"
-        echo "  always @(posedge CLK) QN <= #1 !(SE ? SI : D);"
-        echo "endmodule" ;;
-      SDFL*)
-        echo "module $cell (input CLK, D, SE, SI, output reg QN);"
-        echo "  always @(negedge CLK) QN <= #1 !(SE ? SI : D);"
-        echo "endmodule" ;;
-      DFFASRHQN*)
-        echo "module $cell (input CLK, D, RESETN, SETN, output reg QN);"
-        echo "  always @(posedge CLK or negedge RESETN or negedge SETN)"
-        echo "    if (!RESETN) QN <= #1 1'b1;"
-        echo "    else if (!SETN) QN <= #1 1'b0;"
-        echo "    else QN <= #1 !D;"
-        echo "endmodule" ;;
-      DLL*)
-        echo "module $cell (input CLK, D, output reg Q);"
-        echo "  always @(CLK or D) if (!CLK) Q <= #1 D;"
-        echo "endmodule" ;;
-      ICG*)
-        echo "module $cell (input CLK, ENA, SE, output GCLK);"
-        echo "  reg enable;"
-        echo "  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;"
-        echo "  assign GCLK = CLK & enable;"
-        echo "endmodule" ;;
-    esac
-  done
-} > "$work/sequential.v"
 
 # ----------------------------------------------------------------------
 # Build and run
