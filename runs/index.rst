@@ -300,3 +300,13 @@ finding or a failing test calls for an RTL change.
      - n/a
      - n/a
      - n/a (workload power 57.18 mW, 44.72 mW in the macros)
+   * - `cts-r5 <cts-r5.rst>`_
+     - 8634b74
+     - Tree with scan flops sized by the repair; global route passes the
+       route gate
+     - -16.8 (tree), -33.5 (global route) / met
+     - -52 (tree)
+     - +5.0 (tree, FF)
+     - 0 (global route)
+     - not routed at the tree stage
+     - not measured
