@@ -52,3 +52,31 @@ The worst endpoints after the tree are the input queue's head entry
 enable of the control unit's input gate (-6.2 ps). Global route passed
 the route gate's floor of -45 ps, and the detailed router started
 (run route-r10).
+
+3. SRAM paths after the tree
+============================
+
+The worst path into each SRAM's inputs and out of its read data, on the
+tree database of this run (setup at SS, hold at FF, placement
+parasitics, 10% derate on the SRAM arcs, after the tree's hold repair),
+is given below in ps.
+
+========================== ========== ========== ========== ==========
+SRAM                       In, setup  In, hold   Out, setup Out, hold
+========================== ========== ========== ========== ==========
+``u_comb.u_sbuf0``         +64.7      +18.5      +333.2     +165.9
+``u_comb.u_sbuf1``         +61.7      +23.5      +353.4     +167.9
+``u_comb.u_sbuf2``         +108.0     +11.6      +341.4     +146.0
+``u_comb.u_sbuf3``         +105.7     +12.9      +365.7     +134.7
+``u_hist.u_bank0``         +306.9     +9.2       +183.9     +219.0
+``u_hist.u_bank1``         +344.9     +8.4       +184.2     +216.3
+``u_hist.u_bank2``         +288.2     +5.7       +255.0     +181.6
+``u_hist.u_bank3``         +349.6     +24.4      +301.2     +160.1
+========================== ========== ========== ========== ==========
+
+The soft-buffer inputs come from the issue registers of stage E3, and
+their read data go to the read registers of stage E5 through the pair
+select. With the gates advanced as in run cts-r4, the E3 side keeps at
+least 61.7 ps of setup and the E5 side at least 333 ps, and every SRAM
+input holds at FF. The 54 hold buffers of the tree stage are 0.06% of
+the placed cells, against a limit of 5%.
