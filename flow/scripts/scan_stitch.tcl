@@ -8,8 +8,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set ::scan_chain_count 8
-set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
-set output_master [$db findMaster BUFx4_ASAP7_75t_L]
+set lockup_master   [$db findMaster DLLx1_ASAP7_75t_L]
+set output_master   [$db findMaster BUFx4_ASAP7_75t_L]
+set scan_out_master [$db findMaster AND2x4_ASAP7_75t_L]
 
 # ----------------------------------------------------------------------
 # Scan flops and their clock domains
@@ -237,8 +238,10 @@ for {set k 0} {$k < $::scan_chain_count} {incr k} {
     set previous_inst  $inst
   }
 
-  # The RTL ties scan_out low. The tie cell goes, and a buffer beside
-  # the pin drives it from the chain.
+  # The RTL ties scan_out low. The tie cell goes, and an AND beside the
+  # pin drives it from the chain, with the scan enable of the chain's
+  # last flop. Outside shift the pin then stays low, as in the RTL, and
+  # does not show the last flop, which holds no reset value.
   set out_term [$block findBTerm "scan_out\[$k\]"]
   set out_net  [$out_term getNet]
   foreach iterm [$out_net getITerms] {
@@ -247,10 +250,11 @@ for {set k 0} {$k < $::scan_chain_count} {incr k} {
       odb::dbInst_destroy $inst
     }
   }
-  set buffer [odb::dbInst_create $block $output_master "scan_out_buffer_$k"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out_net
-  place_beside_pin $buffer $out_term
+  set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$k"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$previous_inst findITerm SE] getNet]
+  [$gate findITerm Y] connect $out_net
+  place_beside_pin $gate $out_term
 }
 
 # ----------------------------------------------------------------------
