@@ -310,3 +310,13 @@ finding or a failing test calls for an RTL change.
      - 0 (global route)
      - not routed at the tree stage
      - not measured
+   * - `cts-r6 <cts-r6.rst>`_
+     - 0c208f3
+     - ``scan_out`` through an AND with the scan enable; the four-state
+       check of the tree's netlist passes
+     - -16.7 (tree) / met
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - not measured
