@@ -1044,6 +1044,22 @@ The causes and fixes are given below (run cts-r2).
 With all four fixes the repair after the tree placed 1,204 hold buffers,
 1.4% of the standard cells.
 
+11.6 Power
+----------
+
+In the workload of release 1.0 the block drew 57.18 mW, of which 44.72
+mW was in the eight macros (run power-a1). That figure holds the 20 mW
+that the drop analysis assigns to the macros (section 4) and 24.72 mW of
+the macros' own model power. Each macro model drew 2.96 mW of clock-pin
+power whether it was accessed or not, while the workload accesses
+``u_sbuf0`` in 20.3% of its cycles, each history bank in 5.5% and the
+other soft-buffer macros never. With each macro behind its own clock
+gate (section 3.3) the macros' model power falls to about 2.3 mW (est.)
+and the block's to about 34.8 mW (est.), within the goal of 40 mW. The
+rest of the workload power is the clock tree (5.0 mW), the flops
+(3.5 mW), the logic (3.9 mW) and leakage (1.2 mW), and no register
+group offers a saving of more than about 0.1 mW (run power-a1).
+
 
 12. Verification plan
 =====================
