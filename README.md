@@ -11,6 +11,55 @@ eight SRAM macros.
 
 ![ECO database of run release-r1, standard cells coloured by unit, over the macro row](runs/release-r1/layout.png)
 
+## Release 1.1, in progress: SRAM clock gating
+
+**Release 1.1 is not signed off.** No `make signoff` of its RTL has run
+yet, and the locked limits now hold a goal of at most 40 mW of workload
+power at both levels, which release 1.0 misses (57.18 mW, run power-a1).
+Release 1.0 below stays the last signed-off release.
+
+What release 1.1 changes, so far:
+
+- every SRAM macro is clocked through a clock gate of its own in its
+  wrapper, enabled in the cycle of each access, with `scan_en` as its
+  test enable (commit 9e3d98d). The locked bench passes on the RTL;
+- the clock tree hangs each SRAM gate, sized up to ICGx5, where release
+  1.0 hung the SRAM's clock buffer, and moves it up the tree for the
+  SRAM's hold (runs cts-r4 and cts-r5);
+- the repair from the tree on may size scan flops. This took the tree
+  stage from -34.4 ps to -16.8 ps at SS on the input queue (run cts-r5);
+- the floorplan stage and the route ECO now set the don't-use list
+  before they repair, so no NAND2x1p5 is placed, and the project's
+  audit fails on any barred cell in both final netlists (commit 65e04d1);
+- `make signoff` also runs the scan shift simulation and the four-state
+  check on the ECO level's netlist, and the four-state check on the
+  frozen netlist (`xcheck-netlist`);
+- the specification gives the latency limit as the reason that `LANES`
+  stays at 16, with the cells of each unit (run synth-h1).
+
+Power by part, before and after, is given below. The after column is an
+estimate from the enable duty of each SRAM gate in the workload, not a
+measurement (run power-a1).
+
+| Part | Release 1.0 (measured, run power-a1) | Release 1.1 (est.) |
+|---|---|---|
+| `power_mw` | 57.18 mW | about 34.8 mW |
+| `macro_power_mw` (with 20 mW added by the specification) | 44.72 mW | about 22.3 mW |
+| `clock_power_mw` | 5.04 mW | about 5.0 mW |
+| `sequential_power_mw` | 3.52 mW | about 3.5 mW |
+| `combinational_power_mw` | 3.92 mW | about 3.9 mW |
+| `leakage_power_mw` | 1.21 mW | about 1.2 mW |
+
+The routed figures of release 1.1 are not here yet. Run route-r10 (the
+tree of run cts-r5, commit 8634b74, twelve threads) passed the route
+gate at global route with -32.2 ps of setup at SS (TNS -168.9 ps) and
++4.7 ps of hold at FF, and was still in the detailed router when this
+state was committed. It was built before the `scan_out` change of
+commit 0c208f3, so the release needs its own `make signoff` in any case.
+Its record and the measured power follow once it has run.
+
+## Release 1.0
+
 **Both levels pass sign-off from one `make signoff` of a clean
 checkout (run release-r1, `runs/release-r1.rst`).** The make ran on a
 new machine with an empty build folder, from commit ec7b41c brought to
@@ -66,8 +115,9 @@ the pins were fed over their whole length.
 
 ## Targets
 
-Each measured figure is sign-off's, from run release-r1 (`runs/release-r1.rst`),
-unless the row names another run. The ECO level is judged under the
+These are release 1.0's figures. Each measured figure is sign-off's,
+from run release-r1 (`runs/release-r1.rst`), unless the row names
+another run. The ECO level is judged under the
 kit update's RC and extraction rules.
 
 | Target | Specification | Frozen `pssch` | ECO `pssch_eco` |
@@ -116,24 +166,29 @@ in the total only.
 
 ## Open
 
-`signoff/pending` is empty. What is not done, or done only in part:
+What is not done, or done only in part, for release 1.1:
 
-- the make signoff of run release-r1 exited with an error, on the scan
-  broken-chain case only, for the cause given above. Its sign-off runs
-  and every other check passed in it;
-- the ECO level's setup margin is small: +3.5 ps at SS. Routing the
-  whole block again on its guides brings back a first route's
-  parasitics (-7.7 ps), and one routed repair round then met every
-  check. The ECO loops over such rounds, up to three, while its own
-  extraction still misses;
-- the frozen level's setup at SS is still met only through the route
-  ECO: after the first detailed route, extraction read -24.0 ps (TNS
-  -88.0, 25 endpoints), the worst on the input queue, which misses by
-  logic depth; the window's extract into `u_comb.u_window.old_values`
-  is also among them. The route ECO took it to +5.9 ps (sign-off). The
-  window paths lose most of their time at the clock tree (about 34 ps
-  of skew and OCV) and about 21 ps between the global-route estimate and
-  extraction on their long select nets;
+- no `make signoff` of release 1.1 has run, so neither level is signed
+  off, and its power is an estimate. A whole `make signoff` from an
+  empty build took 4 hours 40 minutes on 12 threads for release 1.0;
+- the input queue's start distances remain the block's deepest path.
+  Release 1.0 met it only through the route ECO (-24.0 ps after the
+  first detailed route, +5.9 ps at sign-off), and the rebuilt database
+  of release 1.1 failed the route gate on it at -52.4 ps until the repair
+  could size scan flops (run cts-r5). The path runs through a 32:1
+  parameter read and a 15-bit subtraction that synthesis maps as an
+  11-stage carry chain, because its delay target is set by the deepest
+  path of the whole block (run cts-r4). Placement, tree and repair
+  settings have not mended it (runs cts-r3 and cts-r4);
+- with the SRAMs gated, the four-state check of a netlist shows
+  `scan_out` unknown in functional mode, because each chain ends on a
+  flop without reset and the stitch drove the pin through a buffer.
+  Release 1.0's netlist passed only because one chain happened to end
+  on a reset flop. The stitch now drives each `scan_out` through an AND
+  with the chain's scan enable (commit 0c208f3); the tree stage was run
+  with it on a copy of run cts-r5's placed database (run cts-r6), and
+  route-r10 itself was built before it;
+- the ECO level's setup margin in release 1.0 was small: +3.5 ps at SS;
 - two mutants survive in sign-off's draw, above its bars (29 of 30 and
   19 of 20) at both levels: `u_ctrl.tick_settling` stuck at 1, which
   delays SCI packets only while the history or the tracker is busy and
@@ -141,24 +196,13 @@ in the total only.
   no SCI port rate (run function-r1); and `u_row_cdc.out_valid` stuck
   at 1, proven equivalent by k-induction on the crossing, the history
   and the resets in functional mode (`make prove`, run function-r4);
-- the placed cells are 84,028, about 1.7 times the plan's estimate of
-  50,000 (77,263 at synthesis);
-- the scan shift simulation, the four-state check and the cell census
-  run on the frozen netlist only. The ECO netlist's chains are held by
-  sign-off's frozen logic and clock-tree items, not simulated;
-- a whole `make signoff` from an empty build takes about 4 hours 40
-  minutes on 12 threads: 2 h 16 min for the frozen stages, 21 min for
-  the frozen sign-off, 1 h 34 min for the ECO (its full route 50 min,
-  its routed round's route 23 min) and 25 min for the ECO sign-off.
+- the planned size is corrected to about 80,000 synthesized cells
+  (specification, section 2.1), and release 1.0 placed 84,028;
+- the cell census runs on the frozen netlist only.
 
-Seen and not yet acted on:
-
-- the placed databases hold NAND2x1p5 cells, which the flow's don't-use
-  list bars (the synthesized netlist has none). In run route-r7 two were
-  already there after the floorplan stage's timing repair, and the route
-  ECO's sizing added two more, so OpenROAD's resizer does not honour the
-  list for this cell when it sizes. The kit update's audit counts them,
-  and does not fail on them, because the kit update does not ban them.
+Of release 1.0, the make signoff of run release-r1 exited with an
+error, on the scan broken-chain case only, because a second make ran in
+the same build. Its sign-off runs and every other check passed in it.
 
 ## Layout of the repository
 
@@ -190,10 +234,12 @@ the ASAP7 platform in `$FLOW_HOME`, KLayout, rumur from Debian for
 | `make prove` | The SymbiYosys proofs of the row crossing handshake, and the control runs that must fail (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages; each reruns only when its inputs' content changes |
 | `make ir-sources` | Writes the IR-drop feed points of both sign-off levels (`signoff/pssch_sources.toml`) |
+| `make unit-cells` | Cells and flops of each unit from a synthesis that keeps the hierarchy (run synth-h1) |
+| `make gate-activity` | Enable duty of every clock gate in the bench's workload run (run power-a1) |
 | `make cell-census` | Placed cells by class and hold buffers by the pins they feed (`CHECK_ODB` names the database) |
 | `make eco` | The kit update on build copies of the kit files, then the kit-update ECO on the frozen routed database, to GDS |
 | `make views` | Hand-off views of both levels under `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode and the pin order. From a clean checkout it first builds both levels' databases |
-| `make signoff` | Both levels to GDS, the route ECO and the kit-update ECO included, both sign-off runs, and the project's scan shift simulation, four-state check, row crossing proofs, floorplan check, cell census and ECO checks. The kit-update ECO runs in the background (log `build/eco/make.log`): it waits for the frozen level's sign-off to end, so that the router's 35 GB is never shared, and the frozen level's own checks then run beside it. `SIGNOFF_CORES` (8) sets the sign-off runs' cores |
+| `make signoff` | Both levels to GDS, the route ECO and the kit-update ECO included, both sign-off runs, and the project's scan shift simulation and four-state check of both levels' netlists, the four-state check of the RTL, row crossing proofs, floorplan check, cell census and ECO checks. The kit-update ECO runs in the background (log `build/eco/make.log`): it waits for the frozen level's sign-off to end, so that the router's 35 GB is never shared, and the frozen level's own checks then run beside it. `SIGNOFF_CORES` (8) sets the sign-off runs' cores |
 
 The thread count is part of every flow stage's checksum. A later make
 on the same build (`make views`, a check) must be given the build's
