@@ -94,8 +94,10 @@ parts of `make views`, `NUM_CORES=12`). Not signed off, or not run:
 nothing of sign-off is open; the make's own exit status failed on the
 one scan case named above.
 
-**The RTL is frozen at commit 0d9b68b.** From here an RTL change needs
-a reason from a report, a review finding or a failing test. The outline
+**The RTL of release 1.0 was frozen at commit 0d9b68b.** Release 1.1
+changes it for power only, with run power-a1 as the reason (the SRAM
+clock gates of commit 9e3d98d). Any other RTL change needs a reason
+from a report, a review finding or a failing test. The outline
 of the frozen netlist is a core of 285.88 x 178.47 um (52.07% at
 synthesis, 1.60:1) in a die of 290.23 x 183.01 um, 0.0531 mm2
 (specification, section 10.1), which the locked limits hold.
