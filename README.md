@@ -53,8 +53,12 @@ measurement (run power-a1).
 The routed figures of release 1.1 are not here yet. Run route-r10 (the
 tree of run cts-r5, commit 8634b74, twelve threads) passed the route
 gate at global route with -32.2 ps of setup at SS (TNS -168.9 ps) and
-+4.7 ps of hold at FF, and was still in the detailed router when this
-state was committed. It was built before the `scan_out` change of
++4.7 ps of hold at FF. The detailed router ended with 0 violations, and
+extraction then read -45.3 ps at SS (TNS -908.6 ps) and -5.9 ps of hold,
+against -24.0 ps after the first detailed route of release 1.0. The
+route ECO's repair brought its estimate to -12.6 ps (TNS -24.1 ps) and
++5.0 ps of hold, and the ECO was still routing the changed nets when
+this state was committed. It was built before the `scan_out` change of
 commit 0c208f3, so the release needs its own `make signoff` in any case.
 Its record and the measured power follow once it has run.
 
