@@ -1056,6 +1056,8 @@ power whether it was accessed or not, while the workload accesses
 other soft-buffer macros never. With each macro behind its own clock
 gate (section 3.3) the macros' model power falls to about 2.3 mW (est.)
 and the block's to about 34.8 mW (est.), within the goal of 40 mW. The
+first routed database of the gated design drew 34.60 mW, 22.30 mW of it
+in the macros (run route-r10). The
 rest of the workload power is the clock tree (5.0 mW), the flops
 (3.5 mW), the logic (3.9 mW) and leakage (1.2 mW), and no register
 group offers a saving of more than about 0.1 mW (run power-a1).

@@ -320,3 +320,13 @@ finding or a failing test calls for an RTL change.
      - not routed
      - not routed
      - not measured
+   * - `route-r10 <route-r10.rst>`_
+     - 8634b74
+     - Final database of release 1.1 before the ``scan_out`` change;
+       setup missed on the input queue; workload power 34.60 mW
+     - -50.8 (end of the route ECO) / met
+     - -157 (end of the route ECO)
+     - +3.5 (end of the route ECO)
+     - 0
+     - 0 (detailed router)
+     - not read (workload power 34.60 mW)

@@ -37,28 +37,30 @@ What release 1.1 changes, so far:
 - the specification gives the latency limit as the reason that `LANES`
   stays at 16, with the cells of each unit (run synth-h1).
 
-Power by part, before and after, is given below. The after column is an
-estimate from the enable duty of each SRAM gate in the workload, not a
-measurement (run power-a1).
+Power by part, before and after, is given below. The release 1.1 column
+is sign-off's power check (`--only power`) on the final database of run
+route-r10, which misses setup and was not signed off. The estimate from
+the SRAM gates' duty in the workload was about 34.8 mW (run power-a1).
 
-| Part | Release 1.0 (measured, run power-a1) | Release 1.1 (est.) |
+| Part | Release 1.0 (run power-a1) | Release 1.1 (run route-r10) |
 |---|---|---|
-| `power_mw` | 57.18 mW | about 34.8 mW |
-| `macro_power_mw` (with 20 mW added by the specification) | 44.72 mW | about 22.3 mW |
-| `clock_power_mw` | 5.04 mW | about 5.0 mW |
-| `sequential_power_mw` | 3.52 mW | about 3.5 mW |
-| `combinational_power_mw` | 3.92 mW | about 3.9 mW |
-| `leakage_power_mw` | 1.21 mW | about 1.2 mW |
+| `power_mw` | 57.18 mW | 34.60 mW |
+| `macro_power_mw` (with 20 mW added by the specification) | 44.72 mW | 22.30 mW |
+| `clock_power_mw` | 5.04 mW | 4.95 mW |
+| `sequential_power_mw` | 3.52 mW | 3.55 mW |
+| `combinational_power_mw` | 3.92 mW | 3.80 mW |
+| `leakage_power_mw` | 1.21 mW | 1.22 mW |
 
-The routed figures of release 1.1 are not here yet. Run route-r10 (the
+Run route-r10 (the
 tree of run cts-r5, commit 8634b74, twelve threads) passed the route
 gate at global route with -32.2 ps of setup at SS (TNS -168.9 ps) and
 +4.7 ps of hold at FF. The detailed router ended with 0 violations, and
 extraction then read -45.3 ps at SS (TNS -908.6 ps) and -5.9 ps of hold,
 against -24.0 ps after the first detailed route of release 1.0. The
 route ECO's repair brought its estimate to -12.6 ps (TNS -24.1 ps) and
-+5.0 ps of hold, and the ECO was still routing the changed nets when
-this state was committed. It was built before the `scan_out` change of
++5.0 ps of hold, but after the changed nets were routed again
+extraction read -50.8 ps (TNS -157.3 ps), with hold at +3.5 ps. Its
+workload power is 34.60 mW (`runs/route-r10.rst`). It was built before the `scan_out` change of
 commit 0c208f3, so the release needs its own `make signoff` in any case.
 Its record and the measured power follow once it has run.
 
@@ -175,7 +177,8 @@ in the total only.
 What is not done, or done only in part, for release 1.1:
 
 - no `make signoff` of release 1.1 has run, so neither level is signed
-  off, and its power is an estimate. A whole `make signoff` from an
+  off. Its power was measured only on run route-r10's database, whose
+  setup misses. A whole `make signoff` from an
   empty build took 4 hours 40 minutes on 12 threads for release 1.0;
 - the input queue's start distances remain the block's deepest path.
   Release 1.0 met it only through the route ECO (-24.0 ps after the
