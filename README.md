@@ -51,18 +51,17 @@ the SRAM gates' duty in the workload was about 34.8 mW (run power-a1).
 | `combinational_power_mw` | 3.92 mW | 3.80 mW |
 | `leakage_power_mw` | 1.21 mW | 1.22 mW |
 
-Run route-r10 (the
-tree of run cts-r5, commit 8634b74, twelve threads) passed the route
-gate at global route with -32.2 ps of setup at SS (TNS -168.9 ps) and
-+4.7 ps of hold at FF. The detailed router ended with 0 violations, and
-extraction then read -45.3 ps at SS (TNS -908.6 ps) and -5.9 ps of hold,
-against -24.0 ps after the first detailed route of release 1.0. The
-route ECO's repair brought its estimate to -12.6 ps (TNS -24.1 ps) and
-+5.0 ps of hold, but after the changed nets were routed again
-extraction read -50.8 ps (TNS -157.3 ps), with hold at +3.5 ps. Its
-workload power is 34.60 mW (`runs/route-r10.rst`). It was built before the `scan_out` change of
-commit 0c208f3, so the release needs its own `make signoff` in any case.
-Its record and the measured power follow once it has run.
+Run route-r10 (the tree of run cts-r5, commit 8634b74, twelve threads)
+passed the route gate at global route with -32.2 ps of setup at SS (TNS
+-168.9 ps) and +4.7 ps of hold at FF. The detailed router ended with 0
+violations, and extraction then read -45.3 ps at SS (TNS -908.6 ps) and
+-5.9 ps of hold, against -24.0 ps after the first detailed route of
+release 1.0. The route ECO's repair brought its estimate to -12.6 ps
+(TNS -24.1 ps), but after the changed nets were routed again extraction
+read -50.8 ps (TNS -157.3 ps), with hold at +3.5 ps. Its workload power
+is 34.60 mW (`runs/route-r10.rst`). It was built before the `scan_out`
+change of commit 0c208f3, so the release needs its own `make signoff`
+in any case.
 
 ## Release 1.0
 
