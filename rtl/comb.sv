@@ -27,7 +27,7 @@ module comb #(
   input  logic [15:0]  slot_blocks,
   input  logic [7:0]   slot_large,
   input  logic [23:0]  slot_second,
-  input  logic [67:0]  param_data,
+  input  logic [98:0]  param_data,
   output logic [2:0]   param_slot,
   output logic [1:0]   param_block,
 

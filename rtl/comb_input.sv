@@ -18,7 +18,7 @@ module comb_input (
   input  logic [15:0]  slot_blocks,
   input  logic [7:0]   slot_large,
   input  logic [23:0]  slot_second,
-  input  logic [67:0]  param_data,
+  input  logic [98:0]  param_data,
   output logic [2:0]   param_slot,
   output logic [1:0]   param_block,
   output logic         stream_begin,
@@ -91,7 +91,8 @@ module comb_input (
   logic        pin_own;
   logic [14:0] param_length;
   logic [14:0] param_stored;
-  logic [14:0] param_shift;
+  logic [14:0] param_retx_to_wrap;
+  logic [15:0] param_retx_to_stored;
 
   assign pin_id      = pin_user[7:0];
   assign pin_slot    = pin_user[10:8];
@@ -129,12 +130,13 @@ module comb_input (
   logic [14:0] start_to_wrap;
   logic [15:0] start_to_stored;
 
-  assign start_to_wrap   = pin_user[12] ? param_length - param_shift : param_length;
-  assign start_to_stored = pin_user[12] ? {1'b0, param_stored} - {1'b0, param_shift} : {1'b0, param_stored};
+  assign start_to_wrap   = pin_user[12] ? param_retx_to_wrap : param_length;
+  assign start_to_stored = pin_user[12] ? param_retx_to_stored : {1'b0, param_stored};
 
   assign param_length = param_data[14:0];
   assign param_stored = param_data[29:15];
-  assign param_shift  = param_data[67:53];
+  assign param_retx_to_wrap   = param_data[82:68];
+  assign param_retx_to_stored = param_data[98:83];
 
   // ----------------------------------------------------------------------
   // Queue of three beats
@@ -154,7 +156,7 @@ module comb_input (
     after_last,
     pin_own,
     pin_second,
-    param_data,
+    param_data[67:0],
     start_to_wrap,
     start_to_stored
   };

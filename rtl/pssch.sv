@@ -94,7 +94,7 @@ module pssch (
   logic [15:0]  slot_blocks;
   logic [7:0]   slot_large;
   logic [23:0]  slot_second;
-  logic [67:0]  param_data;
+  logic [98:0]  param_data;
   logic [2:0]   param_slot;
   logic [1:0]   param_block;
   logic         stream_begin;

@@ -35,7 +35,7 @@ module sci_track (
 
   input  logic [2:0]   param_slot,
   input  logic [1:0]   param_block,
-  output logic [67:0]  param_data,
+  output logic [98:0]  param_data,
 
   input  logic         stream_begin,
   input  logic [2:0]   stream_begin_slot,
@@ -123,7 +123,7 @@ module sci_track (
   logic [2:0]  priority_code [8];
   logic        truncated     [8];
   logic [13:0] expiry        [8];
-  logic [67:0] parameters    [8][4];
+  logic [98:0] parameters    [8][4];
 
   logic [7:0]  next_id;
   logic        release_armed;
@@ -428,6 +428,19 @@ module sci_track (
     base[2]         <= {share_words[6:0], 1'b0};
     base[3]         <= {share_words[6:0], 1'b0} + share_words[7:0];
     block_truncated <= |(over_share & block_used);
+  end
+
+  // Distances of a retransmission's first index to N and to L, kept in
+  // the table so that the combiner's input stage reads them without a
+  // subtraction behind its 32:1 table read
+  logic [14:0] retx_to_wrap   [4];
+  logic [15:0] retx_to_stored [4];
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      retx_to_wrap[r]   = block_length[r] - distance[r];
+      retx_to_stored[r] = {1'b0, limit[r]} - {1'b0, distance[r]};
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -795,7 +808,7 @@ module sci_track (
     logic        large_q;
     logic [2:0]  partner_q;
     logic        truncated_q;
-    logic [67:0] parameters_q [4];
+    logic [98:0] parameters_q [4];
 
     always_ff @(posedge owner_clock) begin
       owner_q     <= next_id;
@@ -809,6 +822,8 @@ module sci_track (
         parameters_q[r][37:30] <= base[r];
         parameters_q[r][52:38] <= block_rv0[r];
         parameters_q[r][67:53] <= distance[r];
+        parameters_q[r][82:68] <= retx_to_wrap[r];
+        parameters_q[r][98:83] <= allocate_first[k] ? retx_to_stored[r] : 16'd0 - {1'b0, distance[r]};
       end
     end
 
