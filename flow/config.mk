@@ -67,12 +67,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 # hook sets it first
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/dont_use.tcl
 
-# Core from the synthesized area (standard cells and macros) at 52%,
-# width to height 1.6:1. The margin is eight rows (8 x 0.27 um) for the
-# pin escapes.
-export CORE_UTILIZATION    = 52
-export CORE_ASPECT_RATIO   = 0.625
-export CORE_MARGIN         = 2.16
+# Outline fixed at RTL freeze: the core was sized from the synthesized
+# area (standard cells and macros) at 52%, width to height 1.6:1, with a
+# margin of eight rows (8 x 0.27 um) for the pin escapes. Later RTL
+# changes keep it, so the pins, the grid and the IR feed points stay.
+export DIE_AREA            = 0 0 290.230 183.014
+export CORE_AREA           = 2.16 2.16 288.070 180.854
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/pins.tcl
 export PIN_ORDER_FILE      = $(FLOW_DIR)/pin_order.cfg

@@ -30,8 +30,13 @@ set core_width  [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set core_area   [expr {$core_width * $core_height}]
 
-if {$::env(CORE_UTILIZATION) != 52} {
-  lappend failures "outline: CORE_UTILIZATION is $::env(CORE_UTILIZATION), planned 52"
+set die [$block getDieArea]
+set die_width  [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+lassign $::env(DIE_AREA) frozen_lx frozen_ly frozen_ux frozen_uy
+if {abs($die_width - ($frozen_ux - $frozen_lx)) > 0.001 || abs($die_height - ($frozen_uy - $frozen_ly)) > 0.001} {
+  lappend failures [format "outline: die is %.3f x %.3f um, the frozen outline is %.3f x %.3f um" \
+                      $die_width $die_height [expr {$frozen_ux - $frozen_lx}] [expr {$frozen_uy - $frozen_ly}]]
 }
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 1.6) > 0.016} {
