@@ -239,6 +239,8 @@ module comb_input (
       hold <= llr_in_tvalid & ready & llr_in_tlast & llr_in_tuser[11] & llr_in_tuser[12];
   end
 
-  assign llr_in_tready = ready & !hold;
+  // The reset pin clears ready and hold only at the next edge, so the
+  // asynchronously asserted core_rst closes the port in the meantime.
+  assign llr_in_tready = ready & !hold & !core_rst;
 
 endmodule

@@ -55,6 +55,7 @@ module comb_output #(
   logic                            stall_arm;
 
   logic [WIDTH-1:0]                port;
+  logic                            port_valid;
   logic                            port_stream_end;
   logic [2:0]                      port_slot;
   logic                            port_retx;
@@ -63,7 +64,7 @@ module comb_output #(
 
   // The queue moves on the skid flag alone, so llr_out_tready reaches
   // only the port, skid and report registers, each through one gate.
-  assign take   = llr_out_tvalid & llr_out_tready;
+  assign take   = port_valid & llr_out_tready;
   assign empty  = !full[0];
   assign direct = beat_valid & empty & !skid_valid;
   assign pop    = !empty & !skid_valid;
@@ -127,7 +128,7 @@ module comb_output #(
   assign head       = full[0] ? queue[0] : beat;
   assign head_valid = full[0] | beat_valid;
   assign pending    = skid_valid | head_valid;
-  assign stall_arm  = llr_out_tvalid & !skid_valid & head_valid;
+  assign stall_arm  = port_valid & !skid_valid & head_valid;
 
   logic skid_clock;
 
@@ -135,7 +136,7 @@ module comb_output #(
     if (core_rst)
       skid_valid <= 1'b0;
     else
-      skid_valid <= llr_out_tvalid & !llr_out_tready & pending;
+      skid_valid <= port_valid & !llr_out_tready & pending;
   end
 
   clock_gate u_skid_gate (
@@ -155,14 +156,18 @@ module comb_output #(
   logic port_free;
   logic port_clock;
 
-  assign port_free = !llr_out_tvalid | llr_out_tready;
+  assign port_free = !port_valid | llr_out_tready;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
-      llr_out_tvalid <= 1'b0;
+      port_valid <= 1'b0;
     else if (port_free)
-      llr_out_tvalid <= pending;
+      port_valid <= pending;
   end
+
+  // The register clears only at the next edge, so the asynchronously
+  // asserted core_rst withdraws the beat in the meantime.
+  assign llr_out_tvalid = port_valid & !core_rst;
 
   clock_gate u_port_gate (
     .clk         (core_clk),
