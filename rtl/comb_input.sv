@@ -98,8 +98,26 @@ module comb_input (
   assign pin_combine = pin_user[11];
   assign pin_block   = pin_user[14:13];
 
+  // The second slot of a large block shows the owner and block count of
+  // the first but is owned by no stream. It is found from the partner
+  // fields, which come from tracker registers and not from the pin register.
+  logic [7:0] second_busy;
+  logic [7:0] slot_ownable;
+
+  for (genvar j = 0; j < 8; j++) begin : g_second
+    logic [7:0] points_here;
+
+    for (genvar k = 0; k < 8; k++) begin : g_partner
+      assign points_here[k] = slot_large[k] & (slot_second[3*k +: 3] == 3'(j));
+    end
+
+    assign second_busy[j] = |points_here;
+  end
+
+  assign slot_ownable = slot_busy & ~second_busy;
+
   assign pin_own = pin_combine
-                 & slot_busy[pin_slot]
+                 & slot_ownable[pin_slot]
                  & (slot_owner[8*pin_slot +: 8] == pin_id)
                  & (pin_block <= slot_blocks[2*pin_slot +: 2]);
 

@@ -353,6 +353,8 @@ module comb_sequencer (
 
   assign shift_or_stored = (stream_shift < stream_stored) ? stream_shift : stream_stored;
 
+  // The second range [0, min(d, L)) is empty when d or L is 0. Both are
+  // tested apart to keep the comparator off the tlast decision.
   always_comb begin
     if (index < stream_shift) begin
       range_first_end = shift_or_stored;
@@ -361,7 +363,7 @@ module comb_sequencer (
     end else begin
       range_first_end = stream_stored;
       range_first     = (index < stream_stored);
-      range_second    = (stream_shift != 15'd0);
+      range_second    = (stream_shift != 15'd0) && (stream_stored != 15'd0);
     end
   end
 
