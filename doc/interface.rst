@@ -167,10 +167,11 @@ reserved        [3:0]
 =============== ========= ===================================================
 
 An initial SCI whose code block has N below 32, E = 0 or a start position
-at or above N is refused (event 7). The LLR streams of a transmission
-must carry the E LLRs that its SCI announced; stored values that the
-initial transmission did not reach are undefined. A retransmission's code block beats are read but not
-stored, since the slot keeps the layout of the initial transmission.
+at or above N is refused. A refused initial SCI gets event 7 whatever its
+gap. The LLR streams of a transmission must carry the E LLRs that its SCI
+announced; stored values that the initial transmission did not reach are
+undefined. A retransmission's code block beats are read but not stored,
+since the slot keeps the layout of the initial transmission.
 
 4.2 Register write and read
 ---------------------------
@@ -236,10 +237,11 @@ with it.
 5.3 Initial SCI
 ---------------
 
-For an initial SCI (retx = 0) with gap = 0, no retransmission follows: the
-SCI gets a new identifier and event 2 (no slot), and its stream passes
-uncombined. For gap > 0 the tracker sizes the stored copy. For each code
-block r of the C code blocks the stored count is min(E, N). The transport
+For an initial SCI (retx = 0) with gap = 0 that is not refused (4.1), no
+retransmission follows. The SCI gets a new identifier and event 2 (no
+slot), and its stream passes uncombined. For gap > 0 the tracker sizes
+the stored copy. For each code block r of the C code blocks the stored
+count is min(E, N). The transport
 block is large when the sum of the stored counts exceeds 8,192. A normal
 block needs one free slot and has S = 8,192 stored positions; a large block
 needs two free slots and has S = 16,384. Each code block then gets an equal
@@ -308,17 +310,19 @@ its initial, or consecutive code blocks), so streaming ends when the last
 of them has left. The ownership check and the start of streaming happen
 in one cycle, and a release decided in that cycle is deferred. A release
 by CRC or expiry that falls while the slot is streaming takes effect when
-streaming ends. A slot is released once: the first cause is reported, and
-a later cause adds no event.
+streaming ends. The event of a deferred release is sent when the release
+takes effect, if ``TRACK_CTRL.events`` is then 1. A slot is released
+once: the first cause is reported, and a later cause adds no event.
 
 5.7 Ownership of a stream
 -------------------------
 
 A stream owns its slot when its combine flag is 1, its slot is held or
 paired, its identifier equals the slot's owner, and its code block is
-below the slot's C. The check is made on the first beat of each code
-block's stream and holds to its last beat. A stream that does not own its
-slot passes uncombined and neither reads nor writes the soft buffer.
+below the slot's C. The second slot of a large block is owned by no
+stream. The check is made on the first beat of each code block's stream
+and holds to its last beat. A stream that does not own its slot passes
+uncombined and neither reads nor writes the soft buffer.
 
 5.8 Tracker event order
 -----------------------
@@ -458,7 +462,8 @@ first output beat taken at ``llr_out`` is at most 8 core cycles. A beat
 is without contention when both of the following hold:
 
 * ``llr_out_tready`` has been high without a break from 8 cycles before
-  the first beat of its stream was taken.
+  the first beat of its run was taken, a run ending where no beat is taken
+  at ``llr_in`` for 8 cycles.
 * Neither the beat nor any of the four beats taken before it at
   ``llr_in``, in any stream, took an extra cycle. Four beats fit between
   the pins and the combiner's sequencer, and a split beat waits for the
@@ -475,8 +480,10 @@ Reports leave on ``report`` as packets of 64-bit beats, the last with
 ``report_tlast``. Bits ``[63:60]`` of the first beat give the type. A
 packet is never interleaved with another. When several sources have a
 packet ready, the order is: tracker events, register read data, history
-rows, CBR reports. Packets of one source leave in the order in which they
-were made.
+rows, CBR reports. Each source holds one packet ready besides the beat in
+the output register. The packets that would follow it wait at ``sci``,
+and a release that would send an event waits with its slot still held or
+paired. Packets of one source leave in the order in which they were made.
 
 7.1 Tracker event (type 1, one beat)
 ------------------------------------
@@ -492,10 +499,16 @@ second      [44:42]   Second slot of a large block
 large       [41]      The block takes two slots
 combine     [40]      The stream is to be sent with combine = 1
 truncated   [39]      Some stored positions fall beyond a code block's share
-subframe    [38:25]   Subframe of the SCI; for events 4 to 6, of the tick or 0
+subframe    [38:25]   Subframe of the SCI. For event 6, the subframe of the tick that expired the slot, also when the release was deferred; 0 for events 4 and 5
 =========== ========= =====================================================
 
-Events are sent only while ``TRACK_CTRL.events`` is 1 (the default); events
+Events 0 and 1 carry the block's first and second slot (0 for a normal
+block), large and truncated, with combine 1. Events 4 to 6 carry the
+released block's slot, second and large, with combine and truncated 0.
+Events 2, 3 and 7 carry 0 in those five fields.
+
+Events 4 to 6 are sent only while ``TRACK_CTRL.events`` is 1 (the
+default), and the event of a deferred release follows section 5.6. Events
 0 to 3 and 7 are always sent, since the demapper needs them.
 
 7.2 CBR report (type 5, one beat)
@@ -585,7 +598,7 @@ and ignore writes. Fields marked fe are copied to the fe domain (section 11).
    * - 0x05
      - STATUS
      - RO
-     - [7:0] busy slots, [8] history ready, [23:16] dropped rows, [31:24] bad packets
+     - [7:0] busy slots: bit k is set while slot k is held or paired, both slots of a large block included. [8] history ready, [23:16] dropped rows, [31:24] bad packets. The counts are cleared only by a core reset.
      - 0x0000_0000
    * - 0x06
      - CBR
@@ -680,8 +693,8 @@ the core domain with its subframe number after the subframe's
 computed, at most 64 fe cycles. A row is made only for a subframe that
 started (section 3) after the fe domain held a configuration sent since
 its last crossing reset (section 11). If the previous row has not yet been
-taken by the core domain, the new row is discarded in the fe domain, and
-its subframe's row stays not sensed.
+taken by the core domain, the new row is discarded in the fe domain
+without a count, and its subframe's row stays not sensed.
 
 10. History and CBR
 ===================
@@ -700,7 +713,9 @@ A row from the measurement with subframe n is filed in the open row whose
 tick had subframe n, unless that row has already been filed, in which case
 the new row is dropped. A row whose subframe is one to three subframes
 after the newest tick waits until a tick opens its row, and the crossing
-holds it meanwhile. Any other row is dropped, and so is every row that
+holds it meanwhile. A waiting row is filed once the tick that opens its
+row has been handled. Whether a packet taken after that tick is handled
+first is free. Any other row is dropped, and so is every row that
 crosses before the first tick after a core reset. Every dropped row increments
 the dropped-row count in ``STATUS`` (saturating at 255).
 
@@ -749,6 +764,20 @@ held by the sender until it is acknowledged.
   crossing leaves reset. Writes that meet a transfer in flight are merged
   into the next transfer, so the fe domain ends with the last values.
 
+A subframe that starts more than 16 fe cycles after a write packet is
+taken at ``sci`` uses the new values. The 16 cycles (30.8 ns) cover the
+worst case, a write that arrives while the previous transfer waits for its
+acknowledge. They are made of one core cycle to handle the packet, five fe
+cycles to capture the previous transfer, six core cycles for its
+acknowledge to return and the next transfer to start, five fe cycles to
+capture that and two for the measurement to recompute its subchannel
+boundaries, with one cycle of uncertainty at each synchronizer. A write
+taken while a tick is still being handled waits for it with ``sci_tready``
+low, and its count then starts when ``sci_tready`` is next high. A
+subframe that starts within that time of a write that changes ``SUBCH``
+may give no row. Values that arrive while a subframe is measured or its
+codes are computed may apply to part of its row.
+
 11.2 Resets
 -----------
 
@@ -762,7 +791,9 @@ a two-stage synchronizer in that domain, for assertion as well as release,
 so it never changes a running register inside its setup window. The
 source holds the crossing reset until the other half has acknowledged it,
 so a reset pulse of any length resets both halves. A row or configuration
-transfer in flight at a crossing reset is dropped.
+transfer in flight at a crossing reset is dropped without a count.
+Whether a subframe that starts before a crossing reset has reached the fe
+half gives a row, and with which values, is free.
 
 A reset of the fe domain alone:
 
