@@ -457,21 +457,37 @@ stays low until the combiner has found that no tail run follows, or
 until the last tail beat has left ``llr_out``. ``llr_out``
 back-pressure stops the input before any beat is lost.
 
-Without contention, the latency from a beat taken at ``llr_in`` to its
-first output beat taken at ``llr_out`` is at most 8 core cycles. A beat
-is without contention when both of the following hold:
+The latency of a beat runs from the edge at which it is taken at
+``llr_in`` to the edge at which its first output beat is taken at
+``llr_out``. A beat that neither splits nor waits, with no such beat
+right ahead of it, leaves exactly 8 cycles after it is taken.
+
+A beat is without contention, so that no other traffic delays it, when
+both of the following hold:
 
 * ``llr_out_tready`` has been high without a break from 8 cycles before
   the first beat of its run was taken, a run ending where no beat is taken
   at ``llr_in`` for 8 cycles.
-* Neither the beat nor any of the four beats taken before it at
-  ``llr_in``, in any stream, took an extra cycle. Four beats fit between
-  the pins and the combiner's sequencer, and a split beat waits for the
-  soft-buffer port like a beat behind it.
+* No other stream was in the combiner when the first beat of its stream
+  was taken. Every output beat of the earlier streams, tail runs included,
+  had then been taken at ``llr_out``.
 
 The first condition is needed because beats delayed by back-pressure
 leave the combiner's output queue only when the input pauses. Until then
-the later beats keep that delay.
+the later beats keep that delay, in the next stream too. The second
+leaves out the wait of a stream whose first soft-buffer words are still
+held by the stream before it.
+
+The block's own cycles count in the latency of a beat without
+contention. A beat that splits at L(r) or crosses N takes two cycles, or
+three when it does both, and the beats right behind it leave one or two
+cycles later. The start wait of a stream that owns its slot delays the
+waiting beat and the beats right behind it by up to three cycles. These
+cycles take the latency above 8 cycles, so the latency limit of 8 core
+cycles in the *Naseberry-PSSCH block specification* (section 11.3) is
+not met. On the workload of that section the largest latency is 10
+cycles, which the testbench reports as ``combine_latency`` in
+``test=workload``.
 
 7. Report packets
 =================

@@ -101,18 +101,18 @@ mainly control.
 The block has one sizing parameter, ``LANES``, the number of combiner
 lanes. Its value is given below.
 
-=========== ======== =============================================================
+=========== ======== =======================================================================
 Parameter   Value    Reason
-=========== ======== =============================================================
-``LANES``   16       The latency limit of 8 cycles, which 8 lanes would exceed
-=========== ======== =============================================================
+=========== ======== =======================================================================
+``LANES``   16       The latency limit of 8 cycles, which 8 lanes would exceed on every beat
+=========== ======== =======================================================================
 
 The lane count may be set from 8 to 16 after trial synthesis, with the
 throughput scaling to match, so the throughput goal of 1,400 cycles,
 which is stated for 16 lanes, does not fix the value. The latency limit
 does. The ports are 16 LLRs wide at every lane count. The combiner has 8
 register edges from ``llr_in`` to ``llr_out`` at 16 lanes (section 5.2),
-so a beat without contention leaves after exactly the limit of 8 cycles.
+so a beat with no split or wait leaves after exactly the limit of 8 cycles.
 At 8 lanes the second half of each beat would be summed one cycle after
 the first, and would leave after 9 cycles. Meeting the limit at 8 lanes
 would take a combiner with one register edge fewer, for example one that
@@ -353,7 +353,7 @@ E8     Window entries                               16-to-64 insert: 16-lane rot
                                                     bits, nibble enables rotated on E7
 ====== ============================================ ==========================================================
 
-A beat without contention is taken at ``llr_in`` on E0 and at
+A beat with no split or wait is taken at ``llr_in`` on E0 and at
 ``llr_out`` on E8, a latency of 8 cycles. The insert of E8 runs beside
 the output transfer and adds no cycle.
 
@@ -943,19 +943,35 @@ has not read that result yet.
 11.3 Latency and throughput
 ---------------------------
 
-The combiner's latency is 8 cycles at 16 lanes (section 5.2), which meets
-the limit of 8 core cycles from a retransmission LLR in to its combined
-LLR out. The limit holds for beats without contention as the interface
-specification defines them in section 6.7, so split beats, the beats
-right behind them and ``llr_out`` back-pressure are left out.
+The latency limit is 8 core cycles from a retransmission LLR in to its
+combined LLR out, without contention. The combiner has 8 register edges
+at 16 lanes (section 5.2), so a beat with no split or wait leaves after
+exactly 8 cycles. Only waits caused by other traffic are left out, as the
+interface specification defines them in section 6.7. These are
+``llr_out`` back-pressure, with the delay that it leaves in the output
+queue until the input pauses, and other streams still in the combiner
+ahead of the beat. The block's own cycles are counted. A beat that splits
+at L or crosses N takes two cycles (three when it does both), the beats
+behind it leave one or two cycles later, and a stream that owns its slot
+can wait up to three cycles at its start. These cycles take the latency
+above 8 cycles, and the limit is not met.
 
-A 21,600-LLR 16QAM retransmission is 1,350 beats of 16 LLRs, and each
-beat that crosses N or splits at L adds one cycle. The workload uses one
-code block of K = 6,144 (N = 18,444) with E = 21,600 and start positions
-378 (RV0) and 9,601 (RV2). The block is large and is stored up to L =
-16,384, and E above N leaves no tail run. The retransmission crosses N
-once and L once, so its last input beat is taken 1,351 cycles after the
-first and its last output beat 8 cycles later, at 1,359 cycles.
+A 21,600-LLR 16QAM retransmission is 1,350 beats of 16 LLRs. The
+workload uses one code block of K = 6,144 (N = 18,444) with E = 21,600
+and start positions 378 (RV0) and 9,601 (RV2), so d = 9,223. The block
+is large and is stored up to L = 16,384, and E above N leaves no tail
+run. The beat at stream offset 7,152 splits at L. The beat at offset
+9,216 crosses N, and since its indices wrap from above L to 0 it splits
+at L as well. The 3 extra cycles put the last input beat 1,352 cycles
+after the first and its last output beat 8 cycles later, at 1,360 cycles.
+
+With the retransmission alone in the block and ``llr_out_tready`` high,
+the beat at offset 7,152 leaves after 8 cycles with its second output
+beat after 9, and the three beats behind it leave after 9. The beat at
+offset 9,216 leaves after 8 with its second output beat after 9, and the
+three beats behind it leave after 10. Six of the 1,350 beats exceed 8
+cycles, and the largest latency is 10 cycles. The testbench reports it as
+``combine_latency`` in ``test=workload``.
 
 The limit of 1,400 cycles is read as the span from the retransmission's
 first beat taken at ``llr_in`` to its last combined beat taken at
@@ -981,15 +997,14 @@ after the last tail beat. The whole cost is therefore 840 + 2 + 840 =
 
 The figures measured by the two workload runs are given below.
 ``combine_total_cycles`` comes from ``test=workload_tail`` and the others
-from ``test=workload``. The span of ``test=workload`` is one cycle above
-the count, within the wait at the start of a stream that the interface
-specification allows in section 6.7.
+from ``test=workload``. The latency follows from the beats above, and the
+run that records it is pending.
 
 ============================ ========== ========== ==================
 Figure                       Limit      Measured   Run
 ============================ ========== ========== ==================
 ``combine_cycles``           1,400      1,360      function-r1
-``combine_latency``          8          8          function-r1
+``combine_latency``          8          10         pending
 ``combine_total_cycles``     none       1,682      function-r3
 ============================ ========== ========== ==================
 
