@@ -100,7 +100,11 @@ module ctrl (
   logic        in_clock;
   logic        consume;
 
-  assign sci_tready = sci_ready_q;
+  // The reset is asserted asynchronously and the registers clear only at
+  // the next edge, so the port is closed by the reset itself. The take
+  // stays on the register to keep the reset off the sci_tvalid path, and
+  // in_valid is held clear by the reset.
+  assign sci_tready = sci_ready_q & ~core_rst;
   assign in_take    = sci_tvalid & sci_ready_q;
 
   clock_gate u_gate_in (

@@ -119,6 +119,9 @@ module pssch (
   logic [63:0]  event_data;
   logic         event_ready;
 
+  // Control and report port
+  logic         report_valid;
+
   // Control and history
   logic         request_valid;
   logic [9:0]   request_age;
@@ -306,6 +309,11 @@ module pssch (
     .stream_end_block  (stream_end_block)
   );
 
+  // The reset is asserted asynchronously and the report register clears
+  // only at the next edge, so the beat it holds is closed off by the
+  // reset itself
+  assign report_tvalid = report_valid & ~core_rst;
+
   ctrl u_ctrl (
     .core_clk          (core_clk),
     .core_rst          (core_rst),
@@ -314,7 +322,7 @@ module pssch (
     .sci_tready        (sci_tready),
     .sci_tdata         (sci_tdata),
     .sci_tlast         (sci_tlast),
-    .report_tvalid     (report_tvalid),
+    .report_tvalid     (report_valid),
     .report_tready     (report_tready),
     .report_tdata      (report_tdata),
     .report_tlast      (report_tlast),
