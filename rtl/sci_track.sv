@@ -501,8 +501,9 @@ module sci_track (
   logic [7:0] expired;
   logic [13:0] tick_held;
 
-  // The CRC owner check is registered per slot. A slot released in the
-  // meantime is caught by busy, and none can be reallocated that soon.
+  // The CRC owner check is registered per slot. A slot released at the
+  // edge that loads the flag is caught by busy where the flag is used, and
+  // none can be reallocated that soon.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       crc_hit <= '0;
@@ -757,7 +758,7 @@ module sci_track (
         end else begin
           if (pair_set[k])
             paired[k] <= 1'b1;
-          if (crc_hit[k] & ~pending[k]) begin
+          if (crc_hit[k] & busy[k] & ~pending[k]) begin
             pending[k]       <= 1'b1;
             pending_cause[k] <= CAUSE_CRC;
           end else if (retx_hit & (stream_end_slot == 3'(k))) begin
