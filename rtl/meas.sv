@@ -105,17 +105,23 @@ module meas (
   logic [3:0]  subchannels;
 
   assign layout_load = fe_config_valid && (!layout_loaded || fe_config[16:0] != layout);
-  assign configured  = fe_config_valid && layout_loaded && !layout_load && !boundary_pending;
   assign subchannels = layout[3:0];
 
+  // Configured is set one cycle after the first boundaries are in place,
+  // so that the beat behind a start beat is classified with them too. It is
+  // then held through later layout loads, because a SUBCH write must not
+  // cost the subframe that starts meanwhile. A crossing reset clears it
+  // through fe_config_valid.
   always_ff @(posedge fe_clk) begin
     if (fe_rst) begin
       layout_loaded    <= 1'b0;
       boundary_pending <= 1'b0;
+      configured       <= 1'b0;
     end else begin
       if (layout_load)
         layout_loaded <= 1'b1;
       boundary_pending <= layout_load;
+      configured       <= fe_config_valid && (configured || (layout_loaded && !layout_load && !boundary_pending));
     end
   end
 
