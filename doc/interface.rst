@@ -789,10 +789,9 @@ acknowledge to return and the next transfer to start, five fe cycles to
 capture that and two for the measurement to recompute its subchannel
 boundaries, with one cycle of uncertainty at each synchronizer. A write
 taken while a tick is still being handled waits for it with ``sci_tready``
-low, and its count then starts when ``sci_tready`` is next high. A
-subframe that starts within that time of a write that changes ``SUBCH``
-may give no row. Values that arrive while a subframe is measured or its
-codes are computed may apply to part of its row.
+low, and its count then starts when ``sci_tready`` is next high. Values
+that arrive while a subframe is measured or its codes are computed may
+apply to part of its row, and a write never costs a subframe its row.
 
 11.2 Resets
 -----------
