@@ -70,7 +70,8 @@
       "+test=core_reset_rows +seed=9",
       "+test=registers +seed=10",
       "+test=random_mix +seed=11",
-      "+test=workload_tail +seed=12"
+      "+test=workload_tail +seed=12",
+      "+test=reset_handshake +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

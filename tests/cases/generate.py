@@ -1559,8 +1559,71 @@ def run_random_mix():
     run.finish()
 
 
+# ----------------------------------------------------------------------
+# Reset, crossing and history corner runs
+# ----------------------------------------------------------------------
+
+OP_PIN_RESET = 0x40
+
+
+def pin_reset(run, phase_ps, offered=4, hold=20):
+    """Core pin asserted phase_ps after an edge, with every queue still offered.
+
+    Report and llr_out beats expected so far may be cut by the reset. The
+    bench checks that no port is open at any edge while the pin is low.
+    """
+    run.collect()
+    count = run.report_beats
+    run.op(OP_PIN_RESET, (offered << 176) | (phase_ps << 160) | (len(run.llr_expect) << 128) | (count[1] << 96)
+           | (count[3] << 64) | (count[4] << 32) | count[5])
+    run.model.reset_core()
+    run.reports_taken = len(run.model.reports)
+    run.tail_end = 0
+    run.previous_stream = None
+    run.stream(3, 0, 1, 0, 0, run.llrs(40))
+    run.crc(3, 0, 1, ordered=False)
+    run.op(OP_CORE_RELEASE, hold)
+    run.config_pending = True
+
+
+def run_reset_handshake():
+    run = Run('reset_handshake', 13, watchdog_us=300)
+    run.config(llr_out=90, report=85, llr_in=95, sci=90)
+    run.measure_setup(threshold=40)
+    subframe = 2000
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # A stream, a history answer, register reads and a CRC in flight, with
+    # the pin asserted at a different phase and moment each time
+    phases = (40, 190, 330, 470, 610, 750, 880)
+    for number, phase in enumerate(phases):
+        run.sync()
+        start = len(run.llr_expect)
+        run.stream(7, 2, 0, 0, 0, run.llrs(3200))
+        run.history(0, 16)
+        for address in (m.REG_STATUS, m.REG_CBR, m.REG_VERSION, m.REG_SUBCH, m.REG_STATUS) * 3:
+            run.read(address)
+        run.crc(9, 5, 1, ordered=False)
+        run.op(OP_WAIT_LLR, start + 12 + 23 * number)
+        pin_reset(run, phase)
+
+        # First accesses, then rows again
+        run.read(m.REG_STATUS)
+        run.history(0, 2)
+        run.measure_setup(threshold=40)
+        for _ in range(2):
+            run.measured_tick(subframe)
+            subframe += 1
+    run.history(0, 4)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
-        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail]
+        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
+        run_reset_handshake]
 
 
 def main():
