@@ -71,7 +71,8 @@
       "+test=registers +seed=10",
       "+test=random_mix +seed=11",
       "+test=workload_tail +seed=12",
-      "+test=reset_handshake +seed=13"
+      "+test=reset_handshake +seed=13",
+      "+test=stopped_clock_reset +seed=14"
     ]
   },
   "spec": "doc/spec.rst",

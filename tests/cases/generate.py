@@ -1564,6 +1564,7 @@ def run_random_mix():
 # ----------------------------------------------------------------------
 
 OP_PIN_RESET = 0x40
+OP_FE_CLOCK = 0x41
 
 
 def pin_reset(run, phase_ps, offered=4, hold=20):
@@ -1621,9 +1622,52 @@ def run_reset_handshake():
     run.finish()
 
 
+def stopped_core_reset(run, ticks):
+    """Core reset alone while fe_clk is stopped low, then the clock runs again."""
+    run.op(OP_FE_CLOCK, 0)
+    run.core_reset()
+    run.read(m.REG_STATUS)
+    for subframe in ticks:
+        run.tick(subframe)
+    run.read(m.REG_STATUS)
+    run.sync()
+    run.op(OP_FE_CLOCK, 1)
+    run.wait_fe(40)
+    run.wait_core(200)
+    run.read(m.REG_STATUS)
+
+
+def run_stopped_clock_reset():
+    run = Run('stopped_clock_reset', 14, watchdog_us=300)
+    run.config(report=80, llr_out=85)
+    run.measure_setup(threshold=40)
+    subframe = 1500
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # Odd number of rows, later subframes ticked while the clock is stopped
+    stopped_core_reset(run, (subframe + 3, subframe + 4))
+    subframe += 5
+    run.measure_setup(threshold=40)
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # The last row's own subframe ticked again, where a row left over from
+    # before the reset would be filed
+    stale = subframe - 1
+    stopped_core_reset(run, (stale,))
+    run.tick(stale + 1)
+    run.tick(stale + 2)
+    run.history(0, 3)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
-        run_reset_handshake]
+        run_reset_handshake, run_stopped_clock_reset]
 
 
 def main():
