@@ -72,7 +72,8 @@
       "+test=random_mix +seed=11",
       "+test=workload_tail +seed=12",
       "+test=reset_handshake +seed=13",
-      "+test=stopped_clock_reset +seed=14"
+      "+test=stopped_clock_reset +seed=14",
+      "+test=history_stall_row +seed=16"
     ]
   },
   "spec": "doc/spec.rst",

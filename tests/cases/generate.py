@@ -1665,9 +1665,37 @@ def run_stopped_clock_reset():
     run.finish()
 
 
+def run_history_stall_row():
+    run = Run('history_stall_row', 16)
+    run.config(report=90)
+    run.measure_setup(threshold=40)
+    subframe = 3100
+    for _ in range(20):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # Row t crosses and row t + 1 is made while a 16-row answer waits for
+    # report_tready. Closed rows are asked for, so the answer does not
+    # depend on when row t is filed.
+    run.tick(subframe)
+    run.sync()
+    run.config(report=0)
+    run.history(3, 16)
+    run.drain(QUEUE_SCI)
+    run.wait_core(20)
+    run.subframe(subframe)
+    run.subframe(subframe + 1)
+    run.config(report=90)
+    run.tick(subframe + 1)
+    run.tick(subframe + 2)
+    run.history(0, 4)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
-        run_reset_handshake, run_stopped_clock_reset]
+        run_reset_handshake, run_stopped_clock_reset, run_history_stall_row]
 
 
 def main():
