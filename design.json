@@ -73,7 +73,8 @@
       "+test=workload_tail +seed=12",
       "+test=reset_handshake +seed=13",
       "+test=stopped_clock_reset +seed=14",
-      "+test=history_stall_row +seed=16"
+      "+test=history_stall_row +seed=16",
+      "+test=subch_write_row +seed=17"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1693,9 +1693,71 @@ def run_history_stall_row():
     run.finish()
 
 
+def steady_beats(run, number):
+    """24 beats whose PRBs fall in one subchannel under every layout used here.
+
+    PRBs 1 to 5 modulo 6, below 48, map to the same subchannel with 8
+    subchannels of 6 PRBs from PRB 0 or from PRB 1, so the row does not
+    depend on which layout a beat meets.
+    """
+    beats = [(m.sample_data(run.samples(2047)), m.sample_user(number % m.SUBFRAMES, 0, 0, 0))]
+    prbs = [6 * s + run.random.randint(1, 5) for s in range(8)]
+    prbs += [6 * run.random.randrange(8) + run.random.randint(1, 5) for _ in range(7)]
+    for prb in prbs:
+        re = 12 * prb + 4 * run.random.randrange(3)
+        amplitude = run.random.choice((3, 40, 300, 2047))
+        beats.append((m.sample_data(run.samples(amplitude)), m.sample_user(number, run.random.randint(1, 12), re, 0)))
+    for prb in prbs[:8]:
+        re = 12 * prb + 4 * run.random.randrange(3)
+        symbol = run.random.choice(m.DMRS_SYMBOLS)
+        beats.append((m.sample_data(run.samples(run.random.choice((5, 60, 900)))), m.sample_user(number, symbol, re, 1)))
+    head, rest = beats[0], beats[1:]
+    run.random.shuffle(rest)
+    return [head] + rest
+
+
+def all_sensed(row):
+    return all(m.bits(row, 16 * s + 15, 16 * s + 15) for s in range(8))
+
+
+def run_subch_write_row():
+    run = Run('subch_write_row', 17, watchdog_us=300)
+    run.config(report=90)
+    run.measure_setup(threshold=40)
+    layouts = (8 | (6 << 4) | (0 << 10), 8 | (6 << 4) | (1 << 10))
+    run.write(m.REG_SUBCH, layouts[0])
+    subframe = 4200
+    for _ in range(3):
+        run.measured_tick(subframe, beats=steady_beats(run, subframe))
+        subframe += 1
+
+    # A SUBCH write taken at sci, then a subframe's first beat a few fe
+    # cycles later, over a sweep of delays and both clock phases
+    for number in range(16):
+        run.tick(subframe)
+        run.drain(QUEUE_SCI)
+        run.wait_core(30)
+        run.write(m.REG_SUBCH, layouts[(number + 1) % 2])
+        run.drain(QUEUE_SCI)
+        run.wait_fe(number % 8)
+        beats = steady_beats(run, subframe)
+        run.fe_beats(beats)
+        before = run.model.measure(beats)
+        run.model.config_arrive()
+        row = run.model.measure(beats)
+        assert row == before and all_sensed(row)
+        run.config_pending = False
+        run.row_wait()
+        run.model.row_arrive(subframe, row)
+        run.history(0, 1)
+        subframe += 1
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
-        run_reset_handshake, run_stopped_clock_reset, run_history_stall_row]
+        run_reset_handshake, run_stopped_clock_reset, run_history_stall_row, run_subch_write_row]
 
 
 def main():
