@@ -73,6 +73,7 @@
       "+test=workload_tail +seed=12",
       "+test=reset_handshake +seed=13",
       "+test=stopped_clock_reset +seed=14",
+      "+test=stopped_clock_power_up +seed=15 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=history_stall_row +seed=16",
       "+test=subch_write_row +seed=17"
     ]

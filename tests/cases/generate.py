@@ -80,7 +80,7 @@ CALIBRATION = (OFFSET_RSSI & 0xFFF) | ((OFFSET_RSRP & 0xFFF) << 16)
 # ----------------------------------------------------------------------
 
 class Run:
-    def __init__(self, name, seed, watchdog_us=200):
+    def __init__(self, name, seed, watchdog_us=200, fe_clock=True):
         self.name = name
         self.random = random.Random(seed)
         self.model = m.Model()
@@ -102,6 +102,8 @@ class Run:
         self.barriers = 0
         self.op(OP_WATCHDOG, watchdog_us)
         self.config()
+        if not fe_clock:
+            self.op(OP_FE_CLOCK, 0)
         self.op(OP_POWER_UP, 16)
 
     # Operations
@@ -1665,6 +1667,37 @@ def run_stopped_clock_reset():
     run.finish()
 
 
+def run_stopped_clock_power_up():
+    """fe_clk never starts, so the fe flops keep their power-up values."""
+    run = Run('stopped_clock_power_up', 15, fe_clock=False)
+    run.config(report=80, llr_out=85, llr_in=90)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_CBR)
+    run.measure_setup(threshold=40)
+    run.write(m.REG_SUBCH, 4 | (12 << 4) | (1 << 10))
+    for address in (m.REG_SUBCH, m.REG_MEAS_CAL, m.REG_CBR_CTRL):
+        run.read(address)
+
+    # Core side alone: ticks, a transport block and its retransmission
+    subframe = 600
+    for _ in range(6):
+        run.tick(subframe)
+        subframe += 1
+    blocks = [(1500, 1500, 20, 770)]
+    event = run.sci(subframe, 4, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(subframe + 4, 4, 1, blocks)
+    run.transport(paired, blocks, 1)
+    run.crc(paired['ident'], paired['slot'], 1)
+    for _ in range(6):
+        run.tick(subframe)
+        subframe += 1
+    run.history(0, 8)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_CBR)
+    run.finish()
+
+
 def run_history_stall_row():
     run = Run('history_stall_row', 16)
     run.config(report=90)
@@ -1757,7 +1790,8 @@ def run_subch_write_row():
 
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
-        run_reset_handshake, run_stopped_clock_reset, run_history_stall_row, run_subch_write_row]
+        run_reset_handshake, run_stopped_clock_reset, run_stopped_clock_power_up, run_history_stall_row,
+        run_subch_write_row]
 
 
 def main():
