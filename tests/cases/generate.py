@@ -80,7 +80,7 @@ CALIBRATION = (OFFSET_RSSI & 0xFFF) | ((OFFSET_RSRP & 0xFFF) << 16)
 # ----------------------------------------------------------------------
 
 class Run:
-    def __init__(self, name, seed, watchdog_us=200):
+    def __init__(self, name, seed, watchdog_us=200, fe_clock=True):
         self.name = name
         self.random = random.Random(seed)
         self.model = m.Model()
@@ -102,6 +102,8 @@ class Run:
         self.barriers = 0
         self.op(OP_WATCHDOG, watchdog_us)
         self.config()
+        if not fe_clock:
+            self.op(OP_FE_CLOCK, 0)
         self.op(OP_POWER_UP, 16)
 
     # Operations
@@ -1559,8 +1561,237 @@ def run_random_mix():
     run.finish()
 
 
+# ----------------------------------------------------------------------
+# Reset, crossing and history corner runs
+# ----------------------------------------------------------------------
+
+OP_PIN_RESET = 0x40
+OP_FE_CLOCK = 0x41
+
+
+def pin_reset(run, phase_ps, offered=4, hold=20):
+    """Core pin asserted phase_ps after an edge, with every queue still offered.
+
+    Report and llr_out beats expected so far may be cut by the reset. The
+    bench checks that no port is open at any edge while the pin is low.
+    """
+    run.collect()
+    count = run.report_beats
+    run.op(OP_PIN_RESET, (offered << 176) | (phase_ps << 160) | (len(run.llr_expect) << 128) | (count[1] << 96)
+           | (count[3] << 64) | (count[4] << 32) | count[5])
+    run.model.reset_core()
+    run.reports_taken = len(run.model.reports)
+    run.tail_end = 0
+    run.previous_stream = None
+    run.stream(3, 0, 1, 0, 0, run.llrs(40))
+    run.crc(3, 0, 1, ordered=False)
+    run.op(OP_CORE_RELEASE, hold)
+    run.config_pending = True
+
+
+def run_reset_handshake():
+    run = Run('reset_handshake', 13, watchdog_us=300)
+    run.config(llr_out=90, report=85, llr_in=95, sci=90)
+    run.measure_setup(threshold=40)
+    subframe = 2000
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # A stream, a history answer, register reads and a CRC in flight, with
+    # the pin asserted at a different phase and moment each time
+    phases = (40, 190, 330, 470, 610, 750, 880)
+    for number, phase in enumerate(phases):
+        run.sync()
+        start = len(run.llr_expect)
+        run.stream(7, 2, 0, 0, 0, run.llrs(3200))
+        run.history(0, 16)
+        for address in (m.REG_STATUS, m.REG_CBR, m.REG_VERSION, m.REG_SUBCH, m.REG_STATUS) * 3:
+            run.read(address)
+        run.crc(9, 5, 1, ordered=False)
+        run.op(OP_WAIT_LLR, start + 12 + 23 * number)
+        pin_reset(run, phase)
+
+        # First accesses, then rows again
+        run.read(m.REG_STATUS)
+        run.history(0, 2)
+        run.measure_setup(threshold=40)
+        for _ in range(2):
+            run.measured_tick(subframe)
+            subframe += 1
+    run.history(0, 4)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def stopped_core_reset(run, ticks):
+    """Core reset alone while fe_clk is stopped low, then the clock runs again."""
+    run.op(OP_FE_CLOCK, 0)
+    run.core_reset()
+    run.read(m.REG_STATUS)
+    for subframe in ticks:
+        run.tick(subframe)
+    run.read(m.REG_STATUS)
+    run.sync()
+    run.op(OP_FE_CLOCK, 1)
+    run.wait_fe(40)
+    run.wait_core(200)
+    run.read(m.REG_STATUS)
+
+
+def run_stopped_clock_reset():
+    run = Run('stopped_clock_reset', 14, watchdog_us=300)
+    run.config(report=80, llr_out=85)
+    run.measure_setup(threshold=40)
+    subframe = 1500
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # Odd number of rows, later subframes ticked while the clock is stopped
+    stopped_core_reset(run, (subframe + 3, subframe + 4))
+    subframe += 5
+    run.measure_setup(threshold=40)
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # The last row's own subframe ticked again, where a row left over from
+    # before the reset would be filed
+    stale = subframe - 1
+    stopped_core_reset(run, (stale,))
+    run.tick(stale + 1)
+    run.tick(stale + 2)
+    run.history(0, 3)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_stopped_clock_power_up():
+    """fe_clk never starts, so the fe flops keep their power-up values."""
+    run = Run('stopped_clock_power_up', 15, fe_clock=False)
+    run.config(report=80, llr_out=85, llr_in=90)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_CBR)
+    run.measure_setup(threshold=40)
+    run.write(m.REG_SUBCH, 4 | (12 << 4) | (1 << 10))
+    for address in (m.REG_SUBCH, m.REG_MEAS_CAL, m.REG_CBR_CTRL):
+        run.read(address)
+
+    # Core side alone: ticks, a transport block and its retransmission
+    subframe = 600
+    for _ in range(6):
+        run.tick(subframe)
+        subframe += 1
+    blocks = [(1500, 1500, 20, 770)]
+    event = run.sci(subframe, 4, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(subframe + 4, 4, 1, blocks)
+    run.transport(paired, blocks, 1)
+    run.crc(paired['ident'], paired['slot'], 1)
+    for _ in range(6):
+        run.tick(subframe)
+        subframe += 1
+    run.history(0, 8)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_CBR)
+    run.finish()
+
+
+def run_history_stall_row():
+    run = Run('history_stall_row', 16)
+    run.config(report=90)
+    run.measure_setup(threshold=40)
+    subframe = 3100
+    for _ in range(20):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # Row t crosses and row t + 1 is made while a 16-row answer waits for
+    # report_tready. Closed rows are asked for, so the answer does not
+    # depend on when row t is filed.
+    run.tick(subframe)
+    run.sync()
+    run.config(report=0)
+    run.history(3, 16)
+    run.drain(QUEUE_SCI)
+    run.wait_core(20)
+    run.subframe(subframe)
+    run.subframe(subframe + 1)
+    run.config(report=90)
+    run.tick(subframe + 1)
+    run.tick(subframe + 2)
+    run.history(0, 4)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def steady_beats(run, number):
+    """24 beats whose PRBs fall in one subchannel under every layout used here.
+
+    PRBs 1 to 5 modulo 6, below 48, map to the same subchannel with 8
+    subchannels of 6 PRBs from PRB 0 or from PRB 1, so the row does not
+    depend on which layout a beat meets.
+    """
+    beats = [(m.sample_data(run.samples(2047)), m.sample_user(number % m.SUBFRAMES, 0, 0, 0))]
+    prbs = [6 * s + run.random.randint(1, 5) for s in range(8)]
+    prbs += [6 * run.random.randrange(8) + run.random.randint(1, 5) for _ in range(7)]
+    for prb in prbs:
+        re = 12 * prb + 4 * run.random.randrange(3)
+        amplitude = run.random.choice((3, 40, 300, 2047))
+        beats.append((m.sample_data(run.samples(amplitude)), m.sample_user(number, run.random.randint(1, 12), re, 0)))
+    for prb in prbs[:8]:
+        re = 12 * prb + 4 * run.random.randrange(3)
+        symbol = run.random.choice(m.DMRS_SYMBOLS)
+        beats.append((m.sample_data(run.samples(run.random.choice((5, 60, 900)))), m.sample_user(number, symbol, re, 1)))
+    head, rest = beats[0], beats[1:]
+    run.random.shuffle(rest)
+    return [head] + rest
+
+
+def all_sensed(row):
+    return all(m.bits(row, 16 * s + 15, 16 * s + 15) for s in range(8))
+
+
+def run_subch_write_row():
+    run = Run('subch_write_row', 17, watchdog_us=300)
+    run.config(report=90)
+    run.measure_setup(threshold=40)
+    layouts = (8 | (6 << 4) | (0 << 10), 8 | (6 << 4) | (1 << 10))
+    run.write(m.REG_SUBCH, layouts[0])
+    subframe = 4200
+    for _ in range(3):
+        run.measured_tick(subframe, beats=steady_beats(run, subframe))
+        subframe += 1
+
+    # A SUBCH write taken at sci, then a subframe's first beat a few fe
+    # cycles later, over a sweep of delays and both clock phases
+    for number in range(16):
+        run.tick(subframe)
+        run.drain(QUEUE_SCI)
+        run.wait_core(30)
+        run.write(m.REG_SUBCH, layouts[(number + 1) % 2])
+        run.drain(QUEUE_SCI)
+        run.wait_fe(number % 8)
+        beats = steady_beats(run, subframe)
+        run.fe_beats(beats)
+        before = run.model.measure(beats)
+        run.model.config_arrive()
+        row = run.model.measure(beats)
+        assert row == before and all_sensed(row)
+        run.config_pending = False
+        run.row_wait()
+        run.model.row_arrive(subframe, row)
+        run.history(0, 1)
+        subframe += 1
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
-        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail]
+        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
+        run_reset_handshake, run_stopped_clock_reset, run_stopped_clock_power_up, run_history_stall_row,
+        run_subch_write_row]
 
 
 def main():
