@@ -70,7 +70,9 @@
       "+test=core_reset_rows +seed=9",
       "+test=registers +seed=10",
       "+test=random_mix +seed=11",
-      "+test=workload_tail +seed=12"
+      "+test=workload_tail +seed=12",
+      "+test=release_once +seed=20",
+      "+test=release_expiry +seed=21"
     ]
   },
   "spec": "doc/spec.rst",

@@ -41,6 +41,7 @@ OP_WATCHDOG = 0x32
 OP_HOLD = 0x33
 OP_LET = 0x34
 OP_MARK = 0x35
+OP_LET_AFTER = 0x50
 
 QUEUE_SCI = 1
 QUEUE_LLR = 2
@@ -95,6 +96,7 @@ class Run:
         self.in_stream = False
         self.during_action = None
         self.report_marks = {}
+        self.report_others = {}
         self.readies = dict(llr_out=100, report=100, llr_in=100, sci=100, crc=100, fe=100)
         self.extra_sources = {}
         self.wait_sources = set()
@@ -137,10 +139,11 @@ class Run:
         for number in range(self.reports_taken, len(self.model.reports)):
             kind, words = self.model.reports[number]
             after, region = self.report_marks.get(number, (0, 0))
+            other = self.report_others.get(number, 0)
             for k, word in enumerate(words):
                 last = int(k == len(words) - 1)
-                self.report_expect.append((STREAM_REPORT << 248) | (region << 160) | (after << 128)
-                                          | (kind << 72) | (last << 64) | word)
+                self.report_expect.append((STREAM_REPORT << 248) | (other << 182) | (region << 160)
+                                          | (after << 128) | (kind << 72) | (last << 64) | word)
             self.report_beats[kind] += len(words)
         self.reports_taken = len(self.model.reports)
 
@@ -212,14 +215,17 @@ class Run:
     # LLR port
 
     def begin(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False, settle=True,
-              checked=False, zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None):
+              checked=False, zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None,
+              hold_checked=False):
         """Input beats of one code block's stream; its outputs follow from finish_stream.
 
         `slot_tags` gives later beats another slot field. The slot is decided
         on the first beat, so the outputs do not change. A timed stream
         starts on an idle input unless `settle` is false. `checked` makes
         llr_out back-pressure that voids a latency check of the stream an
-        error.
+        error. `hold_checked` holds a combining retransmission that does
+        not own its slot to one cycle of llr_in_tready low after its last
+        beat.
         """
         beats = [llrs[k:k + 16] for k in range(0, len(llrs), 16)]
         holds = holds or {}
@@ -259,8 +265,10 @@ class Run:
             user = m.llr_in_user(ident, slot_tags.get(number, slot), combine, retx, block, field)
             min_out = self.tail_end if number == 0 else 0
             last = int(number == len(beats) - 1)
-            self.op(OP_LLR, (holds.get(number, 0) << 160) | (min_out << 120) | (int(number == 0) << 118)
-                    | (int(measured) << 117) | (last << 116) | (user << 96) | m.lanes_word(lanes))
+            single = int(bool(last and hold_checked and combine and retx and stream.record is None))
+            self.op(OP_LLR, (single << 168) | (holds.get(number, 0) << 160) | (min_out << 120)
+                    | (int(number == 0) << 118) | (int(measured) << 117) | (last << 116) | (user << 96)
+                    | m.lanes_word(lanes))
         self.llr_beats_in += len(beats)
         self.previous_stream = (self.llr_beats_in - 1, slot, block, self.barriers)
         return stream
@@ -1559,8 +1567,90 @@ def run_random_mix():
     run.finish()
 
 
+def crc_after_output(run, ident, slot, cycles):
+    """Passed CRC taken `cycles` after the last llr_out beat expected so far."""
+    word = m.crc_word(ident, slot, 1)
+    run.op(OP_HOLD, QUEUE_CRC << 160)
+    run.op(OP_CRC, word)
+    run.op(OP_LET_AFTER, (QUEUE_CRC << 160) | ((cycles - 1) << 32) | len(run.llr_expect))
+    run.model.crc(word)
+    run.collect()
+
+
+def expiry_with_crc(run, subframe, ident, slot, skew):
+    """Expiry tick and passed CRC for one slot, the CRC taken `skew` cycles after the tick.
+
+    The two ports reach the tracker in no fixed order, so the one release
+    event may name either cause.
+    """
+    word = m.crc_word(ident, slot, 1)
+    packet = m.tick_packet(subframe % m.SUBFRAMES)
+    run.sync()
+    first = len(run.model.reports)
+    other = copy.deepcopy(run.model)
+    other.crc(word)
+    other.sci_packet([packet])
+    run.op(OP_HOLD, (QUEUE_SCI | QUEUE_CRC) << 160)
+    run.packet([packet])
+    run.op(OP_CRC, word)
+    run.let({QUEUE_SCI: 10, QUEUE_CRC: 10 + skew})
+    run.model.sci_packet([packet])
+    run.model.crc(word)
+    events = [report for report in run.model.reports[first:] if report[0] == m.REPORT_EVENT]
+    assert len(events) == 1 and len(other.reports) == len(run.model.reports)
+    for number in range(first, len(run.model.reports)):
+        word, alternative = run.model.reports[number][1][0], other.reports[number][1][0]
+        if word != alternative:
+            run.report_others[number] = (1 << 18) | (m.bits(alternative, 59, 56) << 14) | m.bits(alternative, 38, 25)
+    run.collect()
+
+
+def run_release_once():
+    run = Run('release_once', 20)
+    run.config(llr_out=100, llr_in=100, crc=100)
+    run.tick(600)
+
+    # E = 300 over N = 200 leaves no tail run, so the release follows the
+    # last stream beat. A passed CRC taken just after it must add no event.
+    initial_blocks = [(200, 200, 5, 105)]
+    retx_blocks = [(200, 300, 5, 105)]
+    subframe = 601
+    for cycles in range(1, 6):
+        event = run.sci(subframe, 4, 0, initial_blocks)
+        run.transport(event, initial_blocks, 0)
+        paired = run.sci(subframe + 4, 4, 1, retx_blocks)
+        assert paired['event'] == m.EVENT_PAIRED
+        run.transport(paired, retx_blocks, 1)
+        crc_after_output(run, paired['ident'], paired['slot'], cycles)
+        run.sync()
+        run.read(m.REG_STATUS)
+        subframe += 1
+    run.finish()
+
+
+def run_release_expiry():
+    run = Run('release_expiry', 21)
+    run.config(sci=100, crc=100)
+    run.write(m.REG_TRACK_CTRL, 0x100)
+    run.tick(700)
+
+    # Margin 0, so the tick of subframe n + gap expires the slot, with a
+    # passed CRC from three cycles before the tick to twelve after
+    blocks = [(400, 400, 0, 200)]
+    subframe = 701
+    for skew in range(-3, 13):
+        event = run.sci(subframe, 2, 0, blocks)
+        assert event['event'] == m.EVENT_ASSIGNED
+        expiry_with_crc(run, subframe + 2, event['ident'], event['slot'], skew)
+        run.sync()
+        run.read(m.REG_STATUS)
+        subframe += 3
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
-        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail]
+        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
+        run_release_once, run_release_expiry]
 
 
 def main():
