@@ -72,7 +72,8 @@
       "+test=random_mix +seed=11",
       "+test=workload_tail +seed=12",
       "+test=release_once +seed=20",
-      "+test=release_expiry +seed=21"
+      "+test=release_expiry +seed=21",
+      "+test=second_slot_stream +seed=22"
     ]
   },
   "spec": "doc/spec.rst",

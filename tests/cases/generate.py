@@ -1648,9 +1648,34 @@ def run_release_expiry():
     run.finish()
 
 
+def run_second_slot_stream():
+    run = Run('second_slot_stream', 22)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(800)
+
+    # Stored counts 4,283 + 4,646 = 8,929, so slots 0 and 1
+    blocks = [(5823, 4283, 2216, 5170), (8445, 4646, 5830, 6662)]
+    event = run.sci(801, 3, 0, blocks)
+    assert event['large'] == 1 and (event['slot'], event['second']) == (0, 1)
+    run.transport(event, blocks, 0)
+    paired = run.sci(804, 3, 1, blocks)
+    assert paired['event'] == m.EVENT_PAIRED and paired['second'] == 1
+
+    # Tagged with the second slot, which no stream owns
+    stray = run.stream(paired['ident'], paired['second'], 1, 1, 0, run.llrs(485), timed=True, hold_checked=True)
+    assert len(stray) == 31 and all(beat['uncombined'] for beat in stray)
+    run.sync()
+
+    # The stored copy is untouched for the retransmission itself
+    run.transport(paired, blocks, 1)
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
-        run_release_once, run_release_expiry]
+        run_release_once, run_release_expiry, run_second_slot_stream]
 
 
 def main():
