@@ -73,7 +73,8 @@
       "+test=workload_tail +seed=12",
       "+test=release_once +seed=20",
       "+test=release_expiry +seed=21",
-      "+test=second_slot_stream +seed=22"
+      "+test=second_slot_stream +seed=22",
+      "+test=combiner_waits +seed=23"
     ]
   },
   "spec": "doc/spec.rst",

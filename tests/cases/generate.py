@@ -1673,9 +1673,37 @@ def run_second_slot_stream():
     run.finish()
 
 
+def run_combiner_waits():
+    run = Run('combiner_waits', 23)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(900)
+
+    # B in slot 0 with its initial sent, A in slot 1 of the same macro
+    b_blocks = [(757, 757, 51, 660)]
+    a_blocks = [(1099, 85, 839, 666), (1674, 15, 315, 25)]
+    b_event = run.sci(901, 4, 0, b_blocks)
+    run.transport(b_event, b_blocks, 0)
+    a_event = run.sci(902, 6, 0, a_blocks)
+    b_paired = run.sci(905, 4, 1, b_blocks)
+    assert (b_event['slot'], a_event['slot']) == (0, 1) and b_paired['event'] == m.EVENT_PAIRED
+
+    # A's two initials and B's retransmission with no idle cycle between
+    run.drain(QUEUE_LLR)
+    run.wait_core(24)
+    first = run.begin(a_event['ident'], a_event['slot'], 1, 0, 0, run.llrs(85), checked=True)
+    second = run.begin(a_event['ident'], a_event['slot'], 1, 0, 1, run.llrs(15), checked=True)
+    retx = run.begin(b_paired['ident'], b_paired['slot'], 1, 1, 0, run.llrs(757), checked=True)
+    assert (first.beats, second.beats, retx.beats) == (6, 1, 48) and retx.first_stored == 0
+    for stream in (first, second, retx):
+        run.finish_stream(stream)
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
-        run_release_once, run_release_expiry, run_second_slot_stream]
+        run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits]
 
 
 def main():
