@@ -74,7 +74,8 @@
       "+test=release_once +seed=20",
       "+test=release_expiry +seed=21",
       "+test=second_slot_stream +seed=22",
-      "+test=combiner_waits +seed=23"
+      "+test=combiner_waits +seed=23",
+      "+test=wait_after_crossing +seed=24"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1701,9 +1701,38 @@ def run_combiner_waits():
     run.finish()
 
 
+def run_wait_after_crossing():
+    run = Run('wait_after_crossing', 24)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1000)
+
+    # N = 519, d = 503, retransmission right behind another slot's
+    # initial. The initials end with a beat that crosses N, or with none.
+    blocks = [(519, 519, 0, 503)]
+    subframe = 1001
+    for other_blocks in ([(90, 100, 0, 10)], [(70, 150, 0, 10)], [(200, 250, 0, 10)], [(100, 90, 0, 10)]):
+        event = run.sci(subframe, 4, 0, blocks, frequency=1)
+        run.transport(event, blocks, 0)
+        other = run.sci(subframe + 1, 6, 0, other_blocks, frequency=2)
+        paired = run.sci(subframe + 4, 4, 1, [(519, 700, 0, 503)], frequency=1)
+        assert paired['event'] == m.EVENT_PAIRED and other['slot'] != paired['slot']
+        run.drain(QUEUE_LLR)
+        run.wait_core(24)
+        ahead = run.begin(other['ident'], other['slot'], 1, 0, 0, run.llrs(other_blocks[0][1]), checked=True)
+        retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(700), checked=True)
+        assert retx.extra == {33: 1}
+        run.finish_stream(ahead)
+        run.finish_stream(retx)
+        run.crc(other['ident'], other['slot'], 1)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
-        run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits]
+        run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing]
 
 
 def main():
