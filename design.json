@@ -75,7 +75,9 @@
       "+test=release_expiry +seed=21",
       "+test=second_slot_stream +seed=22",
       "+test=combiner_waits +seed=23",
-      "+test=wait_after_crossing +seed=24"
+      "+test=wait_after_crossing +seed=24",
+      "+test=follow_wait +seed=25",
+      "+test=unowned_hold +seed=26"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1730,9 +1730,66 @@ def run_wait_after_crossing():
     run.finish()
 
 
+def run_follow_wait():
+    run = Run('follow_wait', 25)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1100)
+
+    # N = 988, d = 444, retransmission right behind its own initial, whose
+    # last beats land on or near the words that the first retransmission
+    # beat reads
+    subframe = 1101
+    for count in (452, 460, 476, 524, 988, 1432):
+        event = run.sci(subframe, 4, 0, [(988, count, 0, 444)])
+        paired = run.sci(subframe + 4, 4, 1, [(988, 988, 0, 444)])
+        assert paired['event'] == m.EVENT_PAIRED and paired['slot'] == event['slot']
+        initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(count), checked=True)
+        retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(988), timed=True, settle=False,
+                         checked=True)
+        assert retx.follows
+        run.finish_stream(initial)
+        run.finish_stream(retx)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_unowned_hold():
+    run = Run('unowned_hold', 26)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1200)
+
+    # Combining retransmissions that do not own their slot: a code block
+    # beyond C, a slot freed by CRC, a free slot, and a stale identifier
+    # right behind an owning stream
+    blocks = [(519, 519, 0, 503)]
+    subframe = 1201
+    for count in (5, 16, 40, 100):
+        event = run.sci(subframe, 4, 0, blocks)
+        run.transport(event, blocks, 0)
+        paired = run.sci(subframe + 4, 4, 1, blocks)
+        assert paired['event'] == m.EVENT_PAIRED
+        run.stream(paired['ident'], paired['slot'], 1, 1, 1, run.llrs(count), timed=True, hold_checked=True)
+        run.stream(paired['ident'], 7, 1, 1, 0, run.llrs(count), timed=True, hold_checked=True)
+        owner = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(519))
+        stale = run.begin((paired['ident'] + 9) % 256, paired['slot'], 1, 1, 0, run.llrs(count), hold_checked=True)
+        run.finish_stream(owner)
+        run.finish_stream(stale)
+        run.sync()
+        again = run.sci(subframe + 1, 4, 0, blocks)
+        run.crc(again['ident'], again['slot'], 1)
+        run.stream(again['ident'], again['slot'], 1, 1, 0, run.llrs(count), timed=True, hold_checked=True)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
-        run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing]
+        run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing,
+        run_follow_wait, run_unowned_hold]
 
 
 def main():
