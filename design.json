@@ -75,7 +75,14 @@
       "+test=stopped_clock_reset +seed=14",
       "+test=stopped_clock_power_up +seed=15 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=history_stall_row +seed=16",
-      "+test=subch_write_row +seed=17"
+      "+test=subch_write_row +seed=17",
+      "+test=release_once +seed=20",
+      "+test=release_expiry +seed=21",
+      "+test=second_slot_stream +seed=22",
+      "+test=combiner_waits +seed=23",
+      "+test=wait_after_crossing +seed=24",
+      "+test=follow_wait +seed=25",
+      "+test=unowned_hold +seed=26"
     ]
   },
   "spec": "doc/spec.rst",

@@ -41,6 +41,7 @@ OP_WATCHDOG = 0x32
 OP_HOLD = 0x33
 OP_LET = 0x34
 OP_MARK = 0x35
+OP_LET_AFTER = 0x50
 
 QUEUE_SCI = 1
 QUEUE_LLR = 2
@@ -95,6 +96,7 @@ class Run:
         self.in_stream = False
         self.during_action = None
         self.report_marks = {}
+        self.report_others = {}
         self.readies = dict(llr_out=100, report=100, llr_in=100, sci=100, crc=100, fe=100)
         self.extra_sources = {}
         self.wait_sources = set()
@@ -139,10 +141,11 @@ class Run:
         for number in range(self.reports_taken, len(self.model.reports)):
             kind, words = self.model.reports[number]
             after, region = self.report_marks.get(number, (0, 0))
+            other = self.report_others.get(number, 0)
             for k, word in enumerate(words):
                 last = int(k == len(words) - 1)
-                self.report_expect.append((STREAM_REPORT << 248) | (region << 160) | (after << 128)
-                                          | (kind << 72) | (last << 64) | word)
+                self.report_expect.append((STREAM_REPORT << 248) | (other << 182) | (region << 160)
+                                          | (after << 128) | (kind << 72) | (last << 64) | word)
             self.report_beats[kind] += len(words)
         self.reports_taken = len(self.model.reports)
 
@@ -214,14 +217,17 @@ class Run:
     # LLR port
 
     def begin(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False, settle=True,
-              checked=False, zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None):
+              checked=False, zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None,
+              hold_checked=False):
         """Input beats of one code block's stream; its outputs follow from finish_stream.
 
         `slot_tags` gives later beats another slot field. The slot is decided
         on the first beat, so the outputs do not change. A timed stream
         starts on an idle input unless `settle` is false. `checked` makes
         llr_out back-pressure that voids a latency check of the stream an
-        error.
+        error. `hold_checked` holds a combining retransmission that does
+        not own its slot to one cycle of llr_in_tready low after its last
+        beat.
         """
         beats = [llrs[k:k + 16] for k in range(0, len(llrs), 16)]
         holds = holds or {}
@@ -261,8 +267,10 @@ class Run:
             user = m.llr_in_user(ident, slot_tags.get(number, slot), combine, retx, block, field)
             min_out = self.tail_end if number == 0 else 0
             last = int(number == len(beats) - 1)
-            self.op(OP_LLR, (holds.get(number, 0) << 160) | (min_out << 120) | (int(number == 0) << 118)
-                    | (int(measured) << 117) | (last << 116) | (user << 96) | m.lanes_word(lanes))
+            single = int(bool(last and hold_checked and combine and retx and stream.record is None))
+            self.op(OP_LLR, (single << 168) | (holds.get(number, 0) << 160) | (min_out << 120)
+                    | (int(number == 0) << 118) | (int(measured) << 117) | (last << 116) | (user << 96)
+                    | m.lanes_word(lanes))
         self.llr_beats_in += len(beats)
         self.previous_stream = (self.llr_beats_in - 1, slot, block, self.barriers)
         return stream
@@ -1788,10 +1796,230 @@ def run_subch_write_row():
     run.finish()
 
 
+def crc_after_output(run, ident, slot, cycles):
+    """Passed CRC taken `cycles` after the last llr_out beat expected so far."""
+    word = m.crc_word(ident, slot, 1)
+    run.op(OP_HOLD, QUEUE_CRC << 160)
+    run.op(OP_CRC, word)
+    run.op(OP_LET_AFTER, (QUEUE_CRC << 160) | ((cycles - 1) << 32) | len(run.llr_expect))
+    run.model.crc(word)
+    run.collect()
+
+
+def expiry_with_crc(run, subframe, ident, slot, skew):
+    """Expiry tick and passed CRC for one slot, the CRC taken `skew` cycles after the tick.
+
+    The two ports reach the tracker in no fixed order, so the one release
+    event may name either cause.
+    """
+    word = m.crc_word(ident, slot, 1)
+    packet = m.tick_packet(subframe % m.SUBFRAMES)
+    run.sync()
+    first = len(run.model.reports)
+    other = copy.deepcopy(run.model)
+    other.crc(word)
+    other.sci_packet([packet])
+    run.op(OP_HOLD, (QUEUE_SCI | QUEUE_CRC) << 160)
+    run.packet([packet])
+    run.op(OP_CRC, word)
+    run.let({QUEUE_SCI: 10, QUEUE_CRC: 10 + skew})
+    run.model.sci_packet([packet])
+    run.model.crc(word)
+    events = [report for report in run.model.reports[first:] if report[0] == m.REPORT_EVENT]
+    assert len(events) == 1 and len(other.reports) == len(run.model.reports)
+    for number in range(first, len(run.model.reports)):
+        word, alternative = run.model.reports[number][1][0], other.reports[number][1][0]
+        if word != alternative:
+            run.report_others[number] = (1 << 18) | (m.bits(alternative, 59, 56) << 14) | m.bits(alternative, 38, 25)
+    run.collect()
+
+
+def run_release_once():
+    run = Run('release_once', 20)
+    run.config(llr_out=100, llr_in=100, crc=100)
+    run.tick(600)
+
+    # E = 300 over N = 200 leaves no tail run, so the release follows the
+    # last stream beat. A passed CRC taken just after it must add no event.
+    initial_blocks = [(200, 200, 5, 105)]
+    retx_blocks = [(200, 300, 5, 105)]
+    subframe = 601
+    for cycles in range(1, 6):
+        event = run.sci(subframe, 4, 0, initial_blocks)
+        run.transport(event, initial_blocks, 0)
+        paired = run.sci(subframe + 4, 4, 1, retx_blocks)
+        assert paired['event'] == m.EVENT_PAIRED
+        run.transport(paired, retx_blocks, 1)
+        crc_after_output(run, paired['ident'], paired['slot'], cycles)
+        run.sync()
+        run.read(m.REG_STATUS)
+        subframe += 1
+    run.finish()
+
+
+def run_release_expiry():
+    run = Run('release_expiry', 21)
+    run.config(sci=100, crc=100)
+    run.write(m.REG_TRACK_CTRL, 0x100)
+    run.tick(700)
+
+    # Margin 0, so the tick of subframe n + gap expires the slot, with a
+    # passed CRC from three cycles before the tick to twelve after
+    blocks = [(400, 400, 0, 200)]
+    subframe = 701
+    for skew in range(-3, 13):
+        event = run.sci(subframe, 2, 0, blocks)
+        assert event['event'] == m.EVENT_ASSIGNED
+        expiry_with_crc(run, subframe + 2, event['ident'], event['slot'], skew)
+        run.sync()
+        run.read(m.REG_STATUS)
+        subframe += 3
+    run.finish()
+
+
+def run_second_slot_stream():
+    run = Run('second_slot_stream', 22)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(800)
+
+    # Stored counts 4,283 + 4,646 = 8,929, so slots 0 and 1
+    blocks = [(5823, 4283, 2216, 5170), (8445, 4646, 5830, 6662)]
+    event = run.sci(801, 3, 0, blocks)
+    assert event['large'] == 1 and (event['slot'], event['second']) == (0, 1)
+    run.transport(event, blocks, 0)
+    paired = run.sci(804, 3, 1, blocks)
+    assert paired['event'] == m.EVENT_PAIRED and paired['second'] == 1
+
+    # Tagged with the second slot, which no stream owns
+    stray = run.stream(paired['ident'], paired['second'], 1, 1, 0, run.llrs(485), timed=True, hold_checked=True)
+    assert len(stray) == 31 and all(beat['uncombined'] for beat in stray)
+    run.sync()
+
+    # The stored copy is untouched for the retransmission itself
+    run.transport(paired, blocks, 1)
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_combiner_waits():
+    run = Run('combiner_waits', 23)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(900)
+
+    # B in slot 0 with its initial sent, A in slot 1 of the same macro
+    b_blocks = [(757, 757, 51, 660)]
+    a_blocks = [(1099, 85, 839, 666), (1674, 15, 315, 25)]
+    b_event = run.sci(901, 4, 0, b_blocks)
+    run.transport(b_event, b_blocks, 0)
+    a_event = run.sci(902, 6, 0, a_blocks)
+    b_paired = run.sci(905, 4, 1, b_blocks)
+    assert (b_event['slot'], a_event['slot']) == (0, 1) and b_paired['event'] == m.EVENT_PAIRED
+
+    # A's two initials and B's retransmission with no idle cycle between
+    run.drain(QUEUE_LLR)
+    run.wait_core(24)
+    first = run.begin(a_event['ident'], a_event['slot'], 1, 0, 0, run.llrs(85), checked=True)
+    second = run.begin(a_event['ident'], a_event['slot'], 1, 0, 1, run.llrs(15), checked=True)
+    retx = run.begin(b_paired['ident'], b_paired['slot'], 1, 1, 0, run.llrs(757), checked=True)
+    assert (first.beats, second.beats, retx.beats) == (6, 1, 48) and retx.first_stored == 0
+    for stream in (first, second, retx):
+        run.finish_stream(stream)
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_wait_after_crossing():
+    run = Run('wait_after_crossing', 24)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1000)
+
+    # N = 519, d = 503, retransmission right behind another slot's
+    # initial. The initials end with a beat that crosses N, or with none.
+    blocks = [(519, 519, 0, 503)]
+    subframe = 1001
+    for other_blocks in ([(90, 100, 0, 10)], [(70, 150, 0, 10)], [(200, 250, 0, 10)], [(100, 90, 0, 10)]):
+        event = run.sci(subframe, 4, 0, blocks, frequency=1)
+        run.transport(event, blocks, 0)
+        other = run.sci(subframe + 1, 6, 0, other_blocks, frequency=2)
+        paired = run.sci(subframe + 4, 4, 1, [(519, 700, 0, 503)], frequency=1)
+        assert paired['event'] == m.EVENT_PAIRED and other['slot'] != paired['slot']
+        run.drain(QUEUE_LLR)
+        run.wait_core(24)
+        ahead = run.begin(other['ident'], other['slot'], 1, 0, 0, run.llrs(other_blocks[0][1]), checked=True)
+        retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(700), checked=True)
+        assert retx.extra == {33: 1}
+        run.finish_stream(ahead)
+        run.finish_stream(retx)
+        run.crc(other['ident'], other['slot'], 1)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_follow_wait():
+    run = Run('follow_wait', 25)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1100)
+
+    # N = 988, d = 444, retransmission right behind its own initial, whose
+    # last beats land on or near the words that the first retransmission
+    # beat reads
+    subframe = 1101
+    for count in (452, 460, 476, 524, 988, 1432):
+        event = run.sci(subframe, 4, 0, [(988, count, 0, 444)])
+        paired = run.sci(subframe + 4, 4, 1, [(988, 988, 0, 444)])
+        assert paired['event'] == m.EVENT_PAIRED and paired['slot'] == event['slot']
+        initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(count), checked=True)
+        retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(988), timed=True, settle=False,
+                         checked=True)
+        assert retx.follows
+        run.finish_stream(initial)
+        run.finish_stream(retx)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_unowned_hold():
+    run = Run('unowned_hold', 26)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1200)
+
+    # Combining retransmissions that do not own their slot: a code block
+    # beyond C, a slot freed by CRC, a free slot, and a stale identifier
+    # right behind an owning stream
+    blocks = [(519, 519, 0, 503)]
+    subframe = 1201
+    for count in (5, 16, 40, 100):
+        event = run.sci(subframe, 4, 0, blocks)
+        run.transport(event, blocks, 0)
+        paired = run.sci(subframe + 4, 4, 1, blocks)
+        assert paired['event'] == m.EVENT_PAIRED
+        run.stream(paired['ident'], paired['slot'], 1, 1, 1, run.llrs(count), timed=True, hold_checked=True)
+        run.stream(paired['ident'], 7, 1, 1, 0, run.llrs(count), timed=True, hold_checked=True)
+        owner = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(519))
+        stale = run.begin((paired['ident'] + 9) % 256, paired['slot'], 1, 1, 0, run.llrs(count), hold_checked=True)
+        run.finish_stream(owner)
+        run.finish_stream(stale)
+        run.sync()
+        again = run.sci(subframe + 1, 4, 0, blocks)
+        run.crc(again['ident'], again['slot'], 1)
+        run.stream(again['ident'], again['slot'], 1, 1, 0, run.llrs(count), timed=True, hold_checked=True)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
         run_reset_handshake, run_stopped_clock_reset, run_stopped_clock_power_up, run_history_stall_row,
-        run_subch_write_row]
+        run_subch_write_row, run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing,
+        run_follow_wait, run_unowned_hold]
 
 
 def main():
