@@ -60,29 +60,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=small_block +seed=2",
+      "+test=small_block,combiner_waits,wait_after_crossing,follow_wait,unowned_hold +seed=2",
       "+test=tail_run +seed=3",
       "+test=core_reset_cbr +seed=4",
-      "+test=stale_slot +seed=5",
-      "+test=large_block +seed=6",
+      "+test=stale_slot,release_once,release_expiry +seed=5",
+      "+test=large_block,second_slot_stream +seed=6",
       "+test=subframe_wrap +seed=7",
-      "+test=fe_reset +seed=8",
-      "+test=core_reset_rows +seed=9",
-      "+test=registers +seed=10",
+      "+test=fe_reset,stopped_clock_reset +seed=8",
+      "+test=stopped_clock_power_up,core_reset_rows +seed=9 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=registers,reset_handshake,history_stall_row,subch_write_row +seed=10",
       "+test=random_mix +seed=11",
-      "+test=workload_tail +seed=12",
-      "+test=reset_handshake +seed=13",
-      "+test=stopped_clock_reset +seed=14",
-      "+test=stopped_clock_power_up +seed=15 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=history_stall_row +seed=16",
-      "+test=subch_write_row +seed=17",
-      "+test=release_once +seed=20",
-      "+test=release_expiry +seed=21",
-      "+test=second_slot_stream +seed=22",
-      "+test=combiner_waits +seed=23",
-      "+test=wait_after_crossing +seed=24",
-      "+test=follow_wait +seed=25",
-      "+test=unowned_hold +seed=26"
+      "+test=workload_tail +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
