@@ -1250,9 +1250,21 @@ transport block arrive in order.
 The self-checking testbench is written from the interface specification
 and not from the RTL. It has a watchdog, and its runs take at most 40
 seconds together. It compares every output beat with the expected
-outputs of the test cases. The runs are listed below. All twelve pass
-on the RTL through the sign-off command, whose bench check took 52 s
-with the build (run function-r3).
+outputs of the test cases.
+
+The sign-off command allows twelve runs, so a run can hold several
+cases, given as a comma-separated list in ``+test``. Each case starts
+from its own stimulus, which begins with a power-up or a reset. Between
+cases both reset pins are asserted, the bench state is cleared and the
+random sequence is seeded again with the run's seed. The next case starts
+at the same phase of the two clocks as after time zero, so a case gives
+the same result inside its run as alone with the same seed. The bench
+prints one line for each case, and a run passes only when every case
+passes. A case stops at ten errors, and the next case then runs.
+
+The runs are listed below with their cases and their status on the
+current RTL. Seven of the twelve pass through the sign-off command, and
+the five others fail only on cases for faults that are not yet mended.
 
 .. list-table::
    :header-rows: 1
@@ -1274,11 +1286,15 @@ with the build (run function-r3).
        no back-pressure. Prints ``FIGURE combine_total_cycles`` (first
        beat taken at ``llr_in`` to last tail beat taken at ``llr_out``).
      - pass
-   * - ``test=small_block``
+   * - ``test=small_block,combiner_waits,wait_after_crossing,follow_wait,unowned_hold``
      - The smallest block (N = 132) over several laps from starts off the
        16-position grid, retransmissions shorter than N, and the cost of
-       split beats.
-     - pass
+       split beats. Then ``combiner_waits``, ``wait_after_crossing`` and
+       ``follow_wait`` place the start wait of a retransmission behind
+       stored beats, crossings and its own initial, and ``unowned_hold``
+       sends retransmissions that do not own their slot (interface
+       specification, section 6.7).
+     - fail in ``combiner_waits`` and ``wait_after_crossing``
    * - ``test=tail_run``
      - TBS 1,032 in QPSK (N = 3,180, E = 2,160), unreached indices in two
        ranges, a stream right behind a tail run, and the tail of a
@@ -1289,35 +1305,49 @@ with the build (run function-r3).
      - Core reset alone with a stream and a subframe under way, then CBR
        over the next 110 ticks.
      - pass
-   * - ``test=stale_slot``
+   * - ``test=stale_slot,release_once,release_expiry``
      - A stale retransmission into a reused slot, eight retransmissions
        that never come, and CRC passes and expiry that meet a streaming
-       slot.
-     - pass
-   * - ``test=large_block``
+       slot. Then ``release_once`` and ``release_expiry`` meet a release
+       with a passed CRC, which must add no second event (interface
+       specification, section 5.6).
+     - fail in ``release_once`` and ``release_expiry``
+   * - ``test=large_block,second_slot_stream``
      - Fragmented slots then a large block, three code blocks that store
        more than 16,384 positions, four code blocks, retransmissions that
        start at or above L right behind their initials (the first stored
-       beat waits), and two initial SCIs for the last free slots.
+       beat waits), and two initial SCIs for the last free slots. Then
+       ``second_slot_stream`` sends a stream tagged with the second slot
+       of a large block, which passes uncombined.
      - pass
    * - ``test=subframe_wrap``
      - Ticks across subframe 10,239, late, early, duplicate and stray rows,
        a pair across the wrap, and over 1,000 ticks.
      - pass
-   * - ``test=fe_reset``
+   * - ``test=fe_reset,stopped_clock_reset``
      - Fe reset alone after odd and even numbers of rows, a reset inside a
        subframe, a configuration write and a reset together, and a reset
-       with no traffic.
-     - pass
-   * - ``test=core_reset_rows``
-     - Core reset alone after odd and even numbers of rows, inside a
-       subframe, and a row that crosses before the first tick.
-     - pass
-   * - ``test=registers``
+       with no traffic. Then ``stopped_clock_reset`` resets the core alone
+       while ``fe_clk`` is stopped.
+     - fail in ``stopped_clock_reset``
+   * - ``test=stopped_clock_power_up,core_reset_rows``
+     - ``stopped_clock_power_up`` uses the core side alone with ``fe_clk``
+       never started, from the random power-up state of Verilator seed 7
+       (``+verilator+rand+reset+2 +verilator+seed+7``). It must be the
+       first case of its run. Then core reset alone after odd and even
+       numbers of rows, inside a subframe, and a row that crosses before
+       the first tick.
+     - fail in ``stopped_clock_power_up``
+   * - ``test=registers,reset_handshake,history_stall_row,subch_write_row``
      - The register map, out-of-range fields, bad packets, SCIs without a
        slot and their uncombined streams with repetition, all report
-       sources under back-pressure, and release events switched off.
-     - pass
+       sources under back-pressure, and release events switched off. Then
+       ``reset_handshake`` asserts ``core_rst_n`` at seven phases with
+       traffic on every port, ``history_stall_row`` sends rows while a
+       history answer waits, and ``subch_write_row`` writes SUBCH as a
+       subframe starts.
+     - fail in ``reset_handshake``, ``history_stall_row`` and
+       ``subch_write_row``
    * - ``test=random_mix``
      - Random SCIs, streams, CRC results, ticks, rows and requests with
        random back-pressure on every port.
