@@ -41,6 +41,7 @@ OP_WATCHDOG = 0x32
 OP_HOLD = 0x33
 OP_LET = 0x34
 OP_MARK = 0x35
+OP_LET_AFTER = 0x50
 
 QUEUE_SCI = 1
 QUEUE_LLR = 2
@@ -80,7 +81,7 @@ CALIBRATION = (OFFSET_RSSI & 0xFFF) | ((OFFSET_RSRP & 0xFFF) << 16)
 # ----------------------------------------------------------------------
 
 class Run:
-    def __init__(self, name, seed, watchdog_us=200):
+    def __init__(self, name, seed, watchdog_us=200, fe_clock=True):
         self.name = name
         self.random = random.Random(seed)
         self.model = m.Model()
@@ -95,6 +96,7 @@ class Run:
         self.in_stream = False
         self.during_action = None
         self.report_marks = {}
+        self.report_others = {}
         self.readies = dict(llr_out=100, report=100, llr_in=100, sci=100, crc=100, fe=100)
         self.extra_sources = {}
         self.wait_sources = set()
@@ -102,6 +104,8 @@ class Run:
         self.barriers = 0
         self.op(OP_WATCHDOG, watchdog_us)
         self.config()
+        if not fe_clock:
+            self.op(OP_FE_CLOCK, 0)
         self.op(OP_POWER_UP, 16)
 
     # Operations
@@ -137,10 +141,11 @@ class Run:
         for number in range(self.reports_taken, len(self.model.reports)):
             kind, words = self.model.reports[number]
             after, region = self.report_marks.get(number, (0, 0))
+            other = self.report_others.get(number, 0)
             for k, word in enumerate(words):
                 last = int(k == len(words) - 1)
-                self.report_expect.append((STREAM_REPORT << 248) | (region << 160) | (after << 128)
-                                          | (kind << 72) | (last << 64) | word)
+                self.report_expect.append((STREAM_REPORT << 248) | (other << 182) | (region << 160)
+                                          | (after << 128) | (kind << 72) | (last << 64) | word)
             self.report_beats[kind] += len(words)
         self.reports_taken = len(self.model.reports)
 
@@ -212,14 +217,17 @@ class Run:
     # LLR port
 
     def begin(self, ident, slot, combine, retx, block, llrs, measured=False, timed=False, settle=True,
-              checked=False, zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None):
+              checked=False, zero_count=False, during=None, during_beat=None, holds=None, slot_tags=None,
+              hold_checked=False):
         """Input beats of one code block's stream; its outputs follow from finish_stream.
 
         `slot_tags` gives later beats another slot field. The slot is decided
         on the first beat, so the outputs do not change. A timed stream
         starts on an idle input unless `settle` is false. `checked` makes
         llr_out back-pressure that voids a latency check of the stream an
-        error.
+        error. `hold_checked` holds a combining retransmission that does
+        not own its slot to one cycle of llr_in_tready low after its last
+        beat.
         """
         beats = [llrs[k:k + 16] for k in range(0, len(llrs), 16)]
         holds = holds or {}
@@ -259,8 +267,10 @@ class Run:
             user = m.llr_in_user(ident, slot_tags.get(number, slot), combine, retx, block, field)
             min_out = self.tail_end if number == 0 else 0
             last = int(number == len(beats) - 1)
-            self.op(OP_LLR, (holds.get(number, 0) << 160) | (min_out << 120) | (int(number == 0) << 118)
-                    | (int(measured) << 117) | (last << 116) | (user << 96) | m.lanes_word(lanes))
+            single = int(bool(last and hold_checked and combine and retx and stream.record is None))
+            self.op(OP_LLR, (single << 168) | (holds.get(number, 0) << 160) | (min_out << 120)
+                    | (int(number == 0) << 118) | (int(measured) << 117) | (last << 116) | (user << 96)
+                    | m.lanes_word(lanes))
         self.llr_beats_in += len(beats)
         self.previous_stream = (self.llr_beats_in - 1, slot, block, self.barriers)
         return stream
@@ -1559,8 +1569,457 @@ def run_random_mix():
     run.finish()
 
 
+# ----------------------------------------------------------------------
+# Reset, crossing and history corner runs
+# ----------------------------------------------------------------------
+
+OP_PIN_RESET = 0x40
+OP_FE_CLOCK = 0x41
+
+
+def pin_reset(run, phase_ps, offered=4, hold=20):
+    """Core pin asserted phase_ps after an edge, with every queue still offered.
+
+    Report and llr_out beats expected so far may be cut by the reset. The
+    bench checks that no port is open at any edge while the pin is low.
+    """
+    run.collect()
+    count = run.report_beats
+    run.op(OP_PIN_RESET, (offered << 176) | (phase_ps << 160) | (len(run.llr_expect) << 128) | (count[1] << 96)
+           | (count[3] << 64) | (count[4] << 32) | count[5])
+    run.model.reset_core()
+    run.reports_taken = len(run.model.reports)
+    run.tail_end = 0
+    run.previous_stream = None
+    run.stream(3, 0, 1, 0, 0, run.llrs(40))
+    run.crc(3, 0, 1, ordered=False)
+    run.op(OP_CORE_RELEASE, hold)
+    run.config_pending = True
+
+
+def run_reset_handshake():
+    run = Run('reset_handshake', 13, watchdog_us=300)
+    run.config(llr_out=90, report=85, llr_in=95, sci=90)
+    run.measure_setup(threshold=40)
+    subframe = 2000
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # A stream, a history answer, register reads and a CRC in flight, with
+    # the pin asserted at a different phase and moment each time
+    phases = (40, 190, 330, 470, 610, 750, 880)
+    for number, phase in enumerate(phases):
+        run.sync()
+        start = len(run.llr_expect)
+        run.stream(7, 2, 0, 0, 0, run.llrs(3200))
+        run.history(0, 16)
+        for address in (m.REG_STATUS, m.REG_CBR, m.REG_VERSION, m.REG_SUBCH, m.REG_STATUS) * 3:
+            run.read(address)
+        run.crc(9, 5, 1, ordered=False)
+        run.op(OP_WAIT_LLR, start + 12 + 23 * number)
+        pin_reset(run, phase)
+
+        # First accesses, then rows again
+        run.read(m.REG_STATUS)
+        run.history(0, 2)
+        run.measure_setup(threshold=40)
+        for _ in range(2):
+            run.measured_tick(subframe)
+            subframe += 1
+    run.history(0, 4)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def stopped_core_reset(run, ticks):
+    """Core reset alone while fe_clk is stopped low, then the clock runs again."""
+    run.op(OP_FE_CLOCK, 0)
+    run.core_reset()
+    run.read(m.REG_STATUS)
+    for subframe in ticks:
+        run.tick(subframe)
+    run.read(m.REG_STATUS)
+    run.sync()
+    run.op(OP_FE_CLOCK, 1)
+    run.wait_fe(40)
+    run.wait_core(200)
+    run.read(m.REG_STATUS)
+
+
+def run_stopped_clock_reset():
+    run = Run('stopped_clock_reset', 14, watchdog_us=300)
+    run.config(report=80, llr_out=85)
+    run.measure_setup(threshold=40)
+    subframe = 1500
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # Odd number of rows, later subframes ticked while the clock is stopped
+    stopped_core_reset(run, (subframe + 3, subframe + 4))
+    subframe += 5
+    run.measure_setup(threshold=40)
+    for _ in range(3):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # The last row's own subframe ticked again, where a row left over from
+    # before the reset would be filed
+    stale = subframe - 1
+    stopped_core_reset(run, (stale,))
+    run.tick(stale + 1)
+    run.tick(stale + 2)
+    run.history(0, 3)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_stopped_clock_power_up():
+    """fe_clk never starts, so the fe flops keep their power-up values."""
+    run = Run('stopped_clock_power_up', 15, fe_clock=False)
+    run.config(report=80, llr_out=85, llr_in=90)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_CBR)
+    run.measure_setup(threshold=40)
+    run.write(m.REG_SUBCH, 4 | (12 << 4) | (1 << 10))
+    for address in (m.REG_SUBCH, m.REG_MEAS_CAL, m.REG_CBR_CTRL):
+        run.read(address)
+
+    # Core side alone: ticks, a transport block and its retransmission
+    subframe = 600
+    for _ in range(6):
+        run.tick(subframe)
+        subframe += 1
+    blocks = [(1500, 1500, 20, 770)]
+    event = run.sci(subframe, 4, 0, blocks)
+    run.transport(event, blocks, 0)
+    paired = run.sci(subframe + 4, 4, 1, blocks)
+    run.transport(paired, blocks, 1)
+    run.crc(paired['ident'], paired['slot'], 1)
+    for _ in range(6):
+        run.tick(subframe)
+        subframe += 1
+    run.history(0, 8)
+    run.read(m.REG_STATUS)
+    run.read(m.REG_CBR)
+    run.finish()
+
+
+def run_history_stall_row():
+    run = Run('history_stall_row', 16)
+    run.config(report=90)
+    run.measure_setup(threshold=40)
+    subframe = 3100
+    for _ in range(20):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # Row t crosses and row t + 1 is made while a 16-row answer waits for
+    # report_tready. Closed rows are asked for, so the answer does not
+    # depend on when row t is filed.
+    run.tick(subframe)
+    run.sync()
+    run.config(report=0)
+    run.history(3, 16)
+    run.drain(QUEUE_SCI)
+    run.wait_core(20)
+    run.subframe(subframe)
+    run.subframe(subframe + 1)
+    run.config(report=90)
+    run.tick(subframe + 1)
+    run.tick(subframe + 2)
+    run.history(0, 4)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def steady_beats(run, number):
+    """24 beats whose PRBs fall in one subchannel under every layout used here.
+
+    PRBs 1 to 5 modulo 6, below 48, map to the same subchannel with 8
+    subchannels of 6 PRBs from PRB 0 or from PRB 1, so the row does not
+    depend on which layout a beat meets.
+    """
+    beats = [(m.sample_data(run.samples(2047)), m.sample_user(number % m.SUBFRAMES, 0, 0, 0))]
+    prbs = [6 * s + run.random.randint(1, 5) for s in range(8)]
+    prbs += [6 * run.random.randrange(8) + run.random.randint(1, 5) for _ in range(7)]
+    for prb in prbs:
+        re = 12 * prb + 4 * run.random.randrange(3)
+        amplitude = run.random.choice((3, 40, 300, 2047))
+        beats.append((m.sample_data(run.samples(amplitude)), m.sample_user(number, run.random.randint(1, 12), re, 0)))
+    for prb in prbs[:8]:
+        re = 12 * prb + 4 * run.random.randrange(3)
+        symbol = run.random.choice(m.DMRS_SYMBOLS)
+        beats.append((m.sample_data(run.samples(run.random.choice((5, 60, 900)))), m.sample_user(number, symbol, re, 1)))
+    head, rest = beats[0], beats[1:]
+    run.random.shuffle(rest)
+    return [head] + rest
+
+
+def all_sensed(row):
+    return all(m.bits(row, 16 * s + 15, 16 * s + 15) for s in range(8))
+
+
+def run_subch_write_row():
+    run = Run('subch_write_row', 17, watchdog_us=300)
+    run.config(report=90)
+    run.measure_setup(threshold=40)
+    layouts = (8 | (6 << 4) | (0 << 10), 8 | (6 << 4) | (1 << 10))
+    run.write(m.REG_SUBCH, layouts[0])
+    subframe = 4200
+    for _ in range(3):
+        run.measured_tick(subframe, beats=steady_beats(run, subframe))
+        subframe += 1
+
+    # A SUBCH write taken at sci, then a subframe's first beat a few fe
+    # cycles later, over a sweep of delays and both clock phases
+    for number in range(16):
+        run.tick(subframe)
+        run.drain(QUEUE_SCI)
+        run.wait_core(30)
+        run.write(m.REG_SUBCH, layouts[(number + 1) % 2])
+        run.drain(QUEUE_SCI)
+        run.wait_fe(number % 8)
+        beats = steady_beats(run, subframe)
+        run.fe_beats(beats)
+        before = run.model.measure(beats)
+        run.model.config_arrive()
+        row = run.model.measure(beats)
+        assert row == before and all_sensed(row)
+        run.config_pending = False
+        run.row_wait()
+        run.model.row_arrive(subframe, row)
+        run.history(0, 1)
+        subframe += 1
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def crc_after_output(run, ident, slot, cycles):
+    """Passed CRC taken `cycles` after the last llr_out beat expected so far."""
+    word = m.crc_word(ident, slot, 1)
+    run.op(OP_HOLD, QUEUE_CRC << 160)
+    run.op(OP_CRC, word)
+    run.op(OP_LET_AFTER, (QUEUE_CRC << 160) | ((cycles - 1) << 32) | len(run.llr_expect))
+    run.model.crc(word)
+    run.collect()
+
+
+def expiry_with_crc(run, subframe, ident, slot, skew):
+    """Expiry tick and passed CRC for one slot, the CRC taken `skew` cycles after the tick.
+
+    The two ports reach the tracker in no fixed order, so the one release
+    event may name either cause.
+    """
+    word = m.crc_word(ident, slot, 1)
+    packet = m.tick_packet(subframe % m.SUBFRAMES)
+    run.sync()
+    first = len(run.model.reports)
+    other = copy.deepcopy(run.model)
+    other.crc(word)
+    other.sci_packet([packet])
+    run.op(OP_HOLD, (QUEUE_SCI | QUEUE_CRC) << 160)
+    run.packet([packet])
+    run.op(OP_CRC, word)
+    run.let({QUEUE_SCI: 10, QUEUE_CRC: 10 + skew})
+    run.model.sci_packet([packet])
+    run.model.crc(word)
+    events = [report for report in run.model.reports[first:] if report[0] == m.REPORT_EVENT]
+    assert len(events) == 1 and len(other.reports) == len(run.model.reports)
+    for number in range(first, len(run.model.reports)):
+        word, alternative = run.model.reports[number][1][0], other.reports[number][1][0]
+        if word != alternative:
+            run.report_others[number] = (1 << 18) | (m.bits(alternative, 59, 56) << 14) | m.bits(alternative, 38, 25)
+    run.collect()
+
+
+def run_release_once():
+    run = Run('release_once', 20)
+    run.config(llr_out=100, llr_in=100, crc=100)
+    run.tick(600)
+
+    # E = 300 over N = 200 leaves no tail run, so the release follows the
+    # last stream beat. A passed CRC taken just after it must add no event.
+    initial_blocks = [(200, 200, 5, 105)]
+    retx_blocks = [(200, 300, 5, 105)]
+    subframe = 601
+    for cycles in range(1, 6):
+        event = run.sci(subframe, 4, 0, initial_blocks)
+        run.transport(event, initial_blocks, 0)
+        paired = run.sci(subframe + 4, 4, 1, retx_blocks)
+        assert paired['event'] == m.EVENT_PAIRED
+        run.transport(paired, retx_blocks, 1)
+        crc_after_output(run, paired['ident'], paired['slot'], cycles)
+        run.sync()
+        run.read(m.REG_STATUS)
+        subframe += 1
+    run.finish()
+
+
+def run_release_expiry():
+    run = Run('release_expiry', 21)
+    run.config(sci=100, crc=100)
+    run.write(m.REG_TRACK_CTRL, 0x100)
+    run.tick(700)
+
+    # Margin 0, so the tick of subframe n + gap expires the slot, with a
+    # passed CRC from three cycles before the tick to twelve after
+    blocks = [(400, 400, 0, 200)]
+    subframe = 701
+    for skew in range(-3, 13):
+        event = run.sci(subframe, 2, 0, blocks)
+        assert event['event'] == m.EVENT_ASSIGNED
+        expiry_with_crc(run, subframe + 2, event['ident'], event['slot'], skew)
+        run.sync()
+        run.read(m.REG_STATUS)
+        subframe += 3
+    run.finish()
+
+
+def run_second_slot_stream():
+    run = Run('second_slot_stream', 22)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(800)
+
+    # Stored counts 4,283 + 4,646 = 8,929, so slots 0 and 1
+    blocks = [(5823, 4283, 2216, 5170), (8445, 4646, 5830, 6662)]
+    event = run.sci(801, 3, 0, blocks)
+    assert event['large'] == 1 and (event['slot'], event['second']) == (0, 1)
+    run.transport(event, blocks, 0)
+    paired = run.sci(804, 3, 1, blocks)
+    assert paired['event'] == m.EVENT_PAIRED and paired['second'] == 1
+
+    # Tagged with the second slot, which no stream owns
+    stray = run.stream(paired['ident'], paired['second'], 1, 1, 0, run.llrs(485), timed=True, hold_checked=True)
+    assert len(stray) == 31 and all(beat['uncombined'] for beat in stray)
+    run.sync()
+
+    # The stored copy is untouched for the retransmission itself
+    run.transport(paired, blocks, 1)
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_combiner_waits():
+    run = Run('combiner_waits', 23)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(900)
+
+    # B in slot 0 with its initial sent, A in slot 1 of the same macro
+    b_blocks = [(757, 757, 51, 660)]
+    a_blocks = [(1099, 85, 839, 666), (1674, 15, 315, 25)]
+    b_event = run.sci(901, 4, 0, b_blocks)
+    run.transport(b_event, b_blocks, 0)
+    a_event = run.sci(902, 6, 0, a_blocks)
+    b_paired = run.sci(905, 4, 1, b_blocks)
+    assert (b_event['slot'], a_event['slot']) == (0, 1) and b_paired['event'] == m.EVENT_PAIRED
+
+    # A's two initials and B's retransmission with no idle cycle between
+    run.drain(QUEUE_LLR)
+    run.wait_core(24)
+    first = run.begin(a_event['ident'], a_event['slot'], 1, 0, 0, run.llrs(85), checked=True)
+    second = run.begin(a_event['ident'], a_event['slot'], 1, 0, 1, run.llrs(15), checked=True)
+    retx = run.begin(b_paired['ident'], b_paired['slot'], 1, 1, 0, run.llrs(757), checked=True)
+    assert (first.beats, second.beats, retx.beats) == (6, 1, 48) and retx.first_stored == 0
+    for stream in (first, second, retx):
+        run.finish_stream(stream)
+    run.sync()
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_wait_after_crossing():
+    run = Run('wait_after_crossing', 24)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1000)
+
+    # N = 519, d = 503, retransmission right behind another slot's
+    # initial. The initials end with a beat that crosses N, or with none.
+    blocks = [(519, 519, 0, 503)]
+    subframe = 1001
+    for other_blocks in ([(90, 100, 0, 10)], [(70, 150, 0, 10)], [(200, 250, 0, 10)], [(100, 90, 0, 10)]):
+        event = run.sci(subframe, 4, 0, blocks, frequency=1)
+        run.transport(event, blocks, 0)
+        other = run.sci(subframe + 1, 6, 0, other_blocks, frequency=2)
+        paired = run.sci(subframe + 4, 4, 1, [(519, 700, 0, 503)], frequency=1)
+        assert paired['event'] == m.EVENT_PAIRED and other['slot'] != paired['slot']
+        run.drain(QUEUE_LLR)
+        run.wait_core(24)
+        ahead = run.begin(other['ident'], other['slot'], 1, 0, 0, run.llrs(other_blocks[0][1]), checked=True)
+        retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(700), checked=True)
+        assert retx.extra == {33: 1}
+        run.finish_stream(ahead)
+        run.finish_stream(retx)
+        run.crc(other['ident'], other['slot'], 1)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_follow_wait():
+    run = Run('follow_wait', 25)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1100)
+
+    # N = 988, d = 444, retransmission right behind its own initial, whose
+    # last beats land on or near the words that the first retransmission
+    # beat reads
+    subframe = 1101
+    for count in (452, 460, 476, 524, 988, 1432):
+        event = run.sci(subframe, 4, 0, [(988, count, 0, 444)])
+        paired = run.sci(subframe + 4, 4, 1, [(988, 988, 0, 444)])
+        assert paired['event'] == m.EVENT_PAIRED and paired['slot'] == event['slot']
+        initial = run.begin(event['ident'], event['slot'], 1, 0, 0, run.llrs(count), checked=True)
+        retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(988), timed=True, settle=False,
+                         checked=True)
+        assert retx.follows
+        run.finish_stream(initial)
+        run.finish_stream(retx)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
+def run_unowned_hold():
+    run = Run('unowned_hold', 26)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1200)
+
+    # Combining retransmissions that do not own their slot: a code block
+    # beyond C, a slot freed by CRC, a free slot, and a stale identifier
+    # right behind an owning stream
+    blocks = [(519, 519, 0, 503)]
+    subframe = 1201
+    for count in (5, 16, 40, 100):
+        event = run.sci(subframe, 4, 0, blocks)
+        run.transport(event, blocks, 0)
+        paired = run.sci(subframe + 4, 4, 1, blocks)
+        assert paired['event'] == m.EVENT_PAIRED
+        run.stream(paired['ident'], paired['slot'], 1, 1, 1, run.llrs(count), timed=True, hold_checked=True)
+        run.stream(paired['ident'], 7, 1, 1, 0, run.llrs(count), timed=True, hold_checked=True)
+        owner = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(519))
+        stale = run.begin((paired['ident'] + 9) % 256, paired['slot'], 1, 1, 0, run.llrs(count), hold_checked=True)
+        run.finish_stream(owner)
+        run.finish_stream(stale)
+        run.sync()
+        again = run.sci(subframe + 1, 4, 0, blocks)
+        run.crc(again['ident'], again['slot'], 1)
+        run.stream(again['ident'], again['slot'], 1, 1, 0, run.llrs(count), timed=True, hold_checked=True)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
-        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail]
+        run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
+        run_reset_handshake, run_stopped_clock_reset, run_stopped_clock_power_up, run_history_stall_row,
+        run_subch_write_row, run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing,
+        run_follow_wait, run_unowned_hold]
 
 
 def main():
