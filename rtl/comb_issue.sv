@@ -209,16 +209,23 @@ module comb_issue #(
   assign candidate_index = first_set(candidate);
   assign candidate_found = (candidate != 4'b0000);
 
-  // A clean entry is preferred. A dirty one is replaced only when no clean
-  // entry is free, and is then written back in the next cycle.
+  // A clean entry is preferred, then a settled dirty one. An entry unused
+  // for 3 cycles can be taken too, since its last insert lands before the
+  // eviction write reads it. It is treated as dirty.
+  logic [3:0] young;
+  logic [1:0] dirty_victim;
+
   for (genvar e = 0; e < 4; e++) begin : g_replace
+    assign young[e]       = !evict_valid & entry_valid[e] & (entry_age[e] >= 3'd3) & (entry_age[e] < 3'd5)
+                          & !hit0[e] & !hit1[e];
     assign replaceable[e] = !evict_valid
-                          & (!entry_valid[e] | ((entry_age[e] >= 3'd5) & !hit0[e] & !hit1[e]));
+                          & (!entry_valid[e] | ((entry_age[e] >= 3'd3) & !hit0[e] & !hit1[e]));
   end
 
   assign victim_found = (replaceable != 4'b0000);
   assign victim_dirty = (eligible == 4'b0000);
-  assign victim       = victim_dirty ? candidate_index : first_set(eligible);
+  assign dirty_victim = candidate_found ? candidate_index : first_set(young);
+  assign victim       = victim_dirty ? dirty_victim : first_set(eligible);
 
   // ----------------------------------------------------------------------
   // Issue decision
@@ -246,10 +253,63 @@ module comb_issue #(
                     & (macro_payload.slot == op_slot)
                     & (macro_payload.block == op_block)));
 
+  // ----------------------------------------------------------------------
+  // Start wait
+  // ----------------------------------------------------------------------
+
+  // The opening access of a stream waits until the window can take its
+  // next word too, so that no later op of the stream waits. An opening op
+  // of one word that misses hits no entry, so its spare is counted from
+  // the tag state alone, off the compare path.
+  logic [1:0] taken_stream;
+  logic       taken_access;
+  logic       opening;
+  logic       open_ok;
+  logic [3:0] free_now;
+  logic [3:0] clean_now;
+  logic       spare_found;
+  logic       spare_clean;
+  logic       spare_held;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      taken_stream <= 2'd0;
+      taken_access <= 1'b0;
+    end else if (op_take) begin
+      taken_stream <= op_stream;
+      taken_access <= op_access | (taken_access & (taken_stream == op_stream));
+    end
+  end
+
+  assign opening = op_access & !(taken_access & (taken_stream == op_stream));
+  assign open_ok = !opening | op_two_words;
+
+  for (genvar e = 0; e < 4; e++) begin : g_spare
+    assign free_now[e]  = !entry_valid[e] | (entry_age[e] >= 3'd3);
+    assign clean_now[e] = !entry_valid[e] | (!entry_dirty[e] & (entry_age[e] >= 3'd5));
+  end
+
+  assign spare_found = (free_now[0] & (free_now[1] | free_now[2] | free_now[3]))
+                     | (free_now[1] & (free_now[2] | free_now[3]))
+                     | (free_now[2] & free_now[3]);
+  assign spare_clean = !evict_valid & spare_found & (clean_now != 4'b0000);
+
+  // The eviction cycle takes no fill, so an opening fill that evicts is
+  // made a cycle ahead of its op, which then issues in the eviction cycle
+  // on the spare seen at the fill.
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      spare_held <= 1'b0;
+    else
+      spare_held <= spare_found;
+  end
+
   assign credit_ok = !op_emit | (credit != 4'd0);
   assign go        = op_valid & !hazard;
-  assign fill_go   = go & need_fill & victim_found & (prefetch | credit_ok);
-  assign op_take   = go & !prefetch & credit_ok & (!need_fill | victim_found);
+  assign fill_go   = op_valid & need_fill & victim_found & (prefetch | credit_ok);
+  assign op_take   = go & !prefetch & credit_ok
+                   & (need_fill ? (victim_found & (open_ok | spare_clean))
+                                : (open_ok | victim_found | (evict_valid & spare_held)));
 
   // First-lap writes of an initial transmission need no read
   assign read_go    = fill_go & !op_first_lap;
@@ -292,9 +352,9 @@ module comb_issue #(
   );
 
   always_ff @(posedge evict_clock) begin
-    evict_entry   <= candidate_index;
-    evict_macro   <= writeback_macro;
-    evict_address <= entry_tag[candidate_index][7:0];
+    evict_entry   <= dirty_victim;
+    evict_macro   <= entry_tag[dirty_victim][9:8];
+    evict_address <= entry_tag[dirty_victim][7:0];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_evict
