@@ -16,6 +16,7 @@ const
   WORDS   : 6;
   ENTRIES : 4;
   SETTLED : 5;      -- age at which every insert into an entry has landed
+  RECENT  : 3;      -- age from which an entry can be replaced and evicted
   JUNK    : 7;      -- value that no visit has defined
   FIRST   : 3;      -- cycles that the first access of a stream may wait
   SEQS    : 4;
@@ -125,6 +126,7 @@ var
   -- tags, window and issue slots
   entries       : array [entry_t] of entry_r;
   evict_valid   : boolean;
+  spare_held    : boolean;
   evict_entry   : entry_t;
   evict_word    : word_t;
   port          : access_r;
@@ -544,7 +546,15 @@ ruleset input_valid : boolean; credit_free : boolean do
     eligible        : array [entry_t] of boolean;
     candidate       : array [entry_t] of boolean;
     replaceable     : array [entry_t] of boolean;
+    young           : array [entry_t] of boolean;
+    free_now        : array [entry_t] of boolean;
+    clean_now       : array [entry_t] of boolean;
     settled         : boolean;
+    recent          : boolean;
+    spare_found     : boolean;
+    spare_clean     : boolean;
+    open_ok         : boolean;
+    dirty_victim    : entry_t;
     prefetch        : boolean;
     need_fill       : boolean;
     fill_tag        : word_t;
@@ -587,22 +597,42 @@ ruleset input_valid : boolean; credit_free : boolean do
       fill_tag := offered.tag[1];
     end;
 
-    -- victim, clean entries first
+    -- victim, clean entries first, then settled dirty ones, then entries
+    -- unused for RECENT cycles, which are evicted as dirty
     for e : entry_t do
       settled := entries[e].valid & entries[e].age >= SETTLED & !hit[0][e] & !hit[1][e];
+      recent := entries[e].valid & entries[e].age >= RECENT & entries[e].age < SETTLED
+              & !hit[0][e] & !hit[1][e];
       eligible[e] := !evict_valid & (!entries[e].valid | (settled & !entries[e].dirty));
       candidate[e] := !evict_valid & settled & entries[e].dirty;
-      replaceable[e] := !evict_valid & (!entries[e].valid | settled);
+      young[e] := !evict_valid & recent;
+      replaceable[e] := !evict_valid & (!entries[e].valid | settled | recent);
     end;
     candidate_index := first_set(candidate);
     candidate_found := exists e : entry_t do candidate[e] end;
     victim_found := exists e : entry_t do replaceable[e] end;
     victim_dirty := !exists e : entry_t do eligible[e] end;
+    if candidate_found then
+      dirty_victim := candidate_index;
+    else
+      dirty_victim := first_set(young);
+    end;
     if victim_dirty then
-      victim := candidate_index;
+      victim := dirty_victim;
     else
       victim := first_set(eligible);
     end;
+
+    -- spare entry for the opening access, from the tag state alone
+    for e : entry_t do
+      free_now[e] := !entries[e].valid | entries[e].age >= RECENT;
+      clean_now[e] := !entries[e].valid | (!entries[e].dirty & entries[e].age >= SETTLED);
+    end;
+    spare_found := exists e : entry_t do
+                     exists f : entry_t do e != f & free_now[e] & free_now[f] end
+                   end;
+    spare_clean := !evict_valid & spare_found & exists e : entry_t do clean_now[e] end;
+    open_ok := !offered.valid | !offered.opening | offered.two_words;
 
     -- issue decision
     hazard := offered.valid & offered.access
@@ -610,8 +640,12 @@ ruleset input_valid : boolean; credit_free : boolean do
              | (macro_stage.valid & macro_stage.update & macro_stage.stream != offered.stream));
     credit_ok := !offered.valid | !offered.emit | credit_free;
     go := offered.valid & !hazard;
-    fill_go := go & need_fill & victim_found & (prefetch | credit_ok);
-    take := go & !prefetch & credit_ok & (!need_fill | victim_found);
+    fill_go := offered.valid & need_fill & victim_found & (prefetch | credit_ok);
+    if need_fill then
+      take := go & !prefetch & credit_ok & victim_found & (open_ok | spare_clean);
+    else
+      take := go & credit_ok & (open_ok | victim_found | (evict_valid & spare_held));
+    end;
     read_go := fill_go & !offered.first_lap;
     writeback_go := candidate_found & !read_go;
     evict_next := fill_go & victim_dirty & !writeback_go;
@@ -642,9 +676,10 @@ ruleset input_valid : boolean; credit_free : boolean do
     port := next;
 
     evict_valid := evict_next;
+    spare_held := spare_found;
     if evict_next then
-      evict_entry := candidate_index;
-      evict_word := entries[candidate_index].tag;
+      evict_entry := dirty_victim;
+      evict_word := entries[dirty_victim].tag;
     else
       undefine evict_entry;
       undefine evict_word;
@@ -838,6 +873,7 @@ begin
     entries[e].valid := false;
   end;
   evict_valid := false;
+  spare_held := false;
   undefine evict_entry;
   undefine evict_word;
   undefine port;
@@ -918,5 +954,5 @@ cover "insert in flight bypassed to the select"
   read_stage.valid & read_stage.update & !read_stage.first_lap
   & exists k : lane_t do read_stage.bypass[k] & read_stage.lanes[k] end;
 
-cover "first access waits three cycles"
-  offered.valid & offered.opening & waited = FIRST;
+cover "first access waits two cycles"
+  offered.valid & offered.opening & waited = FIRST - 1;
