@@ -552,6 +552,7 @@ ruleset input_valid : boolean; credit_free : boolean do
     settled         : boolean;
     recent          : boolean;
     spare_found     : boolean;
+    spare_three     : boolean;
     spare_clean     : boolean;
     open_ok         : boolean;
     dirty_victim    : entry_t;
@@ -631,8 +632,16 @@ ruleset input_valid : boolean; credit_free : boolean do
     spare_found := exists e : entry_t do
                      exists f : entry_t do e != f & free_now[e] & free_now[f] end
                    end;
-    spare_clean := !evict_valid & spare_found & exists e : entry_t do clean_now[e] end;
-    open_ok := !offered.valid | !offered.opening | offered.two_words;
+    spare_three := exists e : entry_t do
+                     forall f : entry_t do e = f | free_now[f] end
+                   end;
+    if offered.valid & offered.access & offered.two_words then
+      spare_clean := spare_three;
+    else
+      spare_clean := spare_found;
+    end;
+    spare_clean := !evict_valid & spare_clean & exists e : entry_t do clean_now[e] end;
+    open_ok := !offered.valid | !offered.opening;
 
     -- issue decision
     hazard := offered.valid & offered.access

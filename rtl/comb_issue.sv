@@ -187,8 +187,8 @@ module comb_issue #(
     assign hit0[e] = op_valid & op_access & entry_valid[e] & (entry_tag[e] == op_tag0);
     assign hit1[e] = op_valid & op_access & op_two_words & entry_valid[e] & (entry_tag[e] == op_tag1);
 
-    // An entry may be replaced or written back only after every insert
-    // of the ops that used it has landed, five edges after their issue.
+    // A clean victim or a write-back needs every insert of the ops that
+    // used the entry to have landed, five edges after their issue.
     // Nothing is replaced or written back in the cycle of an eviction
     // write, which owns the write path and blocks reads.
     assign eligible[e]  = !evict_valid
@@ -257,17 +257,18 @@ module comb_issue #(
   // Start wait
   // ----------------------------------------------------------------------
 
-  // The opening access of a stream waits until the window can take its
-  // next word too, so that no later op of the stream waits. An opening op
-  // of one word that misses hits no entry, so its spare is counted from
-  // the tag state alone, off the compare path.
+  // The opening access of a stream waits until the window also has an
+  // entry for the stream's next word, so that no later op of the stream
+  // waits. Free entries are counted from the tag state alone, to keep the
+  // count off the tag compare. An op of one word that misses hits nothing,
+  // and an op of two words may hit one free entry, so it needs three.
   logic [1:0] taken_stream;
   logic       taken_access;
   logic       opening;
-  logic       open_ok;
   logic [3:0] free_now;
   logic [3:0] clean_now;
   logic       spare_found;
+  logic       spare_three;
   logic       spare_clean;
   logic       spare_held;
 
@@ -282,7 +283,6 @@ module comb_issue #(
   end
 
   assign opening = op_access & !(taken_access & (taken_stream == op_stream));
-  assign open_ok = !opening | op_two_words;
 
   for (genvar e = 0; e < 4; e++) begin : g_spare
     assign free_now[e]  = !entry_valid[e] | (entry_age[e] >= 3'd3);
@@ -292,11 +292,13 @@ module comb_issue #(
   assign spare_found = (free_now[0] & (free_now[1] | free_now[2] | free_now[3]))
                      | (free_now[1] & (free_now[2] | free_now[3]))
                      | (free_now[2] & free_now[3]);
-  assign spare_clean = !evict_valid & spare_found & (clean_now != 4'b0000);
+  assign spare_three = (free_now[0] & free_now[1] & (free_now[2] | free_now[3]))
+                     | (free_now[2] & free_now[3] & (free_now[0] | free_now[1]));
+  assign spare_clean = !evict_valid & (op_two_words ? spare_three : spare_found) & (clean_now != 4'b0000);
 
-  // The eviction cycle takes no fill, so an opening fill that evicts is
-  // made a cycle ahead of its op, which then issues in the eviction cycle
-  // on the spare seen at the fill.
+  // No fill is made in an eviction cycle, so an opening fill that evicts
+  // goes a cycle ahead of its op. The op then issues in the eviction cycle
+  // on the spare counted at the fill.
   always_ff @(posedge core_clk) begin
     if (core_rst)
       spare_held <= 1'b0;
@@ -308,8 +310,8 @@ module comb_issue #(
   assign go        = op_valid & !hazard;
   assign fill_go   = op_valid & need_fill & victim_found & (prefetch | credit_ok);
   assign op_take   = go & !prefetch & credit_ok
-                   & (need_fill ? (victim_found & (open_ok | spare_clean))
-                                : (open_ok | victim_found | (evict_valid & spare_held)));
+                   & (need_fill ? (victim_found & (!opening | spare_clean))
+                                : (!opening | victim_found | (evict_valid & spare_held)));
 
   // First-lap writes of an initial transmission need no read
   assign read_go    = fill_go & !op_first_lap;
