@@ -187,8 +187,8 @@ module comb_issue #(
     assign hit0[e] = op_valid & op_access & entry_valid[e] & (entry_tag[e] == op_tag0);
     assign hit1[e] = op_valid & op_access & op_two_words & entry_valid[e] & (entry_tag[e] == op_tag1);
 
-    // An entry may be replaced or written back only after every insert
-    // of the ops that used it has landed, five edges after their issue.
+    // A clean victim or a write-back needs every insert of the ops that
+    // used the entry to have landed, five edges after their issue.
     // Nothing is replaced or written back in the cycle of an eviction
     // write, which owns the write path and blocks reads.
     assign eligible[e]  = !evict_valid
@@ -209,16 +209,23 @@ module comb_issue #(
   assign candidate_index = first_set(candidate);
   assign candidate_found = (candidate != 4'b0000);
 
-  // A clean entry is preferred. A dirty one is replaced only when no clean
-  // entry is free, and is then written back in the next cycle.
+  // A clean entry is preferred, then a settled dirty one. An entry unused
+  // for 3 cycles can be taken too, since its last insert lands before the
+  // eviction write reads it. It is treated as dirty.
+  logic [3:0] young;
+  logic [1:0] dirty_victim;
+
   for (genvar e = 0; e < 4; e++) begin : g_replace
+    assign young[e]       = !evict_valid & entry_valid[e] & (entry_age[e] >= 3'd3) & (entry_age[e] < 3'd5)
+                          & !hit0[e] & !hit1[e];
     assign replaceable[e] = !evict_valid
-                          & (!entry_valid[e] | ((entry_age[e] >= 3'd5) & !hit0[e] & !hit1[e]));
+                          & (!entry_valid[e] | ((entry_age[e] >= 3'd3) & !hit0[e] & !hit1[e]));
   end
 
   assign victim_found = (replaceable != 4'b0000);
   assign victim_dirty = (eligible == 4'b0000);
-  assign victim       = victim_dirty ? candidate_index : first_set(eligible);
+  assign dirty_victim = candidate_found ? candidate_index : first_set(young);
+  assign victim       = victim_dirty ? dirty_victim : first_set(eligible);
 
   // ----------------------------------------------------------------------
   // Issue decision
@@ -246,10 +253,65 @@ module comb_issue #(
                     & (macro_payload.slot == op_slot)
                     & (macro_payload.block == op_block)));
 
+  // ----------------------------------------------------------------------
+  // Start wait
+  // ----------------------------------------------------------------------
+
+  // The opening access of a stream waits until the window also has an
+  // entry for the stream's next word, so that no later op of the stream
+  // waits. Free entries are counted from the tag state alone, to keep the
+  // count off the tag compare. An op of one word that misses hits nothing,
+  // and an op of two words may hit one free entry, so it needs three.
+  logic [1:0] taken_stream;
+  logic       taken_access;
+  logic       opening;
+  logic [3:0] free_now;
+  logic [3:0] clean_now;
+  logic       spare_found;
+  logic       spare_three;
+  logic       spare_clean;
+  logic       spare_held;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      taken_stream <= 2'd0;
+      taken_access <= 1'b0;
+    end else if (op_take) begin
+      taken_stream <= op_stream;
+      taken_access <= op_access | (taken_access & (taken_stream == op_stream));
+    end
+  end
+
+  assign opening = op_access & !(taken_access & (taken_stream == op_stream));
+
+  for (genvar e = 0; e < 4; e++) begin : g_spare
+    assign free_now[e]  = !entry_valid[e] | (entry_age[e] >= 3'd3);
+    assign clean_now[e] = !entry_valid[e] | (!entry_dirty[e] & (entry_age[e] >= 3'd5));
+  end
+
+  assign spare_found = (free_now[0] & (free_now[1] | free_now[2] | free_now[3]))
+                     | (free_now[1] & (free_now[2] | free_now[3]))
+                     | (free_now[2] & free_now[3]);
+  assign spare_three = (free_now[0] & free_now[1] & (free_now[2] | free_now[3]))
+                     | (free_now[2] & free_now[3] & (free_now[0] | free_now[1]));
+  assign spare_clean = !evict_valid & (op_two_words ? spare_three : spare_found) & (clean_now != 4'b0000);
+
+  // No fill is made in an eviction cycle, so an opening fill that evicts
+  // goes a cycle ahead of its op. The op then issues in the eviction cycle
+  // on the spare counted at the fill.
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      spare_held <= 1'b0;
+    else
+      spare_held <= spare_found;
+  end
+
   assign credit_ok = !op_emit | (credit != 4'd0);
   assign go        = op_valid & !hazard;
-  assign fill_go   = go & need_fill & victim_found & (prefetch | credit_ok);
-  assign op_take   = go & !prefetch & credit_ok & (!need_fill | victim_found);
+  assign fill_go   = op_valid & need_fill & victim_found & (prefetch | credit_ok);
+  assign op_take   = go & !prefetch & credit_ok
+                   & (need_fill ? (victim_found & (!opening | spare_clean))
+                                : (!opening | victim_found | (evict_valid & spare_held)));
 
   // First-lap writes of an initial transmission need no read
   assign read_go    = fill_go & !op_first_lap;
@@ -292,9 +354,9 @@ module comb_issue #(
   );
 
   always_ff @(posedge evict_clock) begin
-    evict_entry   <= candidate_index;
-    evict_macro   <= writeback_macro;
-    evict_address <= entry_tag[candidate_index][7:0];
+    evict_entry   <= dirty_victim;
+    evict_macro   <= entry_tag[dirty_victim][9:8];
+    evict_address <= entry_tag[dirty_victim][7:0];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_evict
