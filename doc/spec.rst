@@ -392,9 +392,10 @@ operation waits one cycle at E3.
 
 A dirty entry that has not been used for 5 cycles is written back to the
 macro directly from the entry, in a cycle in which that macro is not
-read. An entry is replaced when it has not been used for 5 cycles, so
-that every insert into it has landed, and a clean entry is taken first.
-A dirty entry can take a fill too. Its old word stays in the entry until
+read. An entry can be replaced when it has not been used for 3 cycles,
+and a clean entry is taken first. An entry whose last insert may still
+be in flight counts as dirty, and its write-back reads it one edge after
+that insert lands. A dirty entry can take a fill too. Its old word stays in the entry until
 the fill lands three edges later, and it is written back from the entry
 in the cycle after the fill, in which no other read or write-back uses
 the port. A later read of the same word so comes after its write. The
@@ -404,8 +405,12 @@ specification allows in section 4.1.
 
 At the start of a stream right behind another on the same macro, the
 last words of the stream before are still dirty or too recently used to
-be replaced. The first beat then waits for its words, at most three
-extra cycles, as the two cases of ``test=tail_run`` show.
+be replaced. The first beat that has a stored lane then waits until the
+window holds its words and has a spare entry for the stream's next word
+(three free entries for a beat that spans two words), at most three
+extra cycles, as the two cases of ``test=tail_run`` and the case
+``combiner_waits`` show. Because of the spare entry, no later beat of
+the stream waits at E3.
 
 An operation can revisit positions whose insert from the operation two
 cycles earlier has not yet landed in the window. The extract then takes
@@ -415,7 +420,8 @@ stored positions whatever their stream, so it also serves a stream that
 starts right behind another on the same code block, at any N. A new
 stream on the same slot and code block is held at E3 for up to two
 cycles, while an update of the stream before is in the issue or macro
-stage.
+stage. Fills go ahead during that hold, and the hold counts within the
+start wait of three cycles.
 
 The output stage holds eight beats in three parts: a queue of six
 entries, a skid register and the ``llr_out`` pin register. The issue
