@@ -60,7 +60,10 @@ module hist (
     REQUEST_READ,
     REQUEST_CAPTURE,
     REQUEST_LOW,
-    REQUEST_HIGH
+    REQUEST_HIGH,
+    REQUEST_HEADER_ROW,
+    REQUEST_LOW_ROW,
+    REQUEST_HIGH_ROW
   } state_t;
 
   function automatic logic [3:0] count_ones(input logic [7:0] flags);
@@ -118,6 +121,12 @@ module hist (
   logic         row_waiting;
   logic         row_file;
   logic [1:0]   row_age;
+  logic [9:0]   row_pointer;
+  logic         answer_header;
+  logic         answer_low;
+  logic         answer_high;
+  logic         answer_wait;
+  logic         row_check;
   logic [9:0]   held_age;
   logic [4:0]   held_count;
   logic [4:0]   rows_left;
@@ -130,11 +139,18 @@ module hist (
 
   assign tick_ready_hist = state == IDLE && !cbr_valid;
   assign tick_take       = tick_valid && tick_ready_hist;
-  assign row_ready       = state == ROW_TAKE;
   assign request_ready   = state == REQUEST_TAKE;
-  assign response_valid  = state == REQUEST_HEADER || state == REQUEST_LOW || state == REQUEST_HIGH;
-  assign filing          = state == ROW_TAKE && row_valid && row_file;
-  assign dropping        = state == ROW_TAKE && row_valid && !row_file;
+  assign answer_header   = state == REQUEST_HEADER || state == REQUEST_HEADER_ROW;
+  assign answer_low      = state == REQUEST_LOW || state == REQUEST_LOW_ROW;
+  assign answer_high     = state == REQUEST_HIGH || state == REQUEST_HIGH_ROW;
+  assign answer_wait     = state == REQUEST_HEADER || state == REQUEST_LOW || state == REQUEST_HIGH;
+  assign response_valid  = answer_header || answer_low || answer_high;
+  assign row_ready       = state == ROW_TAKE
+                        || state == REQUEST_HEADER_ROW
+                        || state == REQUEST_LOW_ROW
+                        || state == REQUEST_HIGH_ROW;
+  assign filing          = row_ready && row_valid && row_file;
+  assign dropping        = row_ready && row_valid && !row_file;
 
   assign cbr_data = {4'd5, open_subframe[0], cbr_code, cbr_busy, cbr_sensed, 19'd0};
 
@@ -147,6 +163,7 @@ module hist (
   logic [14:0] ahead_raw;
   logic [14:0] ahead;
   logic        row_early;
+  logic        row_hold;
 
   always_comb begin
     for (int x = 0; x < 3; x++) begin
@@ -162,7 +179,14 @@ module hist (
     ahead_raw = {1'b0, row_subframe} - {1'b0, open_subframe[0]};
     ahead     = ahead_raw[14] ? ahead_raw + SUBFRAMES : ahead_raw;
     row_early = open_valid[0] && ahead >= 15'd1 && ahead <= 15'd3;
+    row_hold  = row_match == 3'b000 && row_early;
   end
+
+  // An answer beat can wait on the report port for any length of time,
+  // and a row held in the crossing meanwhile makes the measurement lose
+  // the next one. Rows are checked and taken while a beat waits, in bank
+  // cycles that the answer leaves idle.
+  assign row_check = answer_wait && !response_ready && row_valid && !row_waiting;
 
   // ----------------------------------------------------------------------
   // Sequencer
@@ -234,7 +258,7 @@ module hist (
         ROW_CHECK: begin
           if (!row_valid) begin
             state <= IDLE;
-          end else if (row_match == 3'b000 && row_early) begin
+          end else if (row_hold) begin
             state       <= IDLE;
             row_waiting <= 1'b1;
           end else begin
@@ -242,11 +266,7 @@ module hist (
           end
         end
 
-        ROW_TAKE: begin
-          state <= IDLE;
-          if (filing)
-            open_filed[row_age] <= 1'b1;
-        end
+        ROW_TAKE: state <= IDLE;
 
         REQUEST_TAKE: begin
           if (request_valid)
@@ -260,35 +280,57 @@ module hist (
           rows_left <= granted;
         end
 
-        REQUEST_HEADER: begin
+        // Answer beats, with a row take beside each wait
+        REQUEST_HEADER,
+        REQUEST_HEADER_ROW: begin
           if (response_ready) begin
             if (rows_left == 5'd0)
               state <= IDLE;
             else
               state <= REQUEST_READ;
+          end else if (row_check && !row_hold) begin
+            state <= REQUEST_HEADER_ROW;
+          end else begin
+            state <= REQUEST_HEADER;
           end
         end
 
         REQUEST_READ:    state <= REQUEST_CAPTURE;
         REQUEST_CAPTURE: state <= REQUEST_LOW;
 
-        REQUEST_LOW: begin
+        REQUEST_LOW,
+        REQUEST_LOW_ROW: begin
           if (response_ready)
             state <= REQUEST_HIGH;
+          else if (row_check && !row_hold)
+            state <= REQUEST_LOW_ROW;
+          else
+            state <= REQUEST_LOW;
         end
 
-        REQUEST_HIGH: begin
+        REQUEST_HIGH,
+        REQUEST_HIGH_ROW: begin
           if (response_ready) begin
             rows_left <= rows_left - 5'd1;
             if (rows_left == 5'd1)
               state <= IDLE;
             else
               state <= REQUEST_READ;
+          end else if (row_check && !row_hold) begin
+            state <= REQUEST_HIGH_ROW;
+          end else begin
+            state <= REQUEST_HIGH;
           end
         end
 
         default: state <= IDLE;
       endcase
+
+      if (row_check && row_hold)
+        row_waiting <= 1'b1;
+
+      if (filing)
+        open_filed[row_age] <= 1'b1;
     end
   end
 
@@ -335,16 +377,16 @@ module hist (
     access_load = 1'b1;
     access_next = access_pointer;
     case (state)
-      IDLE:          access_next = (pointer == LAST_POINTER) ? 10'd0 : pointer + 10'd1;
-      TICK_WRITE:    access_next = pointer_back(pointer, 10'd103);
-      ROW_CHECK:     access_next = pointer_back(pointer, {8'd0, match_age});
-      REQUEST_SETUP: access_next = pointer_back(pointer, held_age);
-      REQUEST_HIGH:  access_next = (access_pointer == 10'd0) ? LAST_POINTER : access_pointer - 10'd1;
-      default:       access_load = 1'b0;
+      IDLE:             access_next = (pointer == LAST_POINTER) ? 10'd0 : pointer + 10'd1;
+      TICK_WRITE:       access_next = pointer_back(pointer, 10'd103);
+      REQUEST_SETUP:    access_next = pointer_back(pointer, held_age);
+      REQUEST_HIGH,
+      REQUEST_HIGH_ROW: access_next = (access_pointer == 10'd0) ? LAST_POINTER : access_pointer - 10'd1;
+      default:          access_load = 1'b0;
     endcase
     if (state == IDLE && !tick_take)
       access_load = 1'b0;
-    if (state == REQUEST_HIGH && !response_ready)
+    if (answer_high && !response_ready)
       access_load = 1'b0;
   end
 
@@ -369,15 +411,17 @@ module hist (
   logic [127:0] bank_write_data;
   logic [127:0] bank_read_data [4];
   logic [3:0]   bank_select;
+  logic [9:0]   bank_pointer;
 
-  assign bank_select     = 4'b0001 << access_pointer[1:0];
-  assign bank_write_data = (state == ROW_TAKE) ? row_data : 128'd0;
+  assign bank_pointer    = row_ready ? row_pointer : access_pointer;
+  assign bank_select     = 4'b0001 << bank_pointer[1:0];
+  assign bank_write_data = row_ready ? row_data : 128'd0;
   assign read_word       = bank_read_data[access_pointer[1:0]];
 
   always_comb begin
     bank_enable  = 4'b0000;
     bank_write   = 1'b0;
-    bank_address = access_pointer[9:2];
+    bank_address = bank_pointer[9:2];
     case (state)
       INIT: begin
         bank_enable  = 4'b1111;
@@ -392,14 +436,12 @@ module hist (
       REQUEST_READ: begin
         bank_enable = bank_select;
       end
-      ROW_TAKE: begin
-        if (filing) begin
-          bank_enable = bank_select;
-          bank_write  = 1'b1;
-        end
-      end
       default: ;
     endcase
+    if (filing) begin
+      bank_enable = bank_select;
+      bank_write  = 1'b1;
+    end
     if (core_rst)
       bank_enable = 4'b0000;
   end
@@ -474,9 +516,10 @@ module hist (
   end
 
   always_ff @(posedge core_clk) begin
-    if (state == ROW_CHECK) begin
-      row_file <= row_match != 3'b000 && !open_filed[match_age];
-      row_age  <= match_age;
+    if (state == ROW_CHECK || row_check) begin
+      row_file    <= row_match != 3'b000 && !open_filed[match_age];
+      row_age     <= match_age;
+      row_pointer <= pointer_back(pointer, {8'd0, match_age});
     end
   end
 
@@ -628,7 +671,7 @@ module hist (
 
   assign response_load = state == REQUEST_SETUP
                       || state == REQUEST_CAPTURE
-                      || (state == REQUEST_LOW && response_ready);
+                      || (answer_low && response_ready);
 
   clock_gate u_response_gate (
     .clk         (core_clk),
@@ -649,7 +692,8 @@ module hist (
         high_half     <= read_word[127:64];
         response_last <= 1'b0;
       end
-      REQUEST_LOW: begin
+      REQUEST_LOW,
+      REQUEST_LOW_ROW: begin
         response_data <= high_half;
         response_last <= rows_left == 5'd1;
       end
