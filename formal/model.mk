@@ -32,13 +32,16 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.bin
 # ----------------------------------------------------------------------
 
 # The sby files read the RTL from a staging folder, which also holds the
-# mutant made from rtl/row_cdc.sv. Each proof must pass, and each control
-# run, which frees the crossing reset's request flag, must fail.
+# mutants made from rtl/row_cdc.sv and rtl/cdc_reset.sv. Each proof must
+# pass, and fresh_bounded must find no counterexample within its depth
+# with either clock free to stop. Each control run must fail: two free
+# the fe request as the core domain sees it, and fresh_control releases
+# the core half without waiting for the fe answer.
 PROVE_DIR    ?= $(MODEL_DIR)/row_cdc
 PROVE_CPUS   ?= 8-9
 PROVE_RTL    := row_cdc hist hist_ram clock_gate cdc_reset reset_sync sync_2ff
-PROVE_TASKS  := strong_prove equiv_prove equiv_f1c3 equiv_f3c8 equiv_settle strong_settle pulse_prove
-PROVE_FAILS  := equiv_control pulse_control
+PROVE_TASKS  := strong_prove equiv_prove equiv_f1c3 equiv_f3c8 equiv_settle strong_settle pulse_prove fresh_bounded
+PROVE_FAILS  := equiv_control pulse_control fresh_control
 SBY          ?= sby
 
 .PHONY: prove
@@ -51,6 +54,9 @@ prove:
 	    -e 's/end else if (out_valid \&\& out_ready) begin/end else if (1'"'"'b1 \&\& out_ready) begin/' \
 	    $(FORMAL_DIR)/../rtl/row_cdc.sv > $(PROVE_DIR)/row_cdc_mutant.sv
 	grep -q "1'b1 && out_ready" $(PROVE_DIR)/row_cdc_mutant.sv
+	sed -e 's/^      if (core_acknowledge)$$/      if (1'"'"'b1)/' \
+	    $(FORMAL_DIR)/../rtl/cdc_reset.sv > $(PROVE_DIR)/cdc_reset_early.sv
+	grep -q "^      if (1'b1)$$" $(PROVE_DIR)/cdc_reset_early.sv
 	cd $(PROVE_DIR) && for task in $(PROVE_TASKS); do \
 	  taskset -c $(PROVE_CPUS) $(SBY) -f row_take.sby $$task > $$task.out 2>&1 || { tail -n 20 $$task.out; exit 1; }; \
 	  echo "PASS $$task"; \

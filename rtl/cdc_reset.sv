@@ -13,21 +13,27 @@ module cdc_reset (
   output logic fe_cross_rst
 );
 
-  // A request is released by its own hold count and by the echo of the
-  // request from the other domain. The echo passes only through reset-free
-  // synchronizers and depends on nothing but the request, and neither side
-  // waits on the other side's request or reset. No wait can close a loop,
-  // so both handshakes finish while the clocks run, whatever the order and
-  // length of the two resets.
+  // Each domain reset runs a four-phase handshake with the other domain.
+  // A half leaves reset only after its request has been answered and the
+  // answer has fallen again. The answer is the request as the other
+  // domain sees it, one flop later, and that domain's half is in reset
+  // while either is high, so its cleared toggles have crossed before this
+  // half compares them. A request changes only while its answer matches
+  // it, so no answer in flight belongs to an older request. While either
+  // clock is stopped, both halves stay in reset.
 
-  logic       core_request;
-  logic [3:0] core_hold;
-  logic       core_request_seen;
-  logic       core_acknowledge;
-  logic       fe_request;
-  logic [3:0] fe_hold;
-  logic       fe_request_seen;
-  logic       fe_acknowledge;
+  logic core_request;
+  logic core_restart;
+  logic core_pending;
+  logic core_request_seen;
+  logic core_answer;
+  logic core_acknowledge;
+  logic fe_request;
+  logic fe_restart;
+  logic fe_pending;
+  logic fe_request_seen;
+  logic fe_answer;
+  logic fe_acknowledge;
 
   assign core_rst = !core_rst_n;
   assign fe_rst   = !fe_rst_n;
@@ -36,19 +42,29 @@ module cdc_reset (
   // Core request
   // ----------------------------------------------------------------------
 
-  // The request stays up for at least 16 cycles after the reset, so that an
-  // echo left high by the previous request has drained before it can
-  // release this one. This holds while neither clock is more than three
-  // times slower than the other.
+  // A reset that finds the request dropped but its answer still up keeps
+  // the request low until that answer has fallen, so that the old answer
+  // cannot be taken for the answer to the new request.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      core_request <= 1'b1;
-      core_hold    <= 4'd0;
+      core_pending <= 1'b1;
+      if (!core_request && core_pending && core_acknowledge) begin
+        core_restart <= 1'b1;
+      end else begin
+        core_restart <= 1'b0;
+        core_request <= 1'b1;
+      end
+    end else if (core_restart) begin
+      if (!core_acknowledge) begin
+        core_restart <= 1'b0;
+        core_request <= 1'b1;
+      end
     end else if (core_request) begin
-      if (core_hold != 4'd15)
-        core_hold <= core_hold + 4'd1;
-      else if (core_acknowledge)
+      if (core_acknowledge)
         core_request <= 1'b0;
+    end else if (core_pending) begin
+      if (!core_acknowledge)
+        core_pending <= 1'b0;
     end
   end
 
@@ -58,9 +74,15 @@ module cdc_reset (
     .q   (core_request_seen)
   );
 
+  // No reset, because a forced answer would add an answer cycle that no
+  // request asked for
+  always_ff @(posedge fe_clk) begin
+    fe_answer <= core_request_seen;
+  end
+
   sync_2ff u_core_acknowledge_sync (
     .clk (core_clk),
-    .d   (core_request_seen),
+    .d   (fe_answer),
     .q   (core_acknowledge)
   );
 
@@ -70,13 +92,24 @@ module cdc_reset (
 
   always_ff @(posedge fe_clk) begin
     if (fe_rst) begin
-      fe_request <= 1'b1;
-      fe_hold    <= 4'd0;
+      fe_pending <= 1'b1;
+      if (!fe_request && fe_pending && fe_acknowledge) begin
+        fe_restart <= 1'b1;
+      end else begin
+        fe_restart <= 1'b0;
+        fe_request <= 1'b1;
+      end
+    end else if (fe_restart) begin
+      if (!fe_acknowledge) begin
+        fe_restart <= 1'b0;
+        fe_request <= 1'b1;
+      end
     end else if (fe_request) begin
-      if (fe_hold != 4'd15)
-        fe_hold <= fe_hold + 4'd1;
-      else if (fe_acknowledge)
+      if (fe_acknowledge)
         fe_request <= 1'b0;
+    end else if (fe_pending) begin
+      if (!fe_acknowledge)
+        fe_pending <= 1'b0;
     end
   end
 
@@ -86,9 +119,13 @@ module cdc_reset (
     .q   (fe_request_seen)
   );
 
+  always_ff @(posedge core_clk) begin
+    core_answer <= fe_request_seen;
+  end
+
   sync_2ff u_fe_acknowledge_sync (
     .clk (fe_clk),
-    .d   (fe_request_seen),
+    .d   (core_answer),
     .q   (fe_acknowledge)
   );
 
@@ -96,7 +133,7 @@ module cdc_reset (
   // Crossing resets
   // ----------------------------------------------------------------------
 
-  assign core_cross_rst = core_rst | core_request | fe_request_seen;
-  assign fe_cross_rst   = fe_rst | fe_request | core_request_seen;
+  assign core_cross_rst = core_rst | core_pending | fe_request_seen | core_answer;
+  assign fe_cross_rst   = fe_rst | fe_pending | core_request_seen | fe_answer;
 
 endmodule

@@ -4,7 +4,8 @@
 
 module harness #(
   parameter FE_PER_CORE = 3,
-  parameter CORE_PER_FE = 3
+  parameter CORE_PER_FE = 3,
+  parameter RESET_EDGES = 1
 ) (
   input         core_step,
   input         fe_step,
@@ -51,36 +52,50 @@ module harness #(
   end
 
   // Every step moves at least one clock, so no step stutters. The counts
-  // bound the rising edges of one clock between two of the other.
+  // bound the rising edges of one clock between two of the other, unless
+  // FREE_CLOCKS lets either clock stop for any number of steps.
   always @* begin
 `ifndef ALLOW_STUTTER
     assume (core_step || fe_step);
 `endif
+`ifndef FREE_CLOCKS
     assume (fe_rises <= FE_PER_CORE);
     assume (core_rises <= CORE_PER_FE);
+`endif
   end
 
   // ----------------------------------------------------------------------
   // Initial reset
   // ----------------------------------------------------------------------
 
-  reg core_low_seen = 1'b0;
-  reg fe_low_seen   = 1'b0;
-  reg core_seen     = 1'b0;
-  reg fe_seen       = 1'b0;
-  reg check_enable  = 1'b0;
-  reg initial_step  = 1'b1;
+  reg       core_low_seen = 1'b0;
+  reg       fe_low_seen   = 1'b0;
+  reg       core_previous = 1'b1;
+  reg       fe_previous   = 1'b1;
+  reg [1:0] core_edges    = 2'd0;
+  reg [1:0] fe_edges      = 2'd0;
+  reg       check_enable  = 1'b0;
+  reg       initial_step  = 1'b1;
+
+  wire core_seen = core_edges >= RESET_EDGES;
+  wire fe_seen   = fe_edges >= RESET_EDGES;
 
   always @($global_clock) begin
     core_low_seen <= core_low_seen || !core_clk;
     fe_low_seen   <= fe_low_seen || !fe_clk;
-    core_seen     <= core_seen || (core_low_seen && core_clk);
-    fe_seen       <= fe_seen || (fe_low_seen && fe_clk);
+    core_previous <= core_clk;
+    fe_previous   <= fe_clk;
+    if (core_low_seen && core_clk && !core_previous && core_edges != 2'd3)
+      core_edges <= core_edges + 2'd1;
+    if (fe_low_seen && fe_clk && !fe_previous && fe_edges != 2'd3)
+      fe_edges <= fe_edges + 2'd1;
     check_enable  <= core_seen && fe_seen;
     initial_step  <= 1'b0;
   end
 
-  // Both resets are held until each domain has taken one edge in reset
+  // Both resets are held until each domain has taken RESET_EDGES edges in
+  // reset. Three edges flush the synchronizers and answer flops of the
+  // crossing reset, which power up in any state.
   always @* begin
     if (!(core_seen && fe_seen))
       assume (!core_rst_n && !fe_rst_n);

@@ -147,21 +147,34 @@ module pssch_model (
 `endif
 
 `ifdef PULSE
-  logic seen_previous;
-  logic seen_before;
+  logic reset_previous;
+  logic reset_before;
   logic history_previous = 1'b0;
   logic history_valid    = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    seen_previous    <= u_cdc_reset.fe_request_seen;
-    seen_before      <= seen_previous;
+    reset_previous   <= core_cross_rst;
+    reset_before     <= reset_previous;
     history_previous <= check_enable;
     history_valid    <= history_previous;
   end
 
   always_comb begin
     if (check_enable && history_valid)
-      pulse_two_cycles : assert (!(!seen_before && seen_previous && !u_cdc_reset.fe_request_seen));
+      pulse_two_cycles : assert (!(!reset_before && reset_previous && !core_cross_rst));
+  end
+`endif
+
+`ifdef FRESH
+  // A row may be captured only while the fe side still holds it, or
+  // after an fe reset that the core half has not yet seen
+  logic row_held;
+
+  assign row_held = u_row_cdc.send_busy && u_row_cdc.send_toggle == u_row_cdc.request_toggle;
+
+  always_comb begin
+    if (check_enable && u_row_cdc.capture && !core_cross_rst)
+      fresh_capture : assert (row_held || fe_rst || u_cdc_reset.fe_pending);
   end
 `endif
 
