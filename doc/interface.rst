@@ -804,8 +804,12 @@ A crossing reset puts both halves of both crossings into reset whenever
 either domain is reset. The reset reaches the other domain's half through
 a two-stage synchronizer in that domain, for assertion as well as release,
 so it never changes a running register inside its setup window. The
-source holds the crossing reset until the other half has acknowledged it,
-so a reset pulse of any length resets both halves. A row or configuration
+source holds the crossing reset until the other half has answered it and
+the answer has fallen again, so a reset pulse of any length resets both
+halves, also while the other domain's clock is stopped. With a clock
+stopped, both halves stay in reset until it starts, and no row or
+configuration crosses from a domain that has not been clocked since its
+reset. A row or configuration
 transfer in flight at a crossing reset is dropped without a count.
 Whether a subframe that starts before a crossing reset has reached the fe
 half gives a row, and with which values, is free.

@@ -192,14 +192,26 @@ half is held in reset while the core reset is asserted or the fe reset
 has been seen through a two-stage synchronizer in the core domain, and
 its fe half in the same way the other way round. The synchronizer
 carries assertion as well as release, so the crossing reset never changes
-a register of the other domain inside its setup window. The domain whose
-reset was asserted keeps its request up until the other domain's
-acknowledge has returned through a synchronizer, so a reset pulse of any
-length resets both halves. A reset therefore reaches the other half
-within three cycles of the other domain's clock, and both halves leave reset
-only after both domain resets have been released. The outcome of each
-reset at the ports is given in the interface specification, section
-11.2.
+a register of the other domain inside its setup window.
+
+Each domain reset runs a four-phase handshake with the other domain. The
+domain whose reset was asserted raises a request and keeps it up through
+the reset. The other domain answers with a flop that copies the request
+as its synchronizer sees it, and its half is held in reset while either
+the seen request or the answer is high. The requesting domain drops its
+request when the answer has returned through its own synchronizer, and
+its half leaves reset only after it has seen the answer fall again. The
+other half has then been in reset, and its cleared toggles have crossed,
+before either half compares toggles again, so a reset pulse of any length
+resets both halves and no stale transfer crosses. A request changes only
+while its answer matches it, so an answer still in flight never completes
+a newer request, and the answer flops have no reset for the same reason.
+Both halves leave reset only after both domain resets have been released.
+With both clocks running, the core half is free about 11 core cycles
+after a core reset is released and the fe half about 8 fe cycles after an
+fe reset. While either clock is stopped both halves stay in reset, and
+the handshake completes once the clock starts. The outcome of each reset
+at the ports is given in the interface specification, section 11.2.
 
 Synchronous resets act only on clock edges. While a domain's clock is
 stopped, its reset takes effect at the first edges after the clock
