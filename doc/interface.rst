@@ -761,7 +761,12 @@ updated after each tick.
 A request names rows by age in ticks, age 0 being the newest tick's row.
 Ages of 1,000 or more are refused. Open rows (ages 0 to 2) may change after
 they are returned. Whether a row that crosses at the same time as a request
-is returned before or after it is filed is free.
+is returned before or after it is filed is free. A row that crosses while
+an answer waits for ``report_tready`` is filed at once. A tick taken at
+``sci`` while an answer waits is handled after the answer has left, so a
+``report`` stall of two subframes or more, with ticks sent on time, leaves
+the next row waiting for its tick, and the row after it is discarded in
+the fe domain as section 9.4 describes.
 
 11. Clock domains and resets
 ============================
