@@ -721,7 +721,12 @@ Die                                Core and margins of 2.16 um   290.23 x 183.01
 ================================== ============================= ==============
 
 The built core gives 52.07% at a width to height of 1.60. The die
-area is 0.0531 mm2.
+area is 0.0531 mm2. This outline is frozen with the RTL of release 1.0.
+From release 1.1 on the flow gives it as a fixed die of 290.230 by
+183.014 um with its core 2.16 um in, in place of the utilization, so
+that later RTL changes keep the outline, the pins, the grid and the IR
+feed points. The RTL of release 1.1 starts at 55.8% in it after global
+placement.
 
 10.2 Macro row and channels
 ---------------------------

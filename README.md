@@ -11,36 +11,66 @@ eight SRAM macros.
 
 ![ECO database of run release-r1, standard cells coloured by unit, over the macro row](runs/release-r1/layout.png)
 
-## Release 1.1, in progress: SRAM clock gating
+## Release 1.1, in progress
 
-**Release 1.1 is not signed off.** No `make signoff` of its RTL has run
-yet, and the locked limits now hold a goal of at most 40 mW of workload
-power at both levels, which release 1.0 misses (57.18 mW, run power-a1).
-Release 1.0 below stays the last signed-off release.
+**Release 1.1 is not signed off.** Its RTL is that of commit 3779487,
+and its first `make signoff` from an empty build (run release-r2,
+commit 0f26dfe, twelve threads) was started in this round; its results
+are given below once it has ended. Two items are known to stay open in
+it at both levels, and they stand in `signoff/pending`:
 
-What release 1.1 changes, so far:
+- the latency goal. The bench's `combine_latency` now measures every
+  beat of the workload's retransmission that meets no other traffic,
+  and reads 10 cycles against the limit of 8. A beat that splits at L
+  or crosses N takes a second cycle, and the beats behind it leave one
+  or two cycles later (specification, section 11.3). Release 1.0 has
+  the same behaviour; its figure of 8 left those beats out;
+- the record rows, because the new RTL moves the figures of
+  `runs/signoff.csv`. They are renewed with `--record` from the build of
+  the make that signs off this RTL.
+
+A release run (`--release`) passes only with nothing open, so release
+1.1 cannot be released while the latency goal is missed.
+
+What release 1.1 changes:
 
 - every SRAM macro is clocked through a clock gate of its own in its
   wrapper, enabled in the cycle of each access, with `scan_en` as its
-  test enable (commit 9e3d98d). The locked bench passes on the RTL;
-- the clock tree hangs each SRAM gate, sized up to ICGx5, where release
-  1.0 hung the SRAM's clock buffer, and moves it up the tree for the
-  SRAM's hold (runs cts-r4 and cts-r5);
-- the repair from the tree on may size scan flops. This took the tree
-  stage from -34.4 ps to -16.8 ps at SS on the input queue (run cts-r5);
-- the floorplan stage and the route ECO now set the don't-use list
-  before they repair, so no NAND2x1p5 is placed, and the project's
-  audit fails on any barred cell in both final netlists (commit 65e04d1);
+  test enable (commit 9e3d98d). The tree hangs each gate, sized up to
+  ICGx5, where release 1.0 hung the SRAM's clock buffer, and moves it up
+  the tree for the SRAM's hold (runs cts-r4 and cts-r5);
+- seven faults at the ports are mended, each with a bench case that
+  fails on the RTL before (run function-r5): port handshakes open at the
+  first edge of a core reset, a stale row crossing twice after a reset
+  with `fe_clk` stopped, a row lost while a history answer waits, a row
+  lost at a `SUBCH` write, a second release event, an empty tail beat
+  after a stream tagged with a large block's second slot, and combiner
+  waits on beats after the first stored one. The crossing reset is now
+  a four-phase handshake (specification, section 3.2);
+- the tracker's table keeps each retransmission's start distances to N
+  and L, computed when the slot is assigned, so the combiner's input
+  stage no longer subtracts behind its 32:1 table read (commit f82c7bc).
+  That path missed setup by 50.8 ps after routing in run route-r10. On
+  a trial build of that change, the tree stage ended at -1.9 ps at SS,
+  against -16.8 ps in run cts-r5;
+- the outline is fixed at release 1.0's die of 290.230 x 183.014 um
+  (core 285.88 x 178.47 um) in place of following the synthesized area
+  at 52%, so the RTL changes keep the outline, pins, grid and IR feed
+  points (commit cf07aca);
+- the repair from the tree on may size scan flops, the floorplan stage
+  and the route ECO set the don't-use list before they repair, and the
+  project's audit fails on any barred cell in both final netlists
+  (commit 65e04d1);
 - `make signoff` also runs the scan shift simulation and the four-state
   check on the ECO level's netlist, and the four-state check on the
   frozen netlist (`xcheck-netlist`);
-- the specification gives the latency limit as the reason that `LANES`
-  stays at 16, with the cells of each unit (run synth-h1).
+- the bench runs take a list of cases, so the twelve runs that sign-off
+  allows hold 24 cases.
 
 Power by part, before and after, is given below. The release 1.1 column
 is sign-off's power check (`--only power`) on the final database of run
-route-r10, which misses setup and was not signed off. The estimate from
-the SRAM gates' duty in the workload was about 34.8 mW (run power-a1).
+route-r10, which has the SRAM clock gates but not the later RTL changes,
+and which misses setup and was not signed off.
 
 | Part | Release 1.0 (run power-a1) | Release 1.1 (run route-r10) |
 |---|---|---|
@@ -50,18 +80,6 @@ the SRAM gates' duty in the workload was about 34.8 mW (run power-a1).
 | `sequential_power_mw` | 3.52 mW | 3.55 mW |
 | `combinational_power_mw` | 3.92 mW | 3.80 mW |
 | `leakage_power_mw` | 1.21 mW | 1.22 mW |
-
-Run route-r10 (the tree of run cts-r5, commit 8634b74, twelve threads)
-passed the route gate at global route with -32.2 ps of setup at SS (TNS
--168.9 ps) and +4.7 ps of hold at FF. The detailed router ended with 0
-violations, and extraction then read -45.3 ps at SS (TNS -908.6 ps) and
--5.9 ps of hold, against -24.0 ps after the first detailed route of
-release 1.0. The route ECO's repair brought its estimate to -12.6 ps
-(TNS -24.1 ps), but after the changed nets were routed again extraction
-read -50.8 ps (TNS -157.3 ps), with hold at +3.5 ps. Its workload power
-is 34.60 mW (`runs/route-r10.rst`). It was built before the `scan_out`
-change of commit 0c208f3, so the release needs its own `make signoff`
-in any case.
 
 ## Release 1.0
 
@@ -100,9 +118,11 @@ nothing of sign-off is open; the make's own exit status failed on the
 one scan case named above.
 
 **The RTL of release 1.0 was frozen at commit 0d9b68b.** Release 1.1
-changes it for power only, with run power-a1 as the reason (the SRAM
-clock gates of commit 9e3d98d). Any other RTL change needs a reason
-from a report, a review finding or a failing test. The outline
+changes it for power (the SRAM clock gates of commit 9e3d98d, run
+power-a1), for the seven port faults, each with its failing case (run
+function-r5), and for the input queue's setup path (run route-r10). Any
+other RTL change needs a reason from a report, a review finding or a
+failing test. The outline
 of the frozen netlist is a core of 285.88 x 178.47 um (52.07% at
 synthesis, 1.60:1) in a die of 290.23 x 183.01 um, 0.0531 mm2
 (specification, section 10.1), which the locked limits hold.
@@ -142,7 +162,7 @@ kit update's RC and extraction rules.
 | SLVT share | <= 32% | 9.5% of the placed cells (floorplan check) | 9.8% (floorplan check run by hand on the ECO database; 198 of the 229 resized cells went to SLVT) |
 | RTL against the netlist | pass | pass | pass |
 | 21,600-LLR retransmission | <= 1,400 cycles | 1,360 (bench) | 1,360 (bench) |
-| Retransmission latency | <= 8 cycles | 8 (bench) | 8 (bench) |
+| Retransmission latency | <= 8 cycles | 8 (bench, leaving out split beats and the beats behind them); 10 on every beat that meets no other traffic, not met (run function-r5) | as frozen |
 | Whole cost of a 21,600-LLR retransmission with E below N, tail runs included | not limited | 1,682 cycles (two code blocks of K = 4,416) | 1,682 cycles |
 | Placed cells | about 50,000 | 77,263 at synthesis; 84,028 placed, of which 1,391 hold buffers (1.7%) | 84,063 |
 | Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 56.4% after routing | outline unchanged (frozen check); 56.4% |
