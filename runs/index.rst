@@ -330,3 +330,23 @@ finding or a failing test calls for an RTL change.
      - 0
      - 0 (detailed router)
      - not read (workload power 34.60 mW)
+   * - `cts-r7 <cts-r7.rst>`_
+     - cf07aca
+     - Global route (trial): start distances kept in the tracker's table,
+       outline fixed
+     - >= 0 / >= 0 (-1.9 at the tree)
+     - 0.0
+     - +5.0
+     - 0
+     - n/a
+     - 11,694 (placed)
+   * - `function-r5 <function-r5.rst>`_
+     - 3779487
+     - Bench: seven port faults, each case failing on d9d4637 and passing;
+       latency figure over every beat, 10 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
