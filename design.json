@@ -60,7 +60,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=small_block,combiner_waits,wait_after_crossing,follow_wait,unowned_hold +seed=2",
+      "+test=small_block,combiner_waits,wait_after_crossing,follow_wait,unowned_hold,stored_after_gap +seed=2",
       "+test=tail_run +seed=3",
       "+test=core_reset_cbr +seed=4",
       "+test=stale_slot,release_once,release_expiry +seed=5",

@@ -1304,14 +1304,17 @@ the five others fail only on cases for faults that are not yet mended.
        no back-pressure. Prints ``FIGURE combine_total_cycles`` (first
        beat taken at ``llr_in`` to last tail beat taken at ``llr_out``).
      - pass
-   * - ``test=small_block,combiner_waits,wait_after_crossing,follow_wait,unowned_hold``
+   * - ``test=small_block,combiner_waits,wait_after_crossing,follow_wait,unowned_hold,stored_after_gap``
      - The smallest block (N = 132) over several laps from starts off the
        16-position grid, retransmissions shorter than N, and the cost of
        split beats. Then ``combiner_waits``, ``wait_after_crossing`` and
        ``follow_wait`` place the start wait of a retransmission behind
        stored beats, crossings and its own initial, and ``unowned_hold``
        sends retransmissions that do not own their slot (interface
-       specification, section 6.7).
+       specification, section 6.7). In ``stored_after_gap`` a
+       retransmission right behind initials on the same macro has one
+       unstored beat that ends exactly at N, and the stored beats after
+       the wrap must not wait.
      - fail in ``combiner_waits`` and ``wait_after_crossing``
    * - ``test=tail_run``
      - TBS 1,032 in QPSK (N = 3,180, E = 2,160), unreached indices in two

@@ -2015,11 +2015,49 @@ def run_unowned_hold():
     run.finish()
 
 
+def run_stored_after_gap():
+    run = Run('stored_after_gap', 27)
+    run.config(llr_out=100, llr_in=100)
+    run.tick(1300)
+
+    # Retransmissions in slot 0 with L = N - 16 and d = N - 32, right
+    # behind initials in slot 1 of the same macro. A stored beat is followed
+    # by an unstored beat that ends exactly at N and by stored beats from
+    # index 0, and none of them splits or crosses. The initials' words still
+    # fill the window at the wrap. Only the first beat may wait, so the
+    # fourth beat after the wrap is held to the latency limit.
+    subframe = 1301
+    for n, ahead_blocks in ((464, [(1099, 85, 839, 666), (1674, 15, 315, 25)]),
+                            (212, [(300, 40, 0, 0)]),
+                            (520, [(300, 70, 0, 0), (200, 20, 0, 0)])):
+        blocks = [(n, n - 16, 0, n - 32)]
+        event = run.sci(subframe, 4, 0, blocks)
+        run.transport(event, blocks, 0)
+        ahead = run.sci(subframe + 1, 6, 0, ahead_blocks)
+        paired = run.sci(subframe + 4, 4, 1, [(n, n, 0, n - 32)])
+        assert (event['slot'], ahead['slot']) == (0, 1) and paired['event'] == m.EVENT_PAIRED
+
+        run.drain(QUEUE_LLR)
+        run.wait_core(24)
+        initials = [run.begin(ahead['ident'], ahead['slot'], 1, 0, r, run.llrs(block[1]), checked=True)
+                    for r, block in enumerate(ahead_blocks)]
+        retx = run.begin(paired['ident'], paired['slot'], 1, 1, 0, run.llrs(n), checked=True)
+        assert retx.first_stored == 0 and all(number > 8 for number in retx.extra)
+        assert run.latency_flags(retx, 5) >> 225 & 1
+        for stream in initials + [retx]:
+            run.finish_stream(stream)
+        run.crc(ahead['ident'], ahead['slot'], 1)
+        run.sync()
+        subframe += 8
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
         run_reset_handshake, run_stopped_clock_reset, run_stopped_clock_power_up, run_history_stall_row,
         run_subch_write_row, run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing,
-        run_follow_wait, run_unowned_hold]
+        run_follow_wait, run_unowned_hold, run_stored_after_gap]
 
 
 def main():
