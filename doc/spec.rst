@@ -1285,9 +1285,9 @@ the same result inside its run as alone with the same seed. The bench
 prints one line for each case, and a run passes only when every case
 passes. A case stops at ten errors, and the next case then runs.
 
-The runs are listed below with their cases and their status on the
-current RTL. Seven of the twelve pass through the sign-off command, and
-the five others fail only on cases for faults that are not yet mended.
+The runs are listed below with their cases and their status on the RTL
+of release 1.1 (run function-r5). Every run passes through the sign-off
+command.
 
 .. list-table::
    :header-rows: 1
@@ -1320,7 +1320,7 @@ the five others fail only on cases for faults that are not yet mended.
        retransmission right behind initials on the same macro has one
        unstored beat that ends exactly at N, and the stored beats after
        the wrap must not wait.
-     - fail in ``combiner_waits`` and ``wait_after_crossing``
+     - pass
    * - ``test=tail_run``
      - TBS 1,032 in QPSK (N = 3,180, E = 2,160), unreached indices in two
        ranges, a stream right behind a tail run, and the tail of a
@@ -1337,7 +1337,7 @@ the five others fail only on cases for faults that are not yet mended.
        slot. Then ``release_once`` and ``release_expiry`` meet a release
        with a passed CRC, which must add no second event (interface
        specification, section 5.6).
-     - fail in ``release_once`` and ``release_expiry``
+     - pass
    * - ``test=large_block,second_slot_stream``
      - Fragmented slots then a large block, three code blocks that store
        more than 16,384 positions, four code blocks, retransmissions that
@@ -1355,7 +1355,7 @@ the five others fail only on cases for faults that are not yet mended.
        subframe, a configuration write and a reset together, and a reset
        with no traffic. Then ``stopped_clock_reset`` resets the core alone
        while ``fe_clk`` is stopped.
-     - fail in ``stopped_clock_reset``
+     - pass
    * - ``test=stopped_clock_power_up,core_reset_rows``
      - ``stopped_clock_power_up`` uses the core side alone with ``fe_clk``
        never started, from the random power-up state of Verilator seed 7
@@ -1363,7 +1363,7 @@ the five others fail only on cases for faults that are not yet mended.
        first case of its run. Then core reset alone after odd and even
        numbers of rows, inside a subframe, and a row that crosses before
        the first tick.
-     - fail in ``stopped_clock_power_up``
+     - pass
    * - ``test=registers,reset_handshake,history_stall_row,subch_write_row``
      - The register map, out-of-range fields, bad packets, SCIs without a
        slot and their uncombined streams with repetition, all report
@@ -1372,8 +1372,7 @@ the five others fail only on cases for faults that are not yet mended.
        traffic on every port, ``history_stall_row`` sends rows while a
        history answer waits, and ``subch_write_row`` writes SUBCH as a
        subframe starts.
-     - fail in ``reset_handshake``, ``history_stall_row`` and
-       ``subch_write_row``
+     - pass
    * - ``test=random_mix``
      - Random SCIs, streams, CRC results, ticks, rows and requests with
        random back-pressure on every port.

@@ -121,6 +121,19 @@ met, and the goal stands in ``signoff/pending``.
 5. Not covered
 ==============
 
+* The mutant ``'taken_stream == op_stream' inverted`` in
+  ``u_comb.u_issue.taken_access``, new with the start-wait mend,
+  survived the bench. Case ``stored_after_gap`` (a retransmission with
+  one unstored beat that ends exactly at N) now catches it, and the
+  mutant check leaves only ``u_ctrl.tick_settling`` stuck at 1, as in
+  release 1.0 (29 of 30 and 20 of 20).
+* The bench allows a first beat the nominal latency plus one start wait
+  of three cycles. Four one-beat owning initials followed at once by a
+  retransmission gave a first beat of 12 cycles on the mended RTL, over
+  the bench's 11, in a scratch run. Section 6.7 of the interface
+  specification does not hold such a beat to the limit, since other
+  streams are still in the combiner, and no case sends it.
+
 * Two random-traffic forms of the combiner waits, a start hold of 4
   cycles behind a stream of the same slot and code block and a hold of 2
   cycles after a stream that does not own its slot, were not reproduced
