@@ -102,9 +102,11 @@ The findings are listed below with their fixes and coverage.
        ``LANES`` stays at 16 to meet the latency limit. The lane datapath
        is 25.7% of the cells, and the planned size is corrected to the
        16-lane count (block specification, sections 2.1 and 5.2).
-     - ``test=workload``, ``combine_latency`` 8 at 16 lanes (pass). Run
-       synth-h1 for the cells of each unit and of the lane datapath. No
-       8-lane combiner was built or run.
+     - ``test=workload`` at 16 lanes: 8 cycles for a beat with no split
+       or wait, and ``combine_latency`` 10 over every beat, with the
+       beats behind a split, which misses the limit (run function-r5).
+       Run synth-h1 for the cells of each unit and of the lane datapath.
+       No 8-lane combiner was built or run.
    * - DR-10
      - 1,046 nets leave the channel between a soft-buffer pair. At 65% of the
        vertical tracks the row needs 282 um of a 266 um core.
@@ -206,7 +208,9 @@ The findings are listed below with their fixes and coverage.
        only when the input pauses.
      - Medium
      - A beat is without contention only when ``llr_out_tready`` has been
-       high from 8 cycles before the first beat of its stream was taken.
+       high from 8 cycles before the first beat of its run was taken, a
+       run ending where no beat is taken at ``llr_in`` for 8 cycles
+       (interface specification, section 6.7).
      - ``test=workload`` and the bench's latency check (pass)
    * - DR-21
      - A retransmission right behind its initial on one macro
