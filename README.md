@@ -195,42 +195,31 @@ in the total only.
 
 What is not done, or done only in part, for release 1.1:
 
-- no `make signoff` of release 1.1 has run, so neither level is signed
-  off. Its power was measured only on run route-r10's database, whose
-  setup misses. A whole `make signoff` from an
-  empty build took 4 hours 40 minutes on 12 threads for release 1.0;
-- the input queue's start distances remain the block's deepest path.
-  Release 1.0 met it only through the route ECO (-24.0 ps after the
-  first detailed route, +5.9 ps at sign-off), and the rebuilt database
-  of release 1.1 failed the route gate on it at -52.4 ps until the repair
-  could size scan flops (run cts-r5). The path runs through a 32:1
-  parameter read and a 15-bit subtraction that synthesis maps as an
-  11-stage carry chain, because its delay target is set by the deepest
-  path of the whole block (run cts-r4). Placement, tree and repair
-  settings have not mended it (runs cts-r3 and cts-r4);
-- with the SRAMs gated, the four-state check of a netlist shows
-  `scan_out` unknown in functional mode, because each chain ends on a
-  flop without reset and the stitch drove the pin through a buffer.
-  Release 1.0's netlist passed only because one chain happened to end
-  on a reset flop. The stitch now drives each `scan_out` through an AND
-  with the chain's scan enable (commit 0c208f3); the tree stage was run
-  with it on a copy of run cts-r5's placed database (run cts-r6), and
-  route-r10 itself was built before it;
-- the ECO level's setup margin in release 1.0 was small: +3.5 ps at SS;
-- two mutants survive in sign-off's draw, above its bars (29 of 30 and
-  19 of 20) at both levels: `u_ctrl.tick_settling` stuck at 1, which
-  delays SCI packets only while the history or the tracker is busy and
-  which no test can tell apart while the interface specification states
-  no SCI port rate (run function-r1); and `u_row_cdc.out_valid` stuck
-  at 1, proven equivalent by k-induction on the crossing, the history
-  and the resets in functional mode (`make prove`, run function-r4);
+- release 1.1 is not signed off. Run release-r2 is its first `make
+  signoff`, and its outcome is given above;
+- the latency limit of 8 cycles is missed: 10 cycles on the workload's
+  retransmission, on beats behind a split at L or a crossing of N
+  (run function-r5). It stands in `signoff/pending` at both levels, and
+  a release run cannot pass while it does;
+- while a history answer waits on `report`, ticks wait at `sci`, so a
+  stall of two subframes or more with ticks sent on time loses the row
+  after the held tick in the fe domain without a count (interface
+  specification, section 10.4);
+- two random-traffic forms of the combiner waits (a 4-cycle start hold
+  behind a stream of the same slot and code block, a 2-cycle hold after
+  a stream that does not own its slot) were not reproduced by the bench
+  on the old RTL, so their cases pass before and after the mend (run
+  function-r5);
+- the check that a row is captured only while the fe side still holds
+  it is bounded at 40 steps in `make prove`, not proven;
+- one mutant survives in sign-off's draw, above its bars (29 of 30 and
+  20 of 20): `u_ctrl.tick_settling` stuck at 1, which delays SCI
+  packets only while the history or the tracker is busy and which no
+  test can tell apart while the interface specification states no SCI
+  port rate (run function-r1);
 - the planned size is corrected to about 80,000 synthesized cells
-  (specification, section 2.1), and release 1.0 placed 84,028;
+  (specification, section 2.1);
 - the cell census runs on the frozen netlist only.
-
-Of release 1.0, the make signoff of run release-r1 exited with an
-error, on the scan broken-chain case only, because a second make ran in
-the same build. Its sign-off runs and every other check passed in it.
 
 ## Layout of the repository
 
