@@ -30,7 +30,9 @@ module cfg_cdc (
   logic        acknowledge_toggle;
   logic        receive_toggle;
 
-  assign send_load = send_pending && !send_busy;
+  // No load in reset, because a toggle sent before the reset may still be
+  // captured on the fe side until the crossing reset reaches it
+  assign send_load = send_pending && !send_busy && !core_rst;
 
   clock_gate u_send_gate (
     .clk         (core_clk),
