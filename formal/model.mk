@@ -35,13 +35,15 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.bin
 # mutants made from rtl/row_cdc.sv and rtl/cdc_reset.sv. Each proof must
 # pass, and fresh_bounded must find no counterexample within its depth
 # with either clock free to stop. Each control run must fail: two free
-# the fe request as the core domain sees it, and fresh_control releases
-# the core half without waiting for the fe answer.
+# the fe request and pending flag as the core domain sees them,
+# fresh_control releases the core half without waiting for the fe
+# answer, and hold_control leaves the pending flags out of the crossing
+# resets.
 PROVE_DIR    ?= $(MODEL_DIR)/row_cdc
 PROVE_CPUS   ?= 8-9
 PROVE_RTL    := row_cdc hist hist_ram clock_gate cdc_reset reset_sync sync_2ff
-PROVE_TASKS  := strong_prove equiv_prove equiv_f1c3 equiv_f3c8 equiv_settle strong_settle pulse_prove fresh_bounded
-PROVE_FAILS  := equiv_control pulse_control fresh_control
+PROVE_TASKS  := strong_prove equiv_prove equiv_f1c3 equiv_f3c8 equiv_settle strong_settle pulse_prove hold_prove hold_settle fresh_bounded
+PROVE_FAILS  := equiv_control pulse_control fresh_control hold_control
 SBY          ?= sby
 
 .PHONY: prove
@@ -57,6 +59,9 @@ prove:
 	sed -e 's/^      if (core_acknowledge)$$/      if (1'"'"'b1)/' \
 	    $(FORMAL_DIR)/../rtl/cdc_reset.sv > $(PROVE_DIR)/cdc_reset_early.sv
 	grep -q "^      if (1'b1)$$" $(PROVE_DIR)/cdc_reset_early.sv
+	sed -e 's/ | fe_pending_seen | fe_pending_late | / | /' -e 's/ | core_pending_seen | core_pending_late | / | /' \
+	    $(FORMAL_DIR)/../rtl/cdc_reset.sv > $(PROVE_DIR)/cdc_reset_unheld.sv
+	! grep -q "_cross_rst .*_pending_\(seen\|late\)" $(PROVE_DIR)/cdc_reset_unheld.sv
 	cd $(PROVE_DIR) && for task in $(PROVE_TASKS); do \
 	  taskset -c $(PROVE_CPUS) $(SBY) -f row_take.sby $$task > $$task.out 2>&1 || { tail -n 20 $$task.out; exit 1; }; \
 	  echo "PASS $$task"; \

@@ -19,7 +19,9 @@ module cdc_reset (
   // domain sees it, one flop later, and that domain's half is in reset
   // while either is high, so its cleared toggles have crossed before this
   // half compares them. A request changes only while its answer matches
-  // it, so no answer in flight belongs to an older request. While either
+  // it, so no answer in flight belongs to an older request. Each pending
+  // flag also holds the other domain's half, which keeps it in reset
+  // through a second reset that meets a dropped request. While either
   // clock is stopped, both halves stay in reset.
 
   logic core_request;
@@ -28,12 +30,16 @@ module cdc_reset (
   logic core_request_seen;
   logic core_answer;
   logic core_acknowledge;
+  logic core_pending_seen;
+  logic core_pending_late;
   logic fe_request;
   logic fe_restart;
   logic fe_pending;
   logic fe_request_seen;
   logic fe_answer;
   logic fe_acknowledge;
+  logic fe_pending_seen;
+  logic fe_pending_late;
 
   assign core_rst = !core_rst_n;
   assign fe_rst   = !fe_rst_n;
@@ -133,7 +139,29 @@ module cdc_reset (
   // Crossing resets
   // ----------------------------------------------------------------------
 
-  assign core_cross_rst = core_rst | core_pending | fe_request_seen | core_answer;
-  assign fe_cross_rst   = fe_rst | fe_pending | core_request_seen | fe_answer;
+  sync_2ff u_core_pending_sync (
+    .clk (fe_clk),
+    .d   (core_pending),
+    .q   (core_pending_seen)
+  );
+
+  sync_2ff u_fe_pending_sync (
+    .clk (core_clk),
+    .d   (fe_pending),
+    .q   (fe_pending_seen)
+  );
+
+  // One more flop after each seen pending flag, so that a pending flag
+  // cut short by a stale answer still holds the other half for two cycles
+  always_ff @(posedge core_clk) begin
+    fe_pending_late <= fe_pending_seen;
+  end
+
+  always_ff @(posedge fe_clk) begin
+    core_pending_late <= core_pending_seen;
+  end
+
+  assign core_cross_rst = core_rst | core_pending | fe_pending_seen | fe_pending_late | fe_request_seen | core_answer;
+  assign fe_cross_rst   = fe_rst | fe_pending | core_pending_seen | core_pending_late | core_request_seen | fe_answer;
 
 endmodule

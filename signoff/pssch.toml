@@ -47,13 +47,14 @@ output_ns = [0.0, 0.36]
 # ----------------------------------------------------------------------
 
 # Toggle handshakes of the row and configuration crossings, and the
-# requests and answers of the crossing reset
+# requests, answers and pending flags of the crossing reset
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_row_cdc.send_toggle", "u_row_cdc.receive_toggle",
           "u_cfg_cdc.send_toggle", "u_cfg_cdc.receive_toggle",
           "u_cdc_reset.core_request", "u_cdc_reset.fe_request",
-          "u_cdc_reset.fe_answer", "u_cdc_reset.core_answer"]
+          "u_cdc_reset.fe_answer", "u_cdc_reset.core_answer",
+          "u_cdc_reset.core_pending", "u_cdc_reset.fe_pending"]
 reason = "toggle and level handshakes, each into a two-stage synchronizer"
 
 # Held words, loaded by a clock gate whose enable follows the

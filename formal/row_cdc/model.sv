@@ -165,6 +165,33 @@ module pssch_model (
   end
 `endif
 
+`ifdef HOLD
+  // Each half stays in reset while the other domain has been in its own
+  // reset at three of this half's edges running
+  logic       fe_held;
+  logic       core_held;
+  logic [2:0] fe_held_history   = 3'b000;
+  logic [2:0] core_held_history = 3'b000;
+
+  assign fe_held   = fe_rst && u_cdc_reset.fe_pending;
+  assign core_held = core_rst && u_cdc_reset.core_pending;
+
+  always_ff @(posedge core_clk) begin
+    fe_held_history <= {fe_held_history[1:0], fe_held};
+  end
+
+  always_ff @(posedge fe_clk) begin
+    core_held_history <= {core_held_history[1:0], core_held};
+  end
+
+  always_comb begin
+    if (check_enable && &fe_held_history)
+      hold_core_half : assert (core_cross_rst);
+    if (check_enable && &core_held_history)
+      hold_fe_half : assert (fe_cross_rst);
+  end
+`endif
+
 `ifdef FRESH
   // A row may be captured only while the fe side still holds it, or
   // after an fe reset that the core half has not yet seen
