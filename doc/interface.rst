@@ -806,18 +806,31 @@ through a two-stage synchronizer of its own domain. In ``scan_mode`` the
 pin drives the reset directly.
 
 A crossing reset puts both halves of both crossings into reset whenever
-either domain is reset. The reset reaches the other domain's half through
-a two-stage synchronizer in that domain, for assertion as well as release,
-so it never changes a running register inside its setup window. The
-source holds the crossing reset until the other half has answered it and
-the answer has fallen again, so a reset pulse of any length resets both
-halves, also while the other domain's clock is stopped. With a clock
-stopped, both halves stay in reset until it starts, and no row or
-configuration crosses from a domain that has not been clocked since its
-reset. A row or configuration
-transfer in flight at a crossing reset is dropped without a count.
-Whether a subframe that starts before a crossing reset has reached the fe
-half gives a row, and with which values, is free.
+either domain is reset, and both halves leave it only after both domain
+resets have been released. The reset reaches the other domain's half
+through a two-stage synchronizer in that domain, for assertion as well
+as release, so it never changes a running register inside its setup
+window. The source holds the crossing reset until the other half has
+answered it and the answer has fallen again, so a reset pulse of any
+length resets both halves, also while the other domain's clock is
+stopped. With a clock stopped, both halves stay in reset until it starts,
+and no row or configuration crosses from a domain that has not been
+clocked since its reset.
+
+A row or configuration transfer in flight at a crossing reset is dropped
+without a count, unless the receiving half completes it before the reset
+reaches that half. The reset domain sets its pending flag at its first
+clock edge in reset, and the receiving half is in reset after the second
+of its own clock edges that follow, or the third if its synchronizer
+resolves late. If the receiving clock is stopped at that time, they are
+exactly the first two edges after it starts again. A row that the core
+half captures at one of those edges can therefore still be filed by the
+history, at the next core edge, and a configuration that the fe half
+captures at one of those edges is applied until the fe half is reset,
+after which the configuration is sent again. The core side does not reload the configuration word while it is
+in reset, so the fe half only ever applies values that a transfer
+carried. Whether a subframe that starts before a crossing reset has
+reached the fe half gives a row, and with which values, is free.
 
 A reset of the fe domain alone:
 

@@ -188,30 +188,54 @@ state is reset (valid bits, state machines, counters and pointers), and
 datapath registers are left without reset.
 
 The two crossings share a crossing reset, made by ``cdc_reset``. Its core
-half is held in reset while the core reset is asserted or the fe reset
-has been seen through a two-stage synchronizer in the core domain, and
-its fe half in the same way the other way round. The synchronizer
-carries assertion as well as release, so the crossing reset never changes
-a register of the other domain inside its setup window.
+half is held in reset while the core reset is asserted or the fe side of
+the handshake below has been seen through a two-stage synchronizer in the
+core domain, and its fe half in the same way the other way round. The
+synchronizers carry assertion as well as release, so the crossing reset
+never changes a register of the other domain inside its setup window.
 
 Each domain reset runs a four-phase handshake with the other domain. The
-domain whose reset was asserted raises a request and keeps it up through
-the reset. The other domain answers with a flop that copies the request
-as its synchronizer sees it, and its half is held in reset while either
-the seen request or the answer is high. The requesting domain drops its
-request when the answer has returned through its own synchronizer, and
-its half leaves reset only after it has seen the answer fall again. The
-other half has then been in reset, and its cleared toggles have crossed,
-before either half compares toggles again, so a reset pulse of any length
-resets both halves and no stale transfer crosses. A request changes only
-while its answer matches it, so an answer still in flight never completes
-a newer request, and the answer flops have no reset for the same reason.
-Both halves leave reset only after both domain resets have been released.
-With both clocks running, the core half is free about 11 core cycles
-after a core reset is released and the fe half about 8 fe cycles after an
-fe reset. While either clock is stopped both halves stay in reset, and
-the handshake completes once the clock starts. The outcome of each reset
-at the ports is given in the interface specification, section 11.2.
+domain whose reset was asserted sets a pending flag, raises a request and
+keeps both up through the reset. The other domain answers with a flop
+that copies the request as its synchronizer sees it. The requesting
+domain drops its request when the answer has returned through its own
+synchronizer, and clears its pending flag when it has seen the answer
+fall again. A half is in reset while its own domain's reset or pending
+flag is set, and while the other domain's pending flag, its request or
+the answer to it is high. The other domain's pending flag reaches the
+half through a synchronizer and one more flop, so it holds the half for
+at least two cycles. The other half has then been in reset, and its
+cleared toggles have crossed, before either half compares toggles again,
+so a reset pulse of any length resets both halves and no stale transfer
+crosses. A request changes only while its answer matches it, so an answer
+still in flight never completes a newer request, and the answer flops
+have no reset for the same reason. A reset that meets a dropped request
+whose answer is still up keeps the request low until the answer falls,
+and the pending flag holds the other half meanwhile. Both halves
+therefore leave reset only after both domain resets have been released.
+
+With both clocks running at their rated frequencies, the halves leave
+reset at the times below, counted from the edge at which the reset
+domain's synchronized reset is released.
+
+================ ===================== ==================
+Reset            Core half free after  Fe half free after
+================ ===================== ==================
+Core reset alone 8 to 12 core cycles   7 to 9 fe cycles
+Fe reset alone   14 core cycles        5 fe cycles
+================ ===================== ==================
+
+While either clock is stopped both halves stay in reset, and the
+handshake completes once the clock starts. A half whose clock was stopped
+when the other domain was reset still acts on the state it held for its
+first two edges after the clock starts, and is in reset from the third.
+The outcome of each reset at the ports is given in the interface
+specification, section 11.2.
+
+Because the answer flops and the synchronizers have no reset and a
+request in reset depends on its answer, a four-state simulation leaves
+the handshake flops unknown after power-up. The ports are known, which
+the four-state check of the block's outputs covers.
 
 Synchronous resets act only on clock edges. While a domain's clock is
 stopped, its reset takes effect at the first edges after the clock
@@ -649,7 +673,7 @@ Module         Direction      Payload (bits)           Scheme
 ============== ============== ======================== =====================================
 ``row_cdc``    fe to core     128 row, 14 subframe     Toggle handshake, data held to ack
 ``cfg_cdc``    core to fe     48 configuration         Toggle handshake, data held to ack
-``cdc_reset``  both ways      1 request, 1 ack each    Two-stage synchronizer, four-phase
+``cdc_reset``  both ways      Request, answer, pending Two-stage synchronizer, four-phase
 ============== ============== ======================== =====================================
 
 The configuration payload is the fe fields of ``SUBCH`` (17 bits),
