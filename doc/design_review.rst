@@ -8,7 +8,10 @@ it, recomputed its budgets and reported the faults that they could show.
 DR-1 to DR-12 come from the review of the plan, DR-13 to DR-18 from
 the same review of the architecture as changed by the first fixes, and
 DR-19 to DR-26 from the review of the changed combiner and tracker.
-DR-27 was found in the timing reports of run route-r2. Each
+DR-27 was found in the timing reports of run route-r2. DR-28 to DR-31
+come from a review of the crossing reset of release 1.1, made after its
+four-phase handshake was written and by a reviewer who had no part in
+it. Each
 fix is in the block specification, the interface specification or the
 integration notes. The
 bench runs are those of the verification plan in the block
@@ -291,3 +294,53 @@ The findings are listed below with their fixes and coverage.
        back-pressure (pass, ``combine_latency`` 8). Runs route-r3 and
        route-r4 (pass, the worst path from ``llr_out_tready`` has
        +106.8 ps at SS in route-r4).
+   * - DR-28
+     - The fe domain is reset while ``core_clk`` is stopped just after
+       the row crossing's request toggle has been seen. When the clock
+       starts, the core half learns of the reset only at its second edge,
+       so the row in flight is captured and filed although the reset was
+       asserted before.
+     - Medium
+     - None within the design rules: a capture can only use fe state
+       sampled two edges earlier, and an asynchronous assertion would
+       change synchronously reset registers inside their setup window.
+       The window is stated: a half whose clock was stopped acts on its
+       old state for its first two edges after the clock starts
+       (block specification, section 3.2, and interface specification,
+       section 11.2).
+     - Scratch simulation of the review (row filed). Not in the bench,
+       which cannot stop ``core_clk``.
+   * - DR-29
+     - After power-up in a four-state gate-level simulation every flop of
+       the handshake stays unknown, because the answer flops and the
+       synchronizers have no reset and a request in reset depends on its
+       answer. With traffic, rows and the configuration become unknown.
+     - Medium
+     - None in the RTL. A variant that forced known values when both pins
+       are asserted needed both pins to stay asserted together for six
+       edges of each clock, which the integration notes do not allow, so
+       it was not taken. In silicon every start reaches the idle
+       handshake. The limit is stated (block specification, section 3.2).
+     - ``make prove`` (bounded, 40 steps, from any start after three
+       edges in reset). Sign-off's two-state gate simulation from random
+       starts. The four-state check passes with idle ports only.
+   * - DR-30
+     - A second fe reset that meets the dropped request of a first, with
+       its answer still up, held the request low until the answer fell,
+       and the core half left reset for about 7 core cycles while the fe
+       reset pin was still low. The core side had the same case.
+     - Low
+     - Each domain's pending flag also holds the other half, through a
+       synchronizer and one more flop (commit c3e8849).
+     - ``make prove``: ``hold_prove``, ``hold_settle`` and the failing
+       control ``hold_control``. Random reset sweep of the review, 0 of
+       600 seeds fail (115 of 200 before).
+   * - DR-31
+     - ``cfg_cdc`` reloaded its held word in every cycle of a core reset,
+       so a word in flight could change before the fe half captured it,
+       and the fe half could take a word that no transfer carried.
+     - Low
+     - No load while the core half is in reset (commit 4061243).
+       ``row_cdc`` loads only with its fe half out of reset.
+     - Random reset sweep of the review, 0 of 600 seeds fail (41 of 200
+       before).

@@ -234,8 +234,12 @@ specification, section 11.2.
 
 Because the answer flops and the synchronizers have no reset and a
 request in reset depends on its answer, a four-state simulation leaves
-the handshake flops unknown after power-up. The ports are known, which
-the four-state check of the block's outputs covers.
+the handshake flops unknown after power-up. In silicon each flop starts
+at 0 or 1, and every such start reaches the idle handshake, which the
+bounded check of ``make prove`` covers. The four-state check of the
+block's control outputs passes with the ports idle, but a row or a
+configuration sent in a four-state gate-level run would become unknown
+in the crossings.
 
 Synchronous resets act only on clock edges. While a domain's clock is
 stopped, its reset takes effect at the first edges after the clock
