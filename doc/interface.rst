@@ -827,9 +827,9 @@ exactly the first two edges after it starts again. A row that the core
 half captures at one of those edges can therefore still be filed by the
 history, at the next core edge, and a configuration that the fe half
 captures at one of those edges is applied until the fe half is reset,
-after which the configuration is sent again. The core side does not reload the configuration word while it is
-in reset, so the fe half only ever applies values that a transfer
-carried. Whether a subframe that starts before a crossing reset has
+after which the configuration is sent again. The core side does not
+reload the configuration word while it is in reset, so the fe half only
+ever applies values that a transfer carried. Whether a subframe that starts before a crossing reset has
 reached the fe half gives a row, and with which values, is free.
 
 A reset of the fe domain alone:
