@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 set clock_names  {^(clkbuf|clkload|clock_balance|port_delay|delaybuf)}
-set repair_names {^(rebuffer|split|wire|max_length|load_slew|input|output|fanout|gate_clone|place|rsz|scan_in_buffer|reset_delay)}
+set repair_names {^(rebuffer|split|wire|max_length|load_slew|input|output|fanout|gate_clone|place|rsz|scan_in_buffer|scan_out_buffer|reset_delay)}
 
 proc cell_class {inst} {
   set master [[$inst getMaster] getName]

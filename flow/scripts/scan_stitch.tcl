@@ -238,10 +238,11 @@ for {set k 0} {$k < $::scan_chain_count} {incr k} {
     set previous_inst  $inst
   }
 
-  # The RTL ties scan_out low. The tie cell goes, and an AND beside the
-  # pin drives it from the chain, with the scan enable of the chain's
-  # last flop. Outside shift the pin then stays low, as in the RTL, and
-  # does not show the last flop, which holds no reset value.
+  # The RTL ties scan_out low. The tie cell goes, and an AND drives the
+  # pin from the chain, with the scan enable of the chain's last flop,
+  # through the pin's own buffer. Outside shift the pin then stays low,
+  # as in the RTL, and does not show the last flop, which holds no reset
+  # value.
   set out_term [$block findBTerm "scan_out\[$k\]"]
   set out_net  [$out_term getNet]
   foreach iterm [$out_net getITerms] {
@@ -250,11 +251,17 @@ for {set k 0} {$k < $::scan_chain_count} {incr k} {
       odb::dbInst_destroy $inst
     }
   }
-  set gate [odb::dbInst_create $block $scan_out_master "scan_out_gate_$k"]
+  set gate     [odb::dbInst_create $block $scan_out_master "scan_out_gate_$k"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$k"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [[$previous_inst findITerm SE] getNet]
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gate_net
   place_beside_pin $gate $out_term
+
+  set buffer [odb::dbInst_create $block $output_master "scan_out_buffer_$k"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $out_net
+  place_beside_pin $buffer $out_term
 }
 
 # ----------------------------------------------------------------------
