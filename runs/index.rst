@@ -350,3 +350,14 @@ finding or a failing test calls for an RTL change.
      - n/a
      - n/a
      - n/a
+   * - `release-r2 <release-r2.rst>`_
+     - 0f26dfe
+     - ``make signoff`` of the release 1.1 RTL: frozen level to GDS and
+       sign-off (FAIL on one setup endpoint, one clock pin's slew and the
+       scan_out port buffers)
+     - -24.8 / met
+     - -24.8
+     - +4.5
+     - 0
+     - 0
+     - 12,630
