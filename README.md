@@ -13,11 +13,31 @@ eight SRAM macros.
 
 ## Release 1.1, in progress
 
-**Release 1.1 is not signed off.** Its RTL is that of commit 3779487,
-and its first `make signoff` from an empty build (run release-r2,
-commit 0f26dfe, twelve threads) was started in this round; its results
-are given below once it has ended. Two items are known to stay open in
-it at both levels, and they stand in `signoff/pending`:
+**Release 1.1 is not signed off.** Its first `make signoff` from an
+empty build (run release-r2, commit 0f26dfe with the RTL of commit
+3779487, twelve threads, `runs/release-r2.rst`) took the frozen level to
+GDS in 2 hours 35 minutes, and its sign-off ended `SIGNOFF FAIL pssch:
+24 passed; failed: slack, clocks, electrical; open: goals, record`:
+
+- setup at SS misses by 24.8 ps on one endpoint, the enable of the
+  report port's clock gate, behind a hold buffer of 157 ps on
+  `report_tready` that sign-off's hold slack (+110 ps at FF) no longer
+  needs. The route ECO only sizes cells and swaps Vt, and its estimate
+  (+10.2 ps) and its extracted result (-28.5 ps) differ as in run
+  route-r10;
+- one clock pin of the window is at 78.4 ps of slew at TT, against 60
+  ps;
+- the eight `scan_out` pins are driven by their ANDs with no buffer,
+  which sign-off's electrical check fails. The stitch now adds a buffer
+  (commit caac62d, after the run).
+
+Everything else of the frozen level passed in that run, with 34.82 mW
+of workload power against the goal of 40 mW, 0.86% of IR drop, hold at
++4.5 ps (FF), and 89,647 placed cells. The ECO level of the same make
+is given below once it has ended.
+
+Two items stay open at both levels by design, and they stand in
+`signoff/pending`:
 
 - the latency goal. The bench's `combine_latency` now measures every
   beat of the workload's retransmission that meets no other traffic,
@@ -30,7 +50,10 @@ it at both levels, and they stand in `signoff/pending`:
   the make that signs off this RTL.
 
 A release run (`--release`) passes only with nothing open, so release
-1.1 cannot be released while the latency goal is missed.
+1.1 cannot be released while the latency goal is missed. Since run
+release-r2 the RTL of main has changed again, in the crossing reset
+only (review findings DR-30 and DR-31, commits c3e8849 and 4061243),
+and that change has had no layout run.
 
 What release 1.1 changes:
 
@@ -67,19 +90,18 @@ What release 1.1 changes:
 - the bench runs take a list of cases, so the twelve runs that sign-off
   allows hold 24 cases.
 
-Power by part, before and after, is given below. The release 1.1 column
-is sign-off's power check (`--only power`) on the final database of run
-route-r10, which has the SRAM clock gates but not the later RTL changes,
-and which misses setup and was not signed off.
+Power by part, before and after, is given below. The release 1.1
+column is the frozen level's sign-off in run release-r2, which failed on
+the three items above, so the figure is not signed off.
 
-| Part | Release 1.0 (run power-a1) | Release 1.1 (run route-r10) |
+| Part | Release 1.0 (run power-a1) | Release 1.1 (run release-r2) |
 |---|---|---|
-| `power_mw` | 57.18 mW | 34.60 mW |
+| `power_mw` | 57.18 mW | 34.82 mW |
 | `macro_power_mw` (with 20 mW added by the specification) | 44.72 mW | 22.30 mW |
-| `clock_power_mw` | 5.04 mW | 4.95 mW |
-| `sequential_power_mw` | 3.52 mW | 3.55 mW |
-| `combinational_power_mw` | 3.92 mW | 3.80 mW |
-| `leakage_power_mw` | 1.21 mW | 1.22 mW |
+| `clock_power_mw` | 5.04 mW | 5.12 mW |
+| `sequential_power_mw` | 3.52 mW | 3.58 mW |
+| `combinational_power_mw` | 3.92 mW | 3.81 mW |
+| `leakage_power_mw` | 1.21 mW | 1.21 mW |
 
 ## Release 1.0
 
@@ -195,8 +217,11 @@ in the total only.
 
 What is not done, or done only in part, for release 1.1:
 
-- release 1.1 is not signed off. Run release-r2 is its first `make
-  signoff`, and its outcome is given above;
+- release 1.1 is not signed off. Run release-r2, its first `make
+  signoff`, failed at the frozen level on one setup endpoint, one clock
+  pin's slew and the `scan_out` buffers. The next run needs a route ECO
+  that removes hold buffers that setup pays for and hold no longer
+  needs, and that repairs the slew of clock leaves;
 - the latency limit of 8 cycles is missed: 10 cycles on the workload's
   retransmission, on beats behind a split at L or a crossing of N
   (run function-r5). It stands in `signoff/pending` at both levels, and
