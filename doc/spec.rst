@@ -753,8 +753,8 @@ area is 0.0531 mm2. This outline is frozen with the RTL of release 1.0.
 From release 1.1 on the flow gives it as a fixed die of 290.230 by
 183.014 um with its core 2.16 um in, in place of the utilization, so
 that later RTL changes keep the outline, the pins, the grid and the IR
-feed points. The RTL of release 1.1 starts at 55.8% in it after global
-placement.
+feed points. In it the placed design of run cts-r7 takes 55.8%, and
+the routed design of run release-r2 58.0%.
 
 10.2 Macro row and channels
 ---------------------------
