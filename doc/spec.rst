@@ -1378,11 +1378,15 @@ command.
      - Ticks across subframe 10,239, late, early, duplicate and stray rows,
        a pair across the wrap, and over 1,000 ticks.
      - pass
-   * - ``test=fe_reset,stopped_clock_reset``
+   * - ``test=fe_reset,stopped_clock_reset,fe_reset_restart``
      - Fe reset alone after odd and even numbers of rows, a reset inside a
        subframe, a configuration write and a reset together, and a reset
        with no traffic. Then ``stopped_clock_reset`` resets the core alone
-       while ``fe_clk`` is stopped.
+       while ``fe_clk`` is stopped. In ``fe_reset_restart`` a second, short
+       fe reset follows each fe reset by 0 to 2 fe cycles at ten phases of
+       the two clocks, so that some meet the dropped fe request with its
+       answer still up (section 3.2), and the rows after each pair are
+       read back.
      - pass
    * - ``test=stopped_clock_power_up,core_reset_rows``
      - ``stopped_clock_power_up`` uses the core side alone with ``fe_clk``

@@ -1706,6 +1706,35 @@ def run_stopped_clock_power_up():
     run.finish()
 
 
+def run_fe_reset_restart():
+    run = Run('fe_reset_restart', 28, watchdog_us=300)
+    run.config(report=80, fe=90)
+    run.measure_setup(threshold=40)
+    subframe = 3000
+    for _ in range(2):
+        run.measured_tick(subframe)
+        subframe += 1
+
+    # The shortest second reset that the bench can give lasts three fe
+    # edges at the crossing reset. It ends while the answer to the dropped
+    # request is still up only if it starts in the edge after the drop,
+    # and then only at some phases of the two clocks, so a few gaps are
+    # swept over phase steps of about 0.2 ns. The rows after each pair
+    # show that the request was raised again once the answer fell.
+    for phase in range(10):
+        for gap in range(3):
+            run.wait_fe(phase)
+            run.fe_reset(first_access=False)
+            run.wait_fe(gap)
+            run.fe_reset(hold=0, first_access=False)
+            run.measured_tick(subframe)
+            run.measured_tick(subframe + 1)
+            subframe += 2
+            run.history(0, 2)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 def run_history_stall_row():
     run = Run('history_stall_row', 16)
     run.config(report=90)
@@ -2057,7 +2086,7 @@ RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_sta
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
         run_reset_handshake, run_stopped_clock_reset, run_stopped_clock_power_up, run_history_stall_row,
         run_subch_write_row, run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing,
-        run_follow_wait, run_unowned_hold, run_stored_after_gap]
+        run_follow_wait, run_unowned_hold, run_stored_after_gap, run_fe_reset_restart]
 
 
 def main():
