@@ -1388,13 +1388,15 @@ command.
        answer still up (section 3.2), and the rows after each pair are
        read back.
      - pass
-   * - ``test=stopped_clock_power_up,core_reset_rows``
+   * - ``test=stopped_clock_power_up,core_reset_rows,core_reset_restart``
      - ``stopped_clock_power_up`` uses the core side alone with ``fe_clk``
        never started, from the random power-up state of Verilator seed 7
        (``+verilator+rand+reset+2 +verilator+seed+7``). It must be the
        first case of its run. Then core reset alone after odd and even
        numbers of rows, inside a subframe, and a row that crosses before
-       the first tick.
+       the first tick. ``core_reset_restart`` does for the core request
+       what ``fe_reset_restart`` does for the fe request, with the gap
+       counted in core cycles.
      - pass
    * - ``test=registers,reset_handshake,history_stall_row,subch_write_row``
      - The register map, out-of-range fields, bad packets, SCIs without a

@@ -1735,6 +1735,29 @@ def run_fe_reset_restart():
     run.finish()
 
 
+def run_core_reset_restart():
+    run = Run('core_reset_restart', 29, watchdog_us=300)
+    run.config(report=80, llr_out=85)
+    subframe = 3200
+
+    # The same on the core side, where the shortest reset lasts six core
+    # edges
+    for phase in range(10):
+        for gap in range(3):
+            run.sync()
+            run.wait_fe(phase)
+            run.core_reset(first_access=False)
+            run.wait_core(gap)
+            run.core_reset(hold=0, first_access=False)
+            run.measure_setup(threshold=40)
+            run.measured_tick(subframe)
+            run.measured_tick(subframe + 1)
+            subframe += 2
+            run.history(0, 2)
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 def run_history_stall_row():
     run = Run('history_stall_row', 16)
     run.config(report=90)
@@ -2086,7 +2109,7 @@ RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_sta
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
         run_reset_handshake, run_stopped_clock_reset, run_stopped_clock_power_up, run_history_stall_row,
         run_subch_write_row, run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing,
-        run_follow_wait, run_unowned_hold, run_stored_after_gap, run_fe_reset_restart]
+        run_follow_wait, run_unowned_hold, run_stored_after_gap, run_fe_reset_restart, run_core_reset_restart]
 
 
 def main():
