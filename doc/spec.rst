@@ -1378,19 +1378,25 @@ command.
      - Ticks across subframe 10,239, late, early, duplicate and stray rows,
        a pair across the wrap, and over 1,000 ticks.
      - pass
-   * - ``test=fe_reset,stopped_clock_reset``
+   * - ``test=fe_reset,stopped_clock_reset,fe_reset_restart``
      - Fe reset alone after odd and even numbers of rows, a reset inside a
        subframe, a configuration write and a reset together, and a reset
        with no traffic. Then ``stopped_clock_reset`` resets the core alone
-       while ``fe_clk`` is stopped.
+       while ``fe_clk`` is stopped. In ``fe_reset_restart`` a second, short
+       fe reset follows each fe reset by 0 to 2 fe cycles at ten phases of
+       the two clocks, so that some meet the dropped fe request with its
+       answer still up (section 3.2), and the rows after each pair are
+       read back.
      - pass
-   * - ``test=stopped_clock_power_up,core_reset_rows``
+   * - ``test=stopped_clock_power_up,core_reset_rows,core_reset_restart``
      - ``stopped_clock_power_up`` uses the core side alone with ``fe_clk``
        never started, from the random power-up state of Verilator seed 7
        (``+verilator+rand+reset+2 +verilator+seed+7``). It must be the
        first case of its run. Then core reset alone after odd and even
        numbers of rows, inside a subframe, and a row that crosses before
-       the first tick.
+       the first tick. ``core_reset_restart`` does for the core request
+       what ``fe_reset_restart`` does for the fe request, with the gap
+       counted in core cycles.
      - pass
    * - ``test=registers,reset_handshake,history_stall_row,subch_write_row``
      - The register map, out-of-range fields, bad packets, SCIs without a
