@@ -127,6 +127,15 @@ met, and the goal stands in ``signoff/pending``.
   one unstored beat that ends exactly at N) now catches it, and the
   mutant check leaves only ``u_ctrl.tick_settling`` stuck at 1, as in
   release 1.0 (29 of 30 and 20 of 20).
+* With the crossing reset's pending flags (commit c3e8849), the mutant
+  ``u_cdc_reset.fe_acknowledge`` stuck at 1 in the restart branch
+  survived the bench. Cases ``fe_reset_restart`` and
+  ``core_reset_restart`` give a second reset of the shortest length 0 to
+  2 cycles after each reset, at ten clock phases, and read the rows back.
+  They fail on that mutant and on its core twin, and the mutant check
+  again leaves only ``u_ctrl.tick_settling``. They reach the branch with
+  little margin, since it needs the reset to end while the old answer is
+  still up.
 * The bench allows a first beat the nominal latency plus one start wait
   of three cycles. Four one-beat owning initials followed at once by a
   retransmission gave a first beat of 12 cycles on the mended RTL, over
