@@ -81,7 +81,16 @@ sequential 3.58 mW, combinational 3.81 mW, leakage 1.21 mW.
 The goal row stands open on the latency of 10 cycles (run function-r5),
 and the record row on the figures that moved from release 1.0, both as
 ``signoff/pending`` lists them. The project's own checks of the frozen
-level in the same make are given below with the ECO level.
+level in the same make are given below.
+
+The project's own checks of the frozen level in the same make all
+passed::
+
+   XCHECK PASS: no control output unknown in 600 cycles after reset      (RTL and final netlist)
+   PASS xcheck_lost_reset, PASS xcheck_netlist_core_reset                 (failing cases fail)
+   make prove: every proof passes, every control run fails as expected
+   SCAN SHIFT PASS 8 chains, 13087 flops; PASS scan_broken_chain
+   Floorplan check: pass
 
 2. Not checked in this run
 ==========================
