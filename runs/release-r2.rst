@@ -95,6 +95,11 @@ passed::
 2. Not checked in this run
 ==========================
 
+The kit-update ECO level started from this frozen database once the
+frozen sign-off had ended. It was still in its detailed route, more
+than an hour later, when this record was written, so it has no result
+here and the make has no exit status.
+
 The RTL of main has moved on since this run: the crossing reset's
 pending flags also hold the other half and the configuration word is no
 longer reloaded in reset (review findings DR-30 and DR-31, commits

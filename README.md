@@ -33,8 +33,10 @@ GDS in 2 hours 35 minutes, and its sign-off ended `SIGNOFF FAIL pssch:
 
 Everything else of the frozen level passed in that run, with 34.82 mW
 of workload power against the goal of 40 mW, 0.86% of IR drop, hold at
-+4.5 ps (FF), and 89,647 placed cells. The ECO level of the same make
-is given below once it has ended.
++4.5 ps (FF), and 89,647 placed cells. The frozen level's own checks
+in the make (four-state, proofs, scan shift, floorplan) passed. The ECO
+level of the same make was still in its detailed route when this round
+ended, so it has no result here, and the make has no exit status.
 
 Two items stay open at both levels by design, and they stand in
 `signoff/pending`:
