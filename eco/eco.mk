@@ -57,7 +57,7 @@ ECO_ORFS = taskset -c $(ECO_CPUS) $(ECO_CALL)
 
 # Slew limit (ps) and margins as in the frozen route ECO
 ECO_FLAGS = KIT_DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)" \
-            ECO_SLEW_LIMIT=300 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+            ECO_SLEW_LIMIT=300 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW_LIMIT=55
 
 # ----------------------------------------------------------------------
 # Stage inputs
@@ -68,7 +68,7 @@ ECO_FLAGS = KIT_DONT_USE_CELLS="$(KIT_DONT_USE_CELLS)" \
 # recipe runs, so that it holds the kit update's Liberty copies.
 ECO_INPUTS = $(FLOW_BUILD)/route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS) \
              flow/constraints/pssch_func.sdc $(FLOW_SCRIPTS)/final_rc.tcl eco/eco.tcl \
-             $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/route_changed.tcl \
+             $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/route_changed.tcl $(FLOW_SCRIPTS)/eco_repair.tcl \
              $(addprefix $(KIT_BUILD)/,manifest.txt dont_use.mk setRC.tcl rcx_patterns.rules) \
              $(sort $(wildcard $(KIT_BUILD)/lib/NLDM/*.lib*))
 

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_frozen.odb 5_0_frozen.sdc
 set ::extract_script [file normalize [file join [file dirname [info script]] .. flow scripts extract_spef.tcl]]
 source [file normalize [file join [file dirname [info script]] .. flow scripts route_changed.tcl]]
+source [file normalize [file join [file dirname [info script]] .. flow scripts eco_repair.tcl]]
 
 # A run on the installed kit would pass for an ECO under the old RC and
 # Liberty, so it stops here.
@@ -408,6 +409,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
 }
+eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_LIMIT) BUFx4_ASAP7_75t_L
 global_connect
 set cells [report_changes "slew" $cells]
 
@@ -430,6 +432,8 @@ if {[sta::worst_slack -max] < 0} {
 }
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_speed_costly_hold_buffers $frozen_cells $::env(ECO_SETUP_MARGIN)
+eco_endpoint_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) kit
 global_connect
 set cells [report_changes "hold" $cells]
 
@@ -666,12 +670,15 @@ for {set pass 1} {1} {incr pass} {
       }
     }
   }
+  eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_LIMIT) BUFx4_ASAP7_75t_L
   global_connect
   set cells [report_changes "routed $pass, slew" $round_cells]
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup"
   set cells [report_changes "routed $pass, setup" $cells]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  eco_speed_costly_hold_buffers $round_cells $::env(ECO_SETUP_MARGIN)
+  eco_endpoint_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) kit${pass}
   global_connect
   set cells [report_changes "routed $pass, hold" $cells]
   report_figures "after routed repair $pass, changed nets estimated"

@@ -91,7 +91,8 @@ GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS
 
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SETTINGS) \
                flow/constraints/pssch_func.sdc $(FLOW_SCRIPTS)/post_route.tcl \
-               $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/route_changed.tcl
+               $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/route_changed.tcl \
+               $(FLOW_SCRIPTS)/eco_repair.tcl
 
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS) \
                $(FLOW_SCRIPTS)/final_rc.tcl
@@ -196,7 +197,7 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
 # this block, so two builds on one machine take turns at it (a lock
 # file in TMPDIR).
 ROUTE_FLAGS = POST_DETAIL_ROUTE_TCL=$(abspath $(FLOW_SCRIPTS)/post_route.tcl) \
-              ECO_SLEW_LIMIT=300 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+              ECO_SLEW_LIMIT=300 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_CLOCK_SLEW_LIMIT=55 \
               DONT_USE_CELLS="$(REPAIR_DONT_USE)"
 
 DROUTE_LOCK ?= $(or $(TMPDIR),/tmp)/pssch-droute.lock

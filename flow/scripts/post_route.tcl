@@ -11,6 +11,7 @@
 set block [ord::get_db_block]
 set ::extract_script [file join [file dirname [file normalize [info script]]] extract_spef.tcl]
 source [file join [file dirname [file normalize [info script]]] route_changed.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_repair.tcl]
 write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
 set ::clock_tree_built 1
@@ -197,6 +198,9 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
 }
+
+# Clock sinks far from their leaf get a buffer of their own
+eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_LIMIT) BUFx4_ASAP7_75t_L
 global_connect
 eco_report "after slew repair, changed nets estimated"
 
@@ -213,48 +217,87 @@ set_dont_use $::env(DONT_USE_CELLS)
 # (RSZ-0074).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_speed_costly_hold_buffers $masters $::env(ECO_SETUP_MARGIN)
+eco_endpoint_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) route
 eco_report "after repair, changed nets estimated"
 
 # ----------------------------------------------------------------------
 # Legalization and routing
 # ----------------------------------------------------------------------
 
-# Only new cells and cells of a new width may move
-set movable 0
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr movable
-    continue
+# Only new cells and cells of a new width since the snapshot may move.
+# The changed nets are routed in this session, and the result is
+# extracted in a session of its own.
+proc eco_place_and_route {masters label spef} {
+  set block [ord::get_db_block]
+  set movable 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr movable
+      continue
+    }
+    set old_master [[ord::get_db] findMaster [dict get $masters $name]]
+    if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
+      incr movable
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  set old_master [[ord::get_db] findMaster [dict get $masters $name]]
-  if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
-    incr movable
-    continue
+  puts "Route ECO, $label: $movable cells to legalize"
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    }
   }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  puts "Route ECO, $label: $changed cells new or changed of [llength [$block getInsts]]"
+
+  global_route -end_incremental
+  route_changed_nets $::all_args "Route ECO"
+
+  set eco_odb $::env(RESULTS_DIR)/5_2_route_eco.odb
+  write_db $eco_odb
+  eco_extract $eco_odb $spef
+  file delete $eco_odb
 }
-puts "Route ECO: $movable cells to legalize"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr changed
+proc eco_snapshot {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  return $masters
 }
-puts "Route ECO: $changed cells new or changed of [llength [$block getInsts]]"
 
-global_route -end_incremental
-route_changed_nets $::all_args "Route ECO"
-
-set eco_odb $::env(RESULTS_DIR)/5_2_route_eco.odb
-write_db $eco_odb
-eco_extract $eco_odb 5_2_route_eco_end.spef
-file delete $eco_odb
+eco_place_and_route $masters "round 1" 5_2_route_eco_end.spef
 eco_report "end, extracted"
+
+# ----------------------------------------------------------------------
+# Second round
+# ----------------------------------------------------------------------
+
+# The estimate of the nets that the repair changed is not the routed
+# result (run release-r2: +10.2 ps estimated, -28.5 ps extracted), so
+# a block that still misses setup or hold on the extracted parasitics
+# gets one more repair on them, and its changed nets are routed again.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  set masters [eco_snapshot]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  eco_speed_costly_hold_buffers $masters $::env(ECO_SETUP_MARGIN)
+  eco_endpoint_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) route2
+  eco_report "round 2 after repair, changed nets estimated"
+  eco_place_and_route $masters "round 2" 5_2_route_eco_end2.spef
+  eco_report "round 2 end, extracted"
+} else {
+  puts "Route ECO: setup and hold met after round 1, no second round"
+}
