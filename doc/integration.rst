@@ -384,8 +384,11 @@ kit's extraction rules and layer RC. The update raises the capacitance
 per unit length of M1 to M7 by 10% and bars AOI333xp33, OAI333xp33,
 XOR2xp5 and XNOR2xp5 in every Vt. The frozen level contains none of the
 barred cells, so the ECO changes only what the extra capacitance calls
-for, in this order: larger drives and split nets for slew, faster Vt and
-larger drives for setup, and delay cells for hold. Changed nets get new
+for, in this order: larger drives and split nets for slew, a buffer for
+each clock pin far from its leaf driver, faster Vt and larger drives for
+setup, and delay cells for hold, where a delay cell that costs setup is
+made faster and its hold is mended at the endpoint (specification,
+section 11.5). Changed nets get new
 guides; every signal wire is then removed, and the detailed router
 routes the whole block again on the frozen level's guides and the new
 ones, so the ECO's wires follow the frozen level's routes but are not

@@ -1110,6 +1110,29 @@ The causes and fixes are given below (run cts-r2).
 With all four fixes the repair after the tree placed 1,204 hold buffers,
 1.4% of the standard cells.
 
+The resizer puts a hold buffer at the driver of the failing net, so
+every load of that net pays its delay. In run release-r2 the route ECO
+put a HB4xp67 (157 ps at SS) between ``report_tready`` and its port
+buffer to give one register 5 ps of margin, and the report clock gate's
+enable behind the same port buffer then missed setup by 24.8 ps. The
+route ECO and the kit-update ECO now check every hold buffer that their
+own repair adds. A buffer whose output has less setup slack than the
+ECO's setup margin (10 ps) is swapped for a faster delay cell, down to
+BUFx2, and each endpoint that then holds by less than 5 ps gets the
+smallest delay cell in front of its own pin that keeps its setup
+margin. On that run's database the buffer became a HB2xp67, with the
+enable at +28.4 ps of setup and the register still above the hold
+margin (estimated).
+
+A register can also be placed far from the other sinks of its leaf. One
+window flop of run release-r2 stood 75 um from its leaf buffer, and its
+clock pin reached 78.4 ps of slew at TT against the limit of 60 ps,
+while every other clock pin stayed under 54 ps. The wire sets that
+slew, so a larger leaf driver does not help. Both ECOs give each clock
+pin above 55 ps at SS a BUFx4 half way between the leaf driver and the
+pin. Such a wire-dominated pin reads about 1.05 times its TT slew at
+SS, so the SS limit covers the TT one.
+
 11.6 Power
 ----------
 

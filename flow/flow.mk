@@ -191,9 +191,11 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 # After its passes, the detailed router's session runs the ECO of
-# post_route.tcl: slew, setup and hold repair on extracted parasitics,
-# then a second pass over the touched nets. The slew limit (ps) is the
-# Liberty limit less 20. The detailed router peaks at about 38 GB on
+# post_route.tcl: slew, clock-sink slew, setup and hold repair on
+# extracted parasitics, then a route of the touched nets, and a second
+# round when the extracted result still misses setup or hold. The slew
+# limit (ps) is the Liberty limit less 20, and the clock-sink limit is
+# taken at SS under sign-off's 60 ps at TT. The detailed router peaks at about 38 GB on
 # this block, so two builds on one machine take turns at it (a lock
 # file in TMPDIR).
 ROUTE_FLAGS = POST_DETAIL_ROUTE_TCL=$(abspath $(FLOW_SCRIPTS)/post_route.tcl) \
