@@ -68,7 +68,7 @@
       "+test=subframe_wrap +seed=7",
       "+test=fe_reset,stopped_clock_reset,fe_reset_restart +seed=8",
       "+test=stopped_clock_power_up,core_reset_rows,core_reset_restart +seed=9 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers,reset_handshake,history_stall_row,subch_write_row +seed=10",
+      "+test=registers,reset_handshake,history_stall_row,subch_write_row,write_during_answer +seed=10",
       "+test=random_mix +seed=11",
       "+test=workload_tail +seed=12"
     ]
