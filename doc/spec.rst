@@ -1421,14 +1421,16 @@ command.
        what ``fe_reset_restart`` does for the fe request, with the gap
        counted in core cycles.
      - pass
-   * - ``test=registers,reset_handshake,history_stall_row,subch_write_row``
+   * - ``test=registers,reset_handshake,history_stall_row,subch_write_row,write_during_answer``
      - The register map, out-of-range fields, bad packets, SCIs without a
        slot and their uncombined streams with repetition, all report
        sources under back-pressure, and release events switched off. Then
        ``reset_handshake`` asserts ``core_rst_n`` at seven phases with
        traffic on every port, ``history_stall_row`` sends rows while a
        history answer waits, and ``subch_write_row`` writes SUBCH as a
-       subframe starts.
+       subframe starts. In ``write_during_answer`` a SUBCH write is taken
+       while a history answer waits on ``report``, and a subframe that
+       starts 20 fe cycles later must be measured with the new layout.
      - pass
    * - ``test=random_mix``
      - Random SCIs, streams, CRC results, ticks, rows and requests with
@@ -1445,11 +1447,13 @@ run. Gate-level simulation and coverage have not been run. The LANES = 8
 build of the plan was not run, because ``LANES`` is fixed at 16 (section
 2.1) and the case no longer arises.
 
-The mutation check caught 29 of 30 mutants and 20 of 20 control mutants
-(run function-r1). The one survivor (``u_ctrl.tick_settling`` stuck at 1)
-delays SCI packets only while the history or the tracker is busy, and no
-test can tell it apart while the interface specification states no rate
-for the SCI port.
+The mutation check catches 30 of 30 mutants and 20 of 20 control
+mutants (run function-r6). Earlier draws left one survivor,
+``u_ctrl.tick_settling`` stuck at 1, which holds every packet at ``sci``
+while the history or the tracker is busy and not only after a tick. The
+case ``write_during_answer`` catches it, because a write taken while a
+history answer waits must still reach the fe domain within 16 fe cycles
+(interface specification, section 11.1).
 
 The baseline of the mutation check found that Yosys, reading the RTL
 through slang, lowers a write by a part-select with a variable base

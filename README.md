@@ -239,11 +239,6 @@ What is not done, or done only in part, for release 1.1:
   function-r5);
 - the check that a row is captured only while the fe side still holds
   it is bounded at 40 steps in `make prove`, not proven;
-- one mutant survives in sign-off's draw, above its bars (29 of 30 and
-  20 of 20): `u_ctrl.tick_settling` stuck at 1, which delays SCI
-  packets only while the history or the tracker is busy and which no
-  test can tell apart while the interface specification states no SCI
-  port rate (run function-r1);
 - the planned size is corrected to about 80,000 synthesized cells
   (specification, section 2.1);
 - the cell census runs on the frozen netlist only.
