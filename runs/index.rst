@@ -361,3 +361,13 @@ finding or a failing test calls for an RTL change.
      - 0
      - 0
      - 12,630
+   * - `function-r6 <function-r6.rst>`_
+     - 80e7c84
+     - Bench: write_during_answer catches the tick_settling mutant;
+       mutants 30 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
