@@ -371,3 +371,13 @@ finding or a failing test calls for an RTL change.
      - n/a
      - n/a
      - n/a
+   * - `release-r3 <release-r3.rst>`_
+     - 24aa31b
+     - ``make signoff`` of the release 1.1 RTL with the new route ECO:
+       frozen level OPEN on the latency goal and the record only
+     - +10.4 / met
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 12,640

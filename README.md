@@ -13,49 +13,32 @@ eight SRAM macros.
 
 ## Release 1.1, in progress
 
-**Release 1.1 is not signed off.** Its first `make signoff` from an
-empty build (run release-r2, commit 0f26dfe with the RTL of commit
-3779487, twelve threads, `runs/release-r2.rst`) took the frozen level to
-GDS in 2 hours 35 minutes, and its sign-off ended `SIGNOFF FAIL pssch:
-24 passed; failed: slack, clocks, electrical; open: goals, record`:
+**Release 1.1 is not signed off, because the latency goal is missed.**
+Its `make signoff` from an empty build (run release-r3, commit 24aa31b,
+twelve threads, `runs/release-r3.rst`) took the frozen level to GDS in
+3 hours 7 minutes of flow time. Its sign-off ended `SIGNOFF OPEN pssch:
+27 passed; open: goals, record`, so only the two rows of
+`signoff/pending` are open:
 
-- setup at SS misses by 24.8 ps on one endpoint, the enable of the
-  report port's clock gate, behind a hold buffer of 157 ps on
-  `report_tready` that sign-off's hold slack (+110 ps at FF) no longer
-  needs. The route ECO only sizes cells and swaps Vt, and its estimate
-  (+10.2 ps) and its extracted result (-28.5 ps) differ as in run
-  route-r10;
-- one clock pin of the window is at 78.4 ps of slew at TT, against 60
-  ps;
-- the eight `scan_out` pins are driven by their ANDs with no buffer,
-  which sign-off's electrical check fails. The stitch now adds a buffer
-  (commit caac62d, after the run).
-
-Everything else of the frozen level passed in that run, with 34.82 mW
-of workload power against the goal of 40 mW, 0.86% of IR drop, hold at
-+4.5 ps (FF), and 89,647 placed cells. The frozen level's own checks
-in the make (four-state, proofs, scan shift, floorplan) passed. The ECO
-level of the same make was still in its detailed route when this round
-ended, so it has no result here, and the make has no exit status.
-
-Two items stay open at both levels by design, and they stand in
-`signoff/pending`:
-
-- the latency goal. The bench's `combine_latency` now measures every
-  beat of the workload's retransmission that meets no other traffic,
-  and reads 10 cycles against the limit of 8. A beat that splits at L
-  or crosses N takes a second cycle, and the beats behind it leave one
-  or two cycles later (specification, section 11.3). Release 1.0 has
-  the same behaviour; its figure of 8 left those beats out;
+- the latency goal. The bench's `combine_latency` measures every beat
+  of the workload's retransmission that meets no other traffic, and
+  reads 10 cycles against the limit of 8. A beat that splits at L or
+  crosses N takes a second cycle, and the beats behind it leave one or
+  two cycles later (specification, section 11.3). Release 1.0 has the
+  same behaviour; its figure of 8 left those beats out. A release run
+  (`--release`) passes only with nothing open, so release 1.1 cannot be
+  released while this goal is missed;
 - the record rows, because the new RTL moves the figures of
-  `runs/signoff.csv`. They are renewed with `--record` from the build of
-  the make that signs off this RTL.
+  `runs/signoff.csv` (power, cells, endpoints, wire length and the
+  latency). They are renewed with `--record` from this make's build.
 
-A release run (`--release`) passes only with nothing open, so release
-1.1 cannot be released while the latency goal is missed. Since run
-release-r2 the RTL of main has changed again, in the crossing reset
-only (review findings DR-30 and DR-31, commits c3e8849 and 4061243),
-and that change has had no layout run.
+Setup at SS is met by 10.4 ps and hold at FF by 1.2 ps, with 34.74 mW of
+workload power against the goal of 40 mW, 0.85% of IR drop, 45.0 ps of
+clock-pin slew at TT and 89,658 placed cells. The frozen level's own
+checks in the make (four-state on the RTL and the netlist, proofs, scan
+shift, floorplan) are given in the run record.
+
+ECO_LEVEL_RESULT
 
 What release 1.1 changes:
 
@@ -90,20 +73,27 @@ What release 1.1 changes:
   check on the ECO level's netlist, and the four-state check on the
   frozen netlist (`xcheck-netlist`);
 - the bench runs take a list of cases, so the twelve runs that sign-off
-  allows hold 24 cases.
+  allows hold 28 cases. The case `write_during_answer` catches the one
+  mutant that release 1.0's draw left (run function-r6);
+- the route ECO and the kit-update ECO check the hold buffers that
+  their own repair adds, give a far clock sink a buffer of its own, and
+  the route ECO repairs a second time on extracted parasitics when its
+  first routed result still misses (commit 8d208f4, specification,
+  section 11.5). Run release-r2 failed sign-off on the two faults that
+  these mend.
 
 Power by part, before and after, is given below. The release 1.1
-column is the frozen level's sign-off in run release-r2, which failed on
-the three items above, so the figure is not signed off.
+column is the frozen level's sign-off in run release-r3, which is open
+on the latency goal, so the figure is not signed off.
 
-| Part | Release 1.0 (run power-a1) | Release 1.1 (run release-r2) |
+| Part | Release 1.0 (run power-a1) | Release 1.1 (run release-r3) |
 |---|---|---|
-| `power_mw` | 57.18 mW | 34.82 mW |
+| `power_mw` | 57.18 mW | 34.74 mW |
 | `macro_power_mw` (with 20 mW added by the specification) | 44.72 mW | 22.30 mW |
-| `clock_power_mw` | 5.04 mW | 5.12 mW |
-| `sequential_power_mw` | 3.52 mW | 3.58 mW |
-| `combinational_power_mw` | 3.92 mW | 3.81 mW |
-| `leakage_power_mw` | 1.21 mW | 1.21 mW |
+| `clock_power_mw` | 5.04 mW | 5.09 mW |
+| `sequential_power_mw` | 3.52 mW | 3.60 mW |
+| `combinational_power_mw` | 3.92 mW | 3.75 mW |
+| `leakage_power_mw` | 1.21 mW | 1.19 mW |
 
 ## Release 1.0
 
@@ -219,15 +209,18 @@ in the total only.
 
 What is not done, or done only in part, for release 1.1:
 
-- release 1.1 is not signed off. Run release-r2, its first `make
-  signoff`, failed at the frozen level on one setup endpoint, one clock
-  pin's slew and the `scan_out` buffers. The next run needs a route ECO
-  that removes hold buffers that setup pays for and hold no longer
-  needs, and that repairs the slew of clock leaves;
-- the latency limit of 8 cycles is missed: 10 cycles on the workload's
-  retransmission, on beats behind a split at L or a crossing of N
-  (run function-r5). It stands in `signoff/pending` at both levels, and
-  a release run cannot pass while it does;
+- release 1.1 is not signed off: the latency limit of 8 cycles is
+  missed, with 10 cycles on the workload's retransmission on beats
+  behind a split at L or a crossing of N (run function-r5). It stands in
+  `signoff/pending` at both levels, and a release run cannot pass while
+  it does. Meeting it needs a pipeline stage less on the path that
+  limits setup, which has not been tried;
+- hold at FF is met by 1.2 ps in run release-r3, from `crc_tdata[5]`
+  into the tracker's CRC identifier register. The flow's own figure was
+  +5.0 ps, so its hold margin of 5 ps is only just enough there;
+- the bench of run release-r3 does not hold `write_during_answer`,
+  which came after that run's commit. The bench and mutant checks of the
+  later commit passed alone (run function-r6);
 - while a history answer waits on `report`, ticks wait at `sci`, so a
   stall of two subframes or more with ticks sent on time loses the row
   after the held tick in the fe domain without a count (interface
@@ -237,6 +230,13 @@ What is not done, or done only in part, for release 1.1:
   a stream that does not own its slot) were not reproduced by the bench
   on the old RTL, so their cases pass before and after the mend (run
   function-r5);
+- a STATUS read in the one cycle in which a release is armed and then
+  called off shows the slot's busy bit clear, although the slot stays
+  held (`slot_busy` is `busy & ~release_hidden`);
+- the crossing reset has two stated limits: a half whose clock was
+  stopped acts on old state for its first two edges, and the handshake
+  is unknown in a four-state gate simulation (review findings DR-28 and
+  DR-29);
 - the check that a row is captured only while the fe side still holds
   it is bounded at 40 steps in `make prove`, not proven;
 - the planned size is corrected to about 80,000 synthesized cells
