@@ -38,7 +38,8 @@ clock-pin slew at TT and 89,658 placed cells. The frozen level's own
 checks in the make (four-state on the RTL and the netlist, proofs, scan
 shift, floorplan) are given in the run record.
 
-ECO_LEVEL_RESULT
+The kit-update ECO level of the same make had not ended when this
+section was written, so it has no result here.
 
 What release 1.1 changes:
 
