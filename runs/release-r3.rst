@@ -88,3 +88,18 @@ tracker's CRC identifier register (+1.2 ps). The mutant that survived
 is ``u_ctrl.tick_settling`` stuck at 1. The case that catches it came
 after this run's commit (run function-r6), so the bench of this run
 does not hold it.
+
+The project's own checks of the frozen level in the same make all
+passed::
+
+   XCHECK PASS: no control output unknown in 600 cycles after reset      (RTL and final netlist)
+   PASS xcheck_lost_reset, PASS xcheck_netlist_core_reset                 (failing cases fail)
+   make prove: every proof passes (miter_prove included), every control run fails as expected
+   SCAN SHIFT PASS 8 chains, 13093 flops; PASS scan_broken_chain
+   Floorplan check: pass
+
+The cell census of the final database counts 63,329 logic cells, 13,098
+registers, 3,798 clock-tree cells, 1,605 hold buffers (1.8%) and 7,821
+other repair buffers, 89,658 standard cells in all. Of the hold
+buffers, 692 feed scan inputs, 534 sit behind input ports and 335 feed
+other logic.
