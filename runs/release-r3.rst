@@ -103,3 +103,22 @@ registers, 3,798 clock-tree cells, 1,605 hold buffers (1.8%) and 7,821
 other repair buffers, 89,658 standard cells in all. Of the hold
 buffers, 692 feed scan inputs, 534 sit behind input ports and 335 feed
 other logic.
+
+3. Kit-update ECO level
+=======================
+
+The ECO level started from this frozen database once the frozen
+sign-off had ended. Its repair on the frozen database under the
+update's RC read, from the ECO's own figures::
+
+   ECO figures, before repair, extracted        slow: setup -24.12 ps, hold 16.73 ps, 57 slew pins;  fast: hold 2.07 ps
+   ECO figures, after repair, changed nets est. slow: setup 10.13 ps, hold 16.73 ps, 0 slew pins;   fast: hold 5.01 ps
+   ECO: 10 added, 0 removed, 186 resized of 89658 standard cells, 0.22% changed (limit 12%)
+
+It then removed every signal wire and routed the whole block again. The
+make was stopped 55 minutes into that route, in its fourth pass, to
+leave time for the frozen level's record run, because the ECO level's
+routing rounds and sign-off could not end within this round of work.
+The ECO level therefore has no routed result and no sign-off in this
+run, and the make has no exit status. The ECO's own checks, the scan
+shift simulation and the four-state check of its netlist did not run.
