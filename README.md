@@ -38,8 +38,12 @@ clock-pin slew at TT and 89,658 placed cells. The frozen level's own
 checks in the make (four-state on the RTL and the netlist, proofs, scan
 shift, floorplan) are given in the run record.
 
-The kit-update ECO level of the same make had not ended when this
-section was written, so it has no result here.
+The kit-update ECO level of the same make repaired the frozen database
+under the update's RC (0.22% of the cells changed, setup -24.1 ps to
++10.1 ps estimated at SS) and was stopped during its full detailed
+route, so it has no routed result and no sign-off of release 1.1. Its
+make is `make eco` followed by `signoff run signoff/pssch_eco.toml` and
+the ECO checks of `make signoff`, on the same build.
 
 What release 1.1 changes:
 
