@@ -122,3 +122,17 @@ routing rounds and sign-off could not end within this round of work.
 The ECO level therefore has no routed result and no sign-off in this
 run, and the make has no exit status. The ECO's own checks, the scan
 shift simulation and the four-state check of its netlist did not run.
+
+4. Record
+=========
+
+With the frozen level's record row taken out of ``signoff/pending``,
+``signoff run signoff/pssch.toml --record`` on the same build ended::
+
+   SIGNOFF OPEN pssch (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the frozen level's rows of ``runs/signoff.csv``. Nine of them
+moved from release 1.0's, for example power 57.18 to 34.74 mW, the
+latency 8 to 10 cycles, synthesized cells 77,263 to 82,430 and setup
+slack +5.9 to +10.4 ps. The ECO level's rows are release 1.0's, and its
+record row stays pending.

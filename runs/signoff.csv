@@ -1,20 +1,20 @@
 name,figure,value
 pssch,bench_combine_cycles,1360
-pssch,bench_combine_latency,8
+pssch,bench_combine_latency,10
 pssch,bench_combine_total_cycles,1682
-pssch,cell_area_um2,11799.7
+pssch,cell_area_um2,12639.6
 pssch,core_area_um2,51020.3
 pssch,die_area_um2,53116.2
-pssch,excepted_endpoints,806
+pssch,excepted_endpoints,814
 pssch,exceptions,32
-pssch,hold_slack_ns,0.00255
+pssch,hold_slack_ns,0.00121
 pssch,max_delays_ns,0.909
 pssch,period_ns,0.909
-pssch,power_mw,57.1848
-pssch,setup_slack_ns,0.005925
-pssch,synth_cells,77263
-pssch,timed_endpoints,52244
-pssch,wire_length_um,594502
+pssch,power_mw,34.7424
+pssch,setup_slack_ns,0.010407
+pssch,synth_cells,82430
+pssch,timed_endpoints,56308
+pssch,wire_length_um,640109
 pssch_eco,bench_combine_cycles,1360
 pssch_eco,bench_combine_latency,8
 pssch_eco,bench_combine_total_cycles,1682

@@ -17,20 +17,23 @@ eight SRAM macros.
 Its `make signoff` from an empty build (run release-r3, commit 24aa31b,
 twelve threads, `runs/release-r3.rst`) took the frozen level to GDS in
 3 hours 7 minutes of flow time. Its sign-off ended `SIGNOFF OPEN pssch:
-27 passed; open: goals, record`, so only the two rows of
-`signoff/pending` are open:
+27 passed; open: goals, record`. The frozen level's figures were then
+written to `runs/signoff.csv` by `signoff run signoff/pssch.toml
+--record` on the same build, which ended `SIGNOFF OPEN pssch: 27
+passed; open: goals`, so the latency goal is the one item open at that
+level:
 
-- the latency goal. The bench's `combine_latency` measures every beat
-  of the workload's retransmission that meets no other traffic, and
-  reads 10 cycles against the limit of 8. A beat that splits at L or
-  crosses N takes a second cycle, and the beats behind it leave one or
-  two cycles later (specification, section 11.3). Release 1.0 has the
-  same behaviour; its figure of 8 left those beats out. A release run
-  (`--release`) passes only with nothing open, so release 1.1 cannot be
-  released while this goal is missed;
-- the record rows, because the new RTL moves the figures of
-  `runs/signoff.csv` (power, cells, endpoints, wire length and the
-  latency). They are renewed with `--record` from this make's build.
+- the bench's `combine_latency` measures every beat of the workload's
+  retransmission that meets no other traffic, and reads 10 cycles
+  against the limit of 8. A beat that splits at L or crosses N takes a
+  second cycle, and the beats behind it leave one or two cycles later
+  (specification, section 11.3). Release 1.0 has the same behaviour;
+  its figure of 8 left those beats out. A release run (`--release`)
+  passes only with nothing open, so release 1.1 cannot be released
+  while this goal is missed, and the row stands in `signoff/pending` at
+  both levels;
+- the ECO level's record row stays pending until that level is run
+  again (below).
 
 Setup at SS is met by 10.4 ps and hold at FF by 1.2 ps, with 34.74 mW of
 workload power against the goal of 40 mW, 0.85% of IR drop, 45.0 ps of
