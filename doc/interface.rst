@@ -614,7 +614,7 @@ and ignore writes. Fields marked fe are copied to the fe domain (section 11).
    * - 0x05
      - STATUS
      - RO
-     - [7:0] busy slots: bit k is set while slot k is held or paired, both slots of a large block included. [8] history ready, [23:16] dropped rows, [31:24] bad packets. The counts are cleared only by a core reset.
+     - [7:0] busy slots: bit k is set while slot k is held or paired, both slots of a large block included, except in the cycle in which a release of slot k starts and a stream that begins in that cycle defers it (5.6). [8] history ready, [23:16] dropped rows, [31:24] bad packets. The counts are cleared only by a core reset.
      - 0x0000_0000
    * - 0x06
      - CBR

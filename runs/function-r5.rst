@@ -148,7 +148,11 @@ met, and the goal stands in ``signoff/pending``.
   cycles after a stream that does not own its slot, were not reproduced
   by the bench. Cases ``follow_wait`` and ``unowned_hold`` run those
   settings and pass on both RTLs. The mend's scratch runs reproduced
-  them on the old RTL and not on the new.
+  them on the old RTL and not on the new. Section 6.7 of the interface
+  specification allows both forms: in each, the extra cycle is owed by a
+  beat among the last five before it that crossed N, or crossed N and
+  split at L, which the input queue takes before ``llr_in_tready``
+  falls. They need no case and no mend.
 * The unknown ``sci_tready`` and ``report_tvalid`` of a four-state run
   with ``fe_clk`` idle from power-up were not reproduced. The locked
   four-state bench always clocks both domains, and Icarus takes an

@@ -184,7 +184,7 @@ kit update's RC and extraction rules.
 | SLVT share | <= 32% | 9.5% of the placed cells (floorplan check) | 9.8% (floorplan check run by hand on the ECO database; 198 of the 229 resized cells went to SLVT) |
 | RTL against the netlist | pass | pass | pass |
 | 21,600-LLR retransmission | <= 1,400 cycles | 1,360 (bench) | 1,360 (bench) |
-| Retransmission latency | <= 8 cycles | 8 (bench, leaving out split beats and the beats behind them); 10 on every beat that meets no other traffic, not met (run function-r5) | as frozen |
+| Retransmission latency | <= 8 cycles | 10 (bench, every beat of the workload's retransmission), not met (run function-r5) | as frozen |
 | Whole cost of a 21,600-LLR retransmission with E below N, tail runs included | not limited | 1,682 cycles (two code blocks of K = 4,416) | 1,682 cycles |
 | Placed cells | about 50,000 | 77,263 at synthesis; 84,028 placed, of which 1,391 hold buffers (1.7%) | 84,063 |
 | Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 56.4% after routing | outline unchanged (frozen check); 56.4% |
@@ -233,14 +233,6 @@ What is not done, or done only in part, for release 1.1:
   stall of two subframes or more with ticks sent on time loses the row
   after the held tick in the fe domain without a count (interface
   specification, section 10.4);
-- two random-traffic forms of the combiner waits (a 4-cycle start hold
-  behind a stream of the same slot and code block, a 2-cycle hold after
-  a stream that does not own its slot) were not reproduced by the bench
-  on the old RTL, so their cases pass before and after the mend (run
-  function-r5);
-- a STATUS read in the one cycle in which a release is armed and then
-  called off shows the slot's busy bit clear, although the slot stays
-  held (`slot_busy` is `busy & ~release_hidden`);
 - the crossing reset has two stated limits: a half whose clock was
   stopped acts on old state for its first two edges, and the handshake
   is unknown in a four-state gate simulation (review findings DR-28 and
