@@ -315,6 +315,18 @@ proc slew_nets {} {
   return $nets
 }
 
+# The frozen table holds the clock tree as signed off, so the kit-update
+# ECO adds no clock buffer. Clock pins above the route ECO's limit at SS
+# are listed, and sign-off judges their slew at TT.
+proc report_clock_slew {limit label} {
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      puts [format "ECO: %s, clock pin %s at %.1f ps of slew" $label [get_full_name $pin] $slew]
+    }
+  }
+}
+
 proc split_net {net index} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
@@ -409,7 +421,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
 }
-eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_LIMIT) BUFx4_ASAP7_75t_L
+report_clock_slew $::env(ECO_CLOCK_SLEW_LIMIT) "slew"
 global_connect
 set cells [report_changes "slew" $cells]
 
@@ -670,7 +682,7 @@ for {set pass 1} {1} {incr pass} {
       }
     }
   }
-  eco_clock_sink_slew $::env(ECO_CLOCK_SLEW_LIMIT) BUFx4_ASAP7_75t_L
+  report_clock_slew $::env(ECO_CLOCK_SLEW_LIMIT) "routed $pass, slew"
   global_connect
   set cells [report_changes "routed $pass, slew" $round_cells]
 
