@@ -1128,10 +1128,13 @@ A register can also be placed far from the other sinks of its leaf. One
 window flop of run release-r2 stood 75 um from its leaf buffer, and its
 clock pin reached 78.4 ps of slew at TT against the limit of 60 ps,
 while every other clock pin stayed under 54 ps. The wire sets that
-slew, so a larger leaf driver does not help. Both ECOs give each clock
-pin above 55 ps at SS a BUFx4 half way between the leaf driver and the
-pin. Such a wire-dominated pin reads about 1.05 times its TT slew at
-SS, so the SS limit covers the TT one.
+slew, so a larger leaf driver does not help. The route ECO gives each
+clock pin above 55 ps at SS a BUFx4 half way between the leaf driver
+and the pin. Such a wire-dominated pin reads about 1.05 times its TT
+slew at SS, so the SS limit covers the TT one. The kit-update ECO holds
+the clock tree as signed off (section 13.2), so it adds no clock buffer
+and only lists the clock pins above 55 ps at SS. Sign-off judges them
+at TT.
 
 11.6 Power
 ----------

@@ -84,11 +84,12 @@ What release 1.1 changes:
   allows hold 28 cases. The case `write_during_answer` catches the one
   mutant that release 1.0's draw left (run function-r6);
 - the route ECO and the kit-update ECO check the hold buffers that
-  their own repair adds, give a far clock sink a buffer of its own, and
-  the route ECO repairs a second time on extracted parasitics when its
+  their own repair adds. The route ECO gives a far clock sink a buffer
+  of its own, and repairs a second time on extracted parasitics when its
   first routed result still misses (commit 8d208f4, specification,
   section 11.5). Run release-r2 failed sign-off on the two faults that
-  these mend.
+  these mend. The kit-update ECO holds the clock tree as signed off, so
+  it only lists such clock pins (commit 8493fd8).
 
 Power by part, before and after, is given below. The release 1.1
 column is the frozen level's sign-off in run release-r3, which is open
