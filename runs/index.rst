@@ -381,3 +381,23 @@ finding or a failing test calls for an RTL change.
      - 0
      - 0
      - 12,640
+   * - `release-r3 <release-r3.rst>`_, ECO level
+     - 069d3fd
+     - ``make eco`` on release-r3's build: ECO level FAIL on the frozen
+       clock tree (a clock sink buffer), OPEN otherwise
+     - +1.6 / met
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 12,645
+   * - `release-r3 <release-r3.rst>`_, ECO level
+     - 8493fd8
+     - ``make eco`` on release-r3's build, no clock buffer: ECO level
+       OPEN on the latency goal only, figures recorded
+     - +7.8 / met
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 12,644
