@@ -9,44 +9,42 @@ in an eight-slot soft buffer ahead of the turbo decoder. It is one flat
 block on ASAP7 with two clocks (core_clk 1.1 GHz, fe_clk 491.52 MHz) and
 eight SRAM macros.
 
-![ECO database of run release-r1, standard cells coloured by unit, over the macro row](runs/release-r1/layout.png)
+![ECO database of run release-r3, standard cells coloured by unit, over the macro row](runs/release-r3/eco_layout.png)
 
 ## Release 1.1, in progress
 
 **Release 1.1 is not signed off, because the latency goal is missed.**
-Its `make signoff` from an empty build (run release-r3, commit 24aa31b,
-twelve threads, `runs/release-r3.rst`) took the frozen level to GDS in
-3 hours 7 minutes of flow time. Its sign-off ended `SIGNOFF OPEN pssch:
-27 passed; open: goals, record`. The frozen level's figures were then
-written to `runs/signoff.csv` by `signoff run signoff/pssch.toml
---record` on the same build, which ended `SIGNOFF OPEN pssch: 27
-passed; open: goals`, so the latency goal is the one item open at that
-level:
+Both levels were built on one build and each sign-off has that goal as
+its only open item (run release-r3, `runs/release-r3.rst`):
 
-- the bench's `combine_latency` measures every beat of the workload's
-  retransmission that meets no other traffic, and reads 10 cycles
-  against the limit of 8. A beat that splits at L or crosses N takes a
-  second cycle, and the beats behind it leave one or two cycles later
-  (specification, section 11.3). Release 1.0 has the same behaviour;
-  its figure of 8 left those beats out. A release run (`--release`)
-  passes only with nothing open, so release 1.1 cannot be released
-  while this goal is missed, and the row stands in `signoff/pending` at
-  both levels;
-- the ECO level's record row stays pending until that level is run
-  again (below).
+- the frozen level `pssch`, from `make signoff` of a clean clone
+  (commit 24aa31b, twelve threads), reached GDS in 3 hours 7 minutes of
+  flow time. `signoff run signoff/pssch.toml --record` on that build
+  ended `SIGNOFF OPEN pssch: 27 passed; open: goals`;
+- the kit-update ECO level `pssch_eco`, from `make eco` on the same
+  build (commit 8493fd8), took 1 hour 51 minutes. `signoff run
+  signoff/pssch_eco.toml --record` ended `SIGNOFF OPEN pssch_eco: 28
+  passed; open: goals`. The ECO changed 0.28% of the cells;
+- the project's own checks of both levels passed: four-state on the RTL
+  and both netlists, proofs, scan shift of both netlists, floorplan,
+  cell census and the ECO checks with their failing cases. The ECO
+  level's checks ran by hand on the build, in the order of `make
+  signoff`.
 
-Setup at SS is met by 10.4 ps and hold at FF by 1.2 ps, with 34.74 mW of
-workload power against the goal of 40 mW, 0.85% of IR drop, 45.0 ps of
-clock-pin slew at TT and 89,658 placed cells. The frozen level's own
-checks in the make (four-state on the RTL and the netlist, proofs, scan
-shift, floorplan) are given in the run record.
+The open goal is the latency. The bench's `combine_latency` measures
+every beat of the workload's retransmission that meets no other
+traffic, and reads 10 cycles against the limit of 8. A beat that splits
+at L or crosses N takes a second cycle, and the beats behind it leave
+one or two cycles later (specification, section 11.3). Release 1.0 has
+the same behaviour, and its figure of 8 left those beats out. A release
+run (`--release`) passes only with nothing open, so release 1.1 cannot
+be released while this goal is missed, and the goal stands in
+`signoff/pending` at both levels.
 
-The kit-update ECO level of the same make repaired the frozen database
-under the update's RC (0.22% of the cells changed, setup -24.1 ps to
-+10.1 ps estimated at SS) and was stopped during its full detailed
-route, so it has no routed result and no sign-off of release 1.1. Its
-make is `make eco` followed by `signoff run signoff/pssch_eco.toml` and
-the ECO checks of `make signoff`, on the same build.
+Setup at SS is met by 10.4 ps (frozen) and 7.8 ps (ECO), and hold by
+1.2 ps and 3.5 ps at FF. Workload power is 34.74 mW and 34.97 mW
+against the goal of 40 mW, IR drop 0.85% and 0.86%, and the frozen
+level has 89,658 placed cells.
 
 What release 1.1 changes:
 
@@ -165,54 +163,55 @@ the pins were fed over their whole length.
 
 ## Targets
 
-These are release 1.0's figures. Each measured figure is sign-off's,
-from run release-r1 (`runs/release-r1.rst`), unless the row names
-another run. The ECO level is judged under the
-kit update's RC and extraction rules.
+These are release 1.1's figures. Each measured figure is sign-off's,
+from run release-r3 (`runs/release-r3.rst`), unless the row names
+another check. The ECO level is judged under the kit update's RC and
+extraction rules. Release 1.0's figures are in run release-r1's record.
 
 | Target | Specification | Frozen `pssch` | ECO `pssch_eco` |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | +5.9 ps (after the route ECO; -24.0 ps at its start) | +3.5 ps (-8.3 ps on the frozen database under the new RC) |
+| core_clk setup at SS, 5% OCV | 909 ps, WNS >= 0 | +10.4 ps (after the route ECO; -58.4 ps at its start) | +7.8 ps (-24.1 ps on the frozen database under the new RC, ECO's own figure) |
 | fe_clk setup at SS | 2,034 ps, WNS >= 0 | met (slack check passes in both modes at every corner) | met |
-| Hold at SS, TT and FF | >= 0 | +2.6, +7.8, +4.4 ps | +6.7, +9.8, +4.7 ps |
-| Shift mode at 100 MHz | setup and hold >= 0 | setup +703.3 ps at SS, hold as in func | setup +700.3 ps at SS, hold as in func |
-| Port registers from the mean clock arrival | <= 45 ps at SS and FF | 33.0 ps | 32.3 ps |
-| Clock-pin slew at TT | <= 60 ps | 41.1 ps | 41.7 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | 0 pins over |
+| Hold at SS, TT and FF | >= 0 | +5.3, +5.8, +1.2 ps | +12.5, +8.6, +3.5 ps (FF in shift mode; +5.0 ps in func) |
+| Shift mode at 100 MHz | setup and hold >= 0 | setup +713.9 ps at SS, hold as in func | setup +705.3 ps at SS |
+| Port registers from the mean clock arrival | <= 45 ps at SS and FF | 29.5 ps | 30.2 ps |
+| Clock-pin slew at TT | <= 60 ps | 45.0 ps | 51.0 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst slew 306.7 of 320 ps) | 0 pins over (worst slew 293.4 ps) |
 | Routing | no overflow, no DRC | 0 routing and 0 DRC markers; LVS passes | 0 and 0; LVS passes |
-| M7 reserved tracks | every third track free | free (floorplan check) | free (floorplan check run by hand on the ECO database) |
-| Static IR drop | <= 3% a rail | 1.10% (7.7 mV) fed at the M8 crossings (est., typical-only SRAM views) | 1.10% (7.7 mV), est. |
-| SLVT share | <= 32% | 9.5% of the placed cells (floorplan check) | 9.8% (floorplan check run by hand on the ECO database; 198 of the 229 resized cells went to SLVT) |
+| M7 reserved tracks | every third track free | free (floorplan check) | free (floorplan check run on the ECO database) |
+| Static IR drop | <= 3% a rail | 0.85% (6.0 mV) fed at the M8 crossings (est., typical-only SRAM views) | 0.86% (6.0 mV), est. |
+| SLVT share | <= 32% | 7.4% of the placed cells (floorplan check) | 7.5% (floorplan check run on the ECO database) |
 | RTL against the netlist | pass | pass | pass |
 | 21,600-LLR retransmission | <= 1,400 cycles | 1,360 (bench) | 1,360 (bench) |
-| Retransmission latency | <= 8 cycles | 10 (bench, every beat of the workload's retransmission), not met (run function-r5) | as frozen |
+| Retransmission latency | <= 8 cycles | 10 (bench, every beat of the workload's retransmission), not met | as frozen |
 | Whole cost of a 21,600-LLR retransmission with E below N, tail runs included | not limited | 1,682 cycles (two code blocks of K = 4,416) | 1,682 cycles |
-| Placed cells | about 50,000 | 77,263 at synthesis; 84,028 placed, of which 1,391 hold buffers (1.7%) | 84,063 |
-| Starting utilization, outline | 52%, 1.6:1 | core 285.88 x 178.47 um (52.07% at synthesis); 56.4% after routing | outline unchanged (frozen check); 56.4% |
-| Scan | 8 chains within 5% | 1,509 to 1,510 flops (0.07%), shift simulation passes | chains unchanged (frozen logic and clock tree pass); not simulated on the ECO netlist |
-| Coverage | 90% of lines and branches | 99.5% and 96.9% | 99.5% and 96.9% |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Power (no limit; IR drop assumes 3 mW a 256x256 and 2 mW a 256x128 macro) | not limited | 57.2 mW on the workload at 909 ps, of which the SRAM macros 44.7 mW | 57.4 mW, of which the SRAM macros 44.7 mW |
+| Placed cells | about 50,000 | 82,430 at synthesis; 89,658 placed, of which 1,605 hold buffers (1.8%) | 89,685, of which 1,632 hold buffers |
+| Starting utilization, outline | 52%, 1.6:1 | release 1.0's core of 285.88 x 178.47 um; 58.0% after routing | outline unchanged (frozen check); 58.0% |
+| Scan | 8 chains within 5% | 1,636 to 1,637 flops (0.06%), shift simulation passes | chains unchanged, shift simulation of the ECO netlist passes |
+| Coverage | 90% of lines and branches | 99.2% and 96.9% | 99.2% and 96.9% |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (bench of commit 24aa31b) | 30 of 30, 20 of 20 (bench with `write_during_answer`) |
+| Power (IR drop assumes 3 mW a 256x256 and 2 mW a 256x128 macro) | goal <= 40 mW | 34.7 mW on the workload at 909 ps, of which the SRAM macros 22.3 mW | 35.0 mW, of which the SRAM macros 22.3 mW |
 | Kit update: banned cells | none remain | none (audit of the frozen netlist) | none (audit of the ECO netlist) |
-| Kit update: changed cells | <= 12% of the frozen standard cells | n/a | 264 of 84,028 (0.31%): 197 Vt swaps, 32 resized, 35 added, 0 removed |
-| Kit update: outline, pins, macros, power grid | unchanged | n/a | unchanged (sign-off's frozen items; the project's layout check of 8 macros and 112,950 supply shapes) |
+| Kit update: changed cells | <= 12% of the frozen standard cells | n/a | 254 of 89,658 (0.28%): 27 added, 227 resized, 0 removed |
+| Kit update: outline, pins, macros, power grid | unchanged | n/a | unchanged (sign-off's frozen items, clock tree included; the project's layout check of 8 macros and 112,950 supply shapes) |
 
 ## Placed cells by class
 
 The cells counted by `make cell-census` are given below for the
 global-route database of run route-r6, for the flow with the hold fixes
-of run cts-r2 (global route), and for the final database of runs
-route-r9 and release-r1, which are equal. The 7 tie cells are counted
-in the total only.
+of run cts-r2 (global route), for the final database of runs route-r9
+and release-r1, which are equal, and for both final databases of run
+release-r3 (the release 1.1 RTL). The 7 tie cells are counted in the
+total only.
 
-| Class | route-r6 (global route) | cts-r2 (global route) | route-r9, release-r1 (final) |
-|---|---|---|---|
-| Logic | 59,582 | 59,583 | 59,596 |
-| Registers (with the lockup latch) | 12,084 | 12,084 | 12,084 |
-| Clock tree (buffers, gates, balance and port delays) | 3,600 | 3,492 | 3,492 |
-| Hold buffers | 21,342 (20.6%) | 1,327 (1.6%) | 1,391 (1.7%) |
-| Other repair buffers | 7,072 | 7,371 | 7,458 |
-| Standard cells | 103,687 | 83,864 | 84,028 |
+| Class | route-r6 (global route) | cts-r2 (global route) | route-r9, release-r1 (final) | release-r3, frozen | release-r3, ECO |
+|---|---|---|---|---|---|
+| Logic | 59,582 | 59,583 | 59,596 | 63,329 | 63,329 |
+| Registers (with the lockup latch) | 12,084 | 12,084 | 12,084 | 13,098 | 13,098 |
+| Clock tree (buffers, gates, balance and port delays) | 3,600 | 3,492 | 3,492 | 3,798 | 3,798 |
+| Hold buffers | 21,342 (20.6%) | 1,327 (1.6%) | 1,391 (1.7%) | 1,605 (1.8%) | 1,632 (1.8%) |
+| Other repair buffers | 7,072 | 7,371 | 7,458 | 7,821 | 7,821 |
+| Standard cells | 103,687 | 83,864 | 84,028 | 89,658 | 89,685 |
 
 ## Open
 
@@ -224,12 +223,17 @@ What is not done, or done only in part, for release 1.1:
   `signoff/pending` at both levels, and a release run cannot pass while
   it does. Meeting it needs a pipeline stage less on the path that
   limits setup, which has not been tried;
-- hold at FF is met by 1.2 ps in run release-r3, from `crc_tdata[5]`
-  into the tracker's CRC identifier register. The flow's own figure was
-  +5.0 ps, so its hold margin of 5 ps is only just enough there;
-- the bench of run release-r3 does not hold `write_during_answer`,
-  which came after that run's commit. The bench and mutant checks of the
-  later commit passed alone (run function-r6);
+- hold at FF is met by 1.2 ps at the frozen level of run release-r3,
+  from `crc_tdata[5]` into the tracker's CRC identifier register. The
+  flow's own figure was +5.0 ps, so its hold margin of 5 ps is only just
+  enough there. The ECO level holds by 3.5 ps;
+- the frozen level's sign-off in run release-r3 ran the bench of commit
+  24aa31b, which does not hold `write_during_answer`, so its draw left
+  one mutant. The ECO level's sign-off ran the later bench, which holds
+  it, and caught 30 of 30;
+- release-r3's two levels come from one build but not from one `make
+  signoff`: the ECO level was built by `make eco` and its checks run by
+  hand, after the make's own ECO stage had been stopped;
 - while a history answer waits on `report`, ticks wait at `sci`, so a
   stall of two subframes or more with ticks sent on time loses the row
   after the held tick in the fe domain without a count (interface
@@ -242,7 +246,10 @@ What is not done, or done only in part, for release 1.1:
   it is bounded at 40 steps in `make prove`, not proven;
 - the planned size is corrected to about 80,000 synthesized cells
   (specification, section 2.1);
-- the cell census runs on the frozen netlist only.
+- the hand-off views (`make views`) of release 1.1's two databases
+  have not been built;
+- `make signoff` runs the cell census on the frozen database only. The
+  ECO database's census in run release-r3 was run by hand.
 
 ## Layout of the repository
 
