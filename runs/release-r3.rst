@@ -247,3 +247,21 @@ of ``runs/signoff.csv``. Nine of them moved from release 1.0's, for
 example power 57.41 to 34.97 mW, the latency 8 to 10 cycles and setup
 slack +3.5 to +7.8 ps. Both levels' rows are now those of this RTL, and
 only the latency goal stays in ``signoff/pending``, at both levels.
+
+5. Views
+========
+
+``make views-pssch`` and ``make views-pssch_eco`` were run on this build
+after the ECO level's sign-off, with ``NUM_CORES=12`` on three cores,
+each timing view in a session of its own corner. Both ended without
+error. The two levels' LEF abstracts are equal, and so are their pin
+lists but for the name of the database in the header. The
+clock-to-output arc of ``report_tdata[0]`` (first value of
+``cell_rise``)::
+
+   model    frozen     ECO
+   slow     569.3 ps   585.1 ps
+   typical  421.2 ps   433.7 ps
+   fast     333.4 ps   343.1 ps
+
+The fast views carry the fast corner's delays, not the slow ones.

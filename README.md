@@ -29,7 +29,9 @@ its only open item (run release-r3, `runs/release-r3.rst`):
   and both netlists, proofs, scan shift of both netlists, floorplan,
   cell census and the ECO checks with their failing cases. The ECO
   level's checks ran by hand on the build, in the order of `make
-  signoff`.
+  signoff`;
+- the hand-off views of both levels were built on the same build with
+  `make views-pssch` and `make views-pssch_eco` (`NUM_CORES=12`).
 
 The open goal is the latency. The bench's `combine_latency` measures
 every beat of the workload's retransmission that meets no other
@@ -246,8 +248,6 @@ What is not done, or done only in part, for release 1.1:
   it is bounded at 40 steps in `make prove`, not proven;
 - the planned size is corrected to about 80,000 synthesized cells
   (specification, section 2.1);
-- the hand-off views (`make views`) of release 1.1's two databases
-  have not been built;
 - `make signoff` runs the cell census on the frozen database only. The
   ECO database's census in run release-r3 was run by hand.
 
