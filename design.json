@@ -65,7 +65,7 @@
       "+test=core_reset_cbr +seed=4",
       "+test=stale_slot,release_once,release_expiry +seed=5",
       "+test=large_block,second_slot_stream +seed=6",
-      "+test=subframe_wrap +seed=7",
+      "+test=subframe_wrap,subframes_back_to_back +seed=7",
       "+test=fe_reset,stopped_clock_reset,fe_reset_restart +seed=8",
       "+test=stopped_clock_power_up,core_reset_rows,core_reset_restart +seed=9 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers,reset_handshake,history_stall_row,subch_write_row,write_during_answer +seed=10",

@@ -2105,11 +2105,51 @@ def run_stored_after_gap():
     run.finish()
 
 
+def run_subframes_back_to_back():
+    """Subframes whose beats follow one another with no gap.
+
+    Each subframe's first beat is offered in the cycle after the previous
+    subframe's last beat has been taken, so it waits at fe_sample while the
+    previous row's codes are computed (interface specification 9.4) and must not
+    reach the sums before they have been read. Three ticks open the three
+    rows first, so every row is filed as it crosses.
+    """
+    run = Run('subframes_back_to_back', 28, watchdog_us=300)
+    run.config(report=80)
+    run.measure_setup(threshold=40)
+    subframe = 5100
+    for chain, fe_ready in enumerate((100, 100, 60)):
+        run.config(fe=fe_ready)
+        numbers = [subframe + k for k in range(3)]
+        for number in numbers:
+            run.tick(number)
+        run.settle_config()
+        run.sync(QUEUE_SCI, llr=False, kinds=(5,))
+        layout = dict(channels=8, size=6) if chain == 1 else {}
+        rows = []
+        for number in numbers:
+            beats = run.subframe_beats(number, **layout)
+            # Enough beats that the previous row has crossed before this
+            # one is coded, so that no row is discarded in the fe domain
+            assert len(beats) >= 8, (number, len(beats))
+            run.fe_beats(beats)
+            rows.append(run.model.measure(beats))
+        run.row_wait()
+        for number, row in zip(numbers, rows):
+            assert row is not None and row != 0
+            run.model.row_arrive(number, row)
+        run.history(0, 3)
+        subframe += 3
+    run.read(m.REG_STATUS)
+    run.finish()
+
+
 RUNS = [run_workload, run_small_block, run_tail_run, run_core_reset_cbr, run_stale_slot, run_large_block,
         run_subframe_wrap, run_fe_reset, run_core_reset_rows, run_registers, run_random_mix, run_workload_tail,
         run_reset_handshake, run_stopped_clock_reset, run_stopped_clock_power_up, run_history_stall_row,
         run_subch_write_row, run_release_once, run_release_expiry, run_second_slot_stream, run_combiner_waits, run_wait_after_crossing,
-        run_follow_wait, run_unowned_hold, run_stored_after_gap, run_fe_reset_restart, run_core_reset_restart]
+        run_follow_wait, run_unowned_hold, run_stored_after_gap, run_fe_reset_restart, run_core_reset_restart,
+        run_subframes_back_to_back]
 
 
 def main():
