@@ -1340,7 +1340,8 @@ prints one line for each case, and a run passes only when every case
 passes. A case stops at ten errors, and the next case then runs.
 
 The runs are listed below with their cases and their status on the RTL
-of release 1.1 (run function-r5). Every run passes through the sign-off
+of release 1.1 (run function-r5, and run function-r7 for
+``subframes_back_to_back``). Every run passes through the sign-off
 command.
 
 .. list-table::
@@ -1400,9 +1401,13 @@ command.
        ``second_slot_stream`` sends a stream tagged with the second slot
        of a large block, which passes uncombined.
      - pass
-   * - ``test=subframe_wrap``
+   * - ``test=subframe_wrap,subframes_back_to_back``
      - Ticks across subframe 10,239, late, early, duplicate and stray rows,
-       a pair across the wrap, and over 1,000 ticks.
+       a pair across the wrap, and over 1,000 ticks. Then
+       ``subframes_back_to_back`` offers each subframe's first beat in the
+       cycle after the previous subframe's last beat, so that it waits at
+       ``fe_sample`` while the previous row's codes are computed
+       (interface specification, section 9.4), and reads the rows back.
      - pass
    * - ``test=fe_reset,stopped_clock_reset,fe_reset_restart``
      - Fe reset alone after odd and even numbers of rows, a reset inside a
@@ -1456,7 +1461,10 @@ mutants (run function-r6). Earlier draws left one survivor,
 while the history or the tracker is busy and not only after a tick. The
 case ``write_during_answer`` catches it, because a write taken while a
 history answer waits must still reach the fe domain within 16 fe cycles
-(interface specification, section 11.1).
+(interface specification, section 11.1). A fault outside the draw, the
+clearing condition of the sample hold in the measurement inverted, let
+the next subframe's first beat in while the codes were computed; the
+case ``subframes_back_to_back`` catches it (run function-r7).
 
 The baseline of the mutation check found that Yosys, reading the RTL
 through slang, lowers a write by a part-select with a variable base

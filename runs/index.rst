@@ -401,3 +401,13 @@ finding or a failing test calls for an RTL change.
      - 0
      - 0
      - 12,644
+   * - `function-r7 <function-r7.rst>`_
+     - c3e8849
+     - Bench: subframes_back_to_back catches the inverted clearing of the
+       sample hold; mutants 30 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -81,8 +81,11 @@ What release 1.1 changes:
   check on the ECO level's netlist, and the four-state check on the
   frozen netlist (`xcheck-netlist`);
 - the bench runs take a list of cases, so the twelve runs that sign-off
-  allows hold 28 cases. The case `write_during_answer` catches the one
-  mutant that release 1.0's draw left (run function-r6);
+  allows hold 29 cases. The case `write_during_answer` catches the one
+  mutant that release 1.0's draw left (run function-r6), and
+  `subframes_back_to_back` catches an inverted clearing of the sample
+  hold, which let a subframe's first beat in while the previous row's
+  codes were computed (run function-r7);
 - the route ECO and the kit-update ECO check the hold buffers that
   their own repair adds. The route ECO gives a far clock sink a buffer
   of its own, and repairs a second time on extracted parasitics when its
@@ -232,7 +235,9 @@ What is not done, or done only in part, for release 1.1:
 - the frozen level's sign-off in run release-r3 ran the bench of commit
   24aa31b, which does not hold `write_during_answer`, so its draw left
   one mutant. The ECO level's sign-off ran the later bench, which holds
-  it, and caught 30 of 30;
+  it, and caught 30 of 30. Neither level's sign-off ran the case
+  `subframes_back_to_back`, which joined the bench after run release-r3
+  (run function-r7); the RTL is the same;
 - release-r3's two levels come from one build but not from one `make
   signoff`: the ECO level was built by `make eco` and its checks run by
   hand, after the make's own ECO stage had been stopped;
